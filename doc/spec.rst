@@ -1,0 +1,164 @@
+Sarpsborg-RMU specification
+===========================
+
+Sarpsborg-RMU is the region-merging unit of a robot vision SoC. It segments 32 x 16-pixel RGB tiles by graph-based merging and returns a 16-bit label for every pixel.
+The top (``rmu``) receives tiles from the ISP on a 32-bit AXI4-Stream, smooths them, computes 6-bit edge weights and streams each tile twice to one of four identical segmentation slices (``rmu_slice``, a hardened partition placed four times).
+A slice sorts the tile's 1,906 edges by weight, merges regions with a union-find engine, absorbs small regions and reads out the labels.
+A collector in the top sends the labels behind a tile header to the vision accelerator through an asynchronous FIFO.
+The design is built on IHP SG13G2 and closes at 103 MHz at the slow corner.
+
+What is seen at the ports, the packet formats and every arithmetic rule are in the interface note (doc/interface.rst). This document gives the structure, the budgets and the reasons behind them.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core_clk
+     - 103 MHz (9.708 ns), setup uncertainty 0.292 ns, hold 0.050 ns
+   * - acc_clk
+     - 83 MHz (12.048 ns), asynchronous, setup uncertainty 0.362 ns
+   * - scan shift
+     - 25 MHz (40 ns) on both clocks, uncertainty 1.2 ns
+   * - corners
+     - slow_1p08V_125C for setup and hold, fast_1p32V_m40C for hold, 5% derate early and late
+   * - ports
+     - s_axis 3.9 ns outside on core_clk, m_axis 5.4 ns outside on acc_clk, from the mean clock arrival
+   * - skew within core_clk
+     - 0.7 ns, flat over the top and the four slices
+   * - throughput
+     - 8,500 core_clk cycles a tile and slice or fewer, averaged over the workload
+   * - slice utilization
+     - 52%, channels between slices 30 um or less
+   * - outline
+     - 3.5:1, ISP on the north edge, accelerator on the south edge, slices in one row
+   * - static IR drop
+     - 3% per rail in total: 2.0% inside a slice and 1.0% in the top grid
+   * - cells
+     - about 15,000 a slice and 11,000 in the top
+
+Architecture
+------------
+
+Top units
+~~~~~~~~~
+
+- Receiver. Parses s_axis packets, writes tile pixels into a free tile buffer, keeps the configuration staging register, the shadow set and one configuration set per tile buffer, and counts malformed packets.
+- Tile buffers. Two RM_IHPSG13_1P_1024x32 SRAMs in ping-pong. The receiver fills one while the preprocessor reads the other twice.
+- Preprocessor. Reads a buffer in raster order, one pixel a cycle, applies the gains, smooths with a 3 x 3 binomial kernel over flop line buffers, and emits one beat a pixel with its four forward edge weights.
+- Dispatcher. Holds one tile credit per slice and sends the header and both passes to a free slice. Pass 2 is paced by beat credits from the slice.
+- Collector. Takes whole label tiles from the slices in completion order and writes them into the output FIFO.
+- Output FIFO. 16 words of 33 bits in flops, Gray-coded pointers, read side on acc_clk.
+
+Slice units
+~~~~~~~~~~~
+
+- Histogram. 64 buckets of 11 bits in flops, four increments a cycle in pass 1, then an exclusive prefix sum.
+- Scatter. In pass 2 each edge gets its sorted position and is written into one of two RM_IHPSG13_1P_1024x16 sort banks through a write queue per bank.
+- Union-find engine. UF_SLOTS in-flight edge slots over two RM_IHPSG13_1P_256x32 node banks split by column parity, with path compression, in-order commits and write forwarding. It also runs the flatten sweep, the absorb pass and the readout.
+
+The unit notes below give each unit's pipeline and resolution rules.
+
+Memories and their timing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - clock to Q, slow (ns)
+     - use
+   * - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - 2 (top)
+     - 7.25
+     - tile buffers
+   * - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - 236.80 x 336.46
+     - 2 per slice
+     - 7.12
+     - sort banks
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 2 per slice
+     - 5.13
+     - union-find node banks
+
+A read from a 1024-word macro leaves 9.708 - 0.292 - 1.05 x 7.25 = 1.80 ns for wire and the capture flop's setup, so every SRAM output goes straight into a flop placed at its pins, with no logic between.
+The node banks leave 3.9 ns, which is why the union-find engine may compare a returned word in the cycle after the read and not in the read cycle.
+SRAM input hold is about 0.9 ns on the address at the slow corner and 0.35 ns at the fast one, so every SRAM input is buffered for hold near its pins and the floorplan keeps a halo around each macro for those buffers.
+The SRAM clock pins are balanced with their capture flops.
+``A_DLY`` is tied high, the BIST inputs are inactive, and the memory enable is held off while ``scan_en`` is high, so scan shift never fires the arrays.
+
+Clocks, resets and test
+-----------------------
+
+- core_clk and acc_clk are asynchronous in func. The only crossings are the FIFO's Gray pointers, the FIFO words read under the synchronized pointer, the reset synchronizers and the flush handshake of the output side. Each is bounded by ``set_max_delay`` of one core_clk period with ``set_false_path -hold``.
+- Each reset asserts asynchronously and releases through a two-flop synchronizer. ``test_mode`` bypasses the synchronizers.
+- The reset of one domain alone is handled as the interface note says. The minimum reset length of 100 ns covers ten core_clk and eight acc_clk cycles, which is more than the two synchronizer stages and one capture cycle that either side needs to see the other's reset.
+- Full scan with sg13g2_sdfrbpq_1. Four chains per slice and four of the top's own flops, each level's chains balanced within 2%. acc_clk flops sit at the tail of top chain 3 behind a lockup latch. Scan ports stand in the RTL with outputs tied low and are inserted by the flow.
+- Clock gating with sg13g2_slgcp_1 behind ``rmu_clock_gate``, with its test enable on ``scan_en``. Gated groups are at least the histogram, each union-find slot, the line buffers, the FIFO words and an idle slice.
+
+Throughput
+----------
+
+The top must deliver a tile every 8,500 / 4 = 2,125 cycles to keep four slices busy at the target. Its dispatcher is busy about 1,660 cycles a tile: 612 for pass 1, about 1,000 for pass 2 at the scatter's pace, headers and credit round trips.
+The slice's own budget is set by bank accesses, since each single-port bank serves one access a cycle. The cycle model's figures and the measured figures are in the cycle model note and in runs/.
+
+The workload figure ``tile_cycles`` is measured at the ports: 4 x (core_clk cycles between the 5th and the last tile completion on m_axis) / (tiles between), with s_axis never starved and m_axis never stalled.
+
+Floorplan geometry
+------------------
+
+Metal5 is horizontal at a 0.42 um pitch. Track k, counted from the top die origin, is reserved where k mod 5 = 0, so one track in every 2.1 um stays empty for the ISP's memory bus.
+A standard-cell row is 3.78 um, nine tracks. Rows and the reserved pattern repeat together every 18.9 um (five rows, nine reserved periods), so every slice origin and the south strip height are multiples of 18.9 um and the pattern is the same in slice and top coordinates.
+The rows are offset by half a track (0.21 um) against the reserved pattern, so the Metal1 rails take phases whose via stacks clear the reserved tracks where the grid places them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - contents
+   * - die
+     - 4,770 x 1,363 (3.50:1)
+     -
+   * - north strip
+     - full width x 383.3
+     - tile SRAMs flush with the north edge either side of the s_axis pins; receiver, preprocessor and dispatcher between them; a 40 um band under the SRAMs carrying the dispatch lanes, with a register stage above each slice
+   * - slice row
+     - 4 x (1,160 x 923), 20 um channels
+     - slice origins at x = 20 + 1,180 i, y = 56.7
+   * - south strip
+     - full width x 56.7
+     - collector, FIFO, acc_clk logic, m_axis pins in the middle of the south edge
+
+Inside a slice the two sort banks sit on the north edge beside the ``t_`` pins, with histogram and scatter under them. The two node banks sit on the south edge, facing north, with the engine between them and the readout beside the ``l_`` pins.
+The floorplan note gives the sizes derived from the first synthesis, the grid and the pin placement.
+
+Power
+-----
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add: 2.0% inside a slice and 1.0% in the top grid.
+A slice has Metal1 rails, horizontal Metal5 stripes at most 1.4 um wide between reserved tracks and crossing the SRAMs' Metal4 supply pins, and vertical TopMetal1 stripes that are its supply pins.
+The top has Metal1 rails and TopMetal1 in its strips and horizontal TopMetal2 over everything, which joins the slices' TopMetal1 pins and the tile SRAMs' Metal4 pins.
+
+Verification
+------------
+
+- A Python reference model, bit-exact at the AXI ports for each tile, is the oracle of the testbench. A cycle model of the slice counts every bank access.
+- The union-find slot protocol is model-checked in Murphi at the smallest size at which requests collide (``make model``).
+- A self-checking top testbench, written from the interface note, runs the workload, configuration changes, stalls and backpressure, malformed packets, tile patterns, extremes of the parameters and the resets.
+- An engine-level test runs the union-find engine at UF_SLOTS 4, 8 and 16 against the model.
+- A four-state simulation in Icarus checks that no control output is unknown after reset.
+- Sign-off is the ``signoff`` command at each level (signoff/rmu_slice.toml, signoff/rmu.toml).
+
+Unit notes
+----------
+
+.. include:: spec/modules.rst

@@ -1,0 +1,35 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+DESIGN_JSON ?= designs/rmu_slice.json
+
+export DESIGN_NAME = rmu_slice
+export DESIGN_NICKNAME = rmu_slice
+
+# SYNTHESIS
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/$(DESIGN_JSON)))
+export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.inc // [] | .[]' $(PROJECT_ROOT)/$(DESIGN_JSON)))
+export SDC_FILE = $(PROJECT_ROOT)/flow/rmu_slice/flow.sdc
+export CLOCK_PERIOD_PS = 9708
+export MACRO_NAMES = RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# FLOORPLAN
+# Sizes are derived in the floorplan specification. The core's lower edge sits
+# half a Metal5 track off the reserved pattern (10.71 = 5 x 2.1 + 0.21).
+export DIE_AREA = 0 0 1160.16 924.0
+export CORE_AREA = 9.6 10.71 1150.56 910.35
+export RESERVED_ORIGIN_Y = 56.7
+export PIN_LAYER = Metal4
+export PIN_PITCH = 1.92
+export PIN_CENTRE = core_clk
+export PINS_NORTH = core_rst_n test_mode scan_en scan_in* t_valid t_type* t_data* t_credit t_done
+export PINS_SOUTH = l_request l_credit l_valid l_data* l_last scan_out*
+export MACROS_NORTH = RM_IHPSG13_1P_1024x16_c2_bm_bist centre 120
+export MACROS_SOUTH = RM_IHPSG13_1P_256x32_c2_bm_bist corners
+export MACRO_HALO = 10
+export MACRO_PIN_BAND = 20
+export MACRO_PIN_DENSITY = 40
+export PDN_TCL = $(PROJECT_ROOT)/flow/rmu_slice/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+include $(PROJECT_ROOT)/flow/common/settings.mk

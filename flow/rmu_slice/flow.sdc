@@ -1,0 +1,3 @@
+# The flow's constraints: functional, with scan_en and test_mode timed as boundary inputs.
+set scan_free 1
+source $::env(DESIGN_DIR)/func.sdc

@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and a two-flop release.
+module rmu_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic meta;
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      held <= meta;
+    end
+  end
+
+  // Scan needs the flops' resets on the pin, so test mode bypasses the release flops.
+  assign rst_n_out = test_mode ? rst_n_in : held;
+
+endmodule

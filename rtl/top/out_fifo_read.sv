@@ -1,0 +1,252 @@
+// Output FIFO read side: the m_axis register, the flush walk and the acc_clk half of the reset handshake.
+module out_fifo_read (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pointer_rst_n,
+  input  logic [527:0] words,
+  input  logic [4:0]   write_pointer_gray,
+  input  logic         hold,
+  input  logic         core_active,
+  output logic [4:0]   read_pointer_gray,
+  output logic         flushed,
+  output logic         stop_request,
+  output logic [31:0]  m_axis_tdata,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         m_axis_tlast
+);
+
+  localparam logic [8:0]  LAST_WORD = 9'd256;
+  localparam logic [31:0] FILLER    = 32'hFFFF_FFFF;
+
+  function automatic logic [4:0] to_gray(input logic [4:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [4:0] to_binary(input logic [4:0] value);
+    logic [4:0] result;
+    result[4] = value[4];
+    for (int i = 3; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [32:0] word_at(input logic [527:0] array, input logic [3:0] index);
+    return array[33 * index +: 33];
+  endfunction
+
+  function automatic logic [6:0] add_dropped(input logic [6:0] a, input logic [6:0] b);
+    logic [7:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[7] ? 7'h7F : sum[6:0];
+  endfunction
+
+  function automatic logic [7:0] add_malformed(input logic [7:0] a, input logic [7:0] b);
+    logic [8:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[8] ? 8'hFF : sum[7:0];
+  endfunction
+
+  // SYNCHRONIZED CORE_CLK STATE
+  logic [4:0]  write_pointer_seen;
+  logic [4:0]  write_count;
+  logic        hold_seen;
+  logic        core_running;
+
+  // FIFO HEAD, KEPT THROUGH AN ACC_CLK RESET
+  logic [4:0]  read_count;
+  logic        advance_pending;
+  logic        discard_pending;
+  logic        head_is_header;   // the word at the read pointer starts a packet
+  logic        header_clear;
+  logic        restart_clear;
+  logic        restart_flag;
+  logic [6:0]  carried_dropped;
+  logic [7:0]  carried_malformed;
+
+  // M_AXIS REGISTER
+  logic        from_fifo;
+  logic [8:0]  position;         // word of the packet shown, or shown next
+  logic [8:0]  next_position;
+  logic        accept;
+  logic [4:0]  head;
+  logic [4:0]  fetch_index;
+  logic [32:0] fetch_word;
+  logic        head_last;
+  logic [6:0]  head_dropped;
+  logic [7:0]  head_malformed;
+  logic        fetch_ready;
+  logic        take;
+  logic        load_word;
+  logic        load_filler;
+  logic [31:0] header_word;
+  logic [31:0] load_data;
+
+  // HANDSHAKE STATE
+  logic        state_run;
+  logic        state_drain;
+  logic        state_wait;
+  logic        state_settle;
+  logic        state_walk;
+  logic        state_flushed;
+  logic [1:0]  settle_count;
+  logic        walk_step;
+  logic        walk_done;
+  logic        drain_done;
+  logic        settled;
+
+  // SYNCHRONIZERS
+  rmu_sync2 #(
+    .WIDTH       (5),
+    .RESET_VALUE (5'd0)
+  ) u_write_pointer_sync (
+    .clk   (clk),
+    .rst_n (pointer_rst_n),
+    .d     (write_pointer_gray),
+    .q     (write_pointer_seen)
+  );
+
+  rmu_sync2 #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_hold_sync (
+    .clk   (clk),
+    .rst_n (pointer_rst_n),
+    .d     (hold),
+    .q     (hold_seen)
+  );
+
+  rmu_sync2 #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_core_active_sync (
+    .clk   (clk),
+    .rst_n (pointer_rst_n),
+    .d     (core_active),
+    .q     (core_running)
+  );
+
+  assign write_count = to_binary(write_pointer_seen);
+
+  // FIFO HEAD
+  assign read_count  = to_binary(read_pointer_gray);
+  assign head        = read_count + {4'd0, advance_pending};
+  assign head_last      = words[33 * read_count[3:0] + 32];
+  assign head_dropped   = words[33 * read_count[3:0] + 24 +: 7];
+  assign head_malformed = words[33 * read_count[3:0] + 16 +: 8];
+  assign fetch_index = head + {4'd0, m_axis_tvalid};
+  assign fetch_word  = word_at(words, fetch_index[3:0]);
+  assign fetch_ready = fetch_index != write_count;
+
+  // M_AXIS REGISTER
+  assign accept        = m_axis_tvalid & m_axis_tready;
+  assign next_position = accept ? (m_axis_tlast ? 9'd0 : position + 9'd1) : position;
+  assign take          = state_run & core_running;
+  assign load_word     = take & (~m_axis_tvalid | accept) & fetch_ready;
+  assign load_filler   = state_drain & (~m_axis_tvalid | accept) & (next_position != 9'd0);
+
+  assign header_word = {restart_flag,
+                        add_dropped(fetch_word[30:24], carried_dropped),
+                        add_malformed(fetch_word[23:16], carried_malformed),
+                        fetch_word[15:0]};
+  assign load_data   = (next_position == 9'd0) ? header_word : fetch_word[31:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tdata  <= '0;
+      m_axis_tlast  <= 1'b0;
+      from_fifo     <= 1'b0;
+      position      <= '0;
+    end else begin
+      position <= next_position;
+      if (load_word) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tdata  <= load_data;
+        m_axis_tlast  <= fetch_word[32];
+        from_fifo     <= 1'b1;
+      end else if (load_filler) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tdata  <= FILLER;
+        m_axis_tlast  <= next_position == LAST_WORD;
+        from_fifo     <= 1'b0;
+      end else if (accept) begin
+        m_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // HANDSHAKE STATE
+  assign drain_done = ~m_axis_tvalid & (position == 9'd0);
+  assign settled    = hold_seen & core_running;
+  assign walk_step  = state_walk & (head != write_count);
+  assign walk_done  = ~advance_pending & (head == write_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_run     <= 1'b0;
+      state_drain   <= 1'b0;
+      state_wait    <= 1'b1;
+      state_settle  <= 1'b0;
+      state_walk    <= 1'b0;
+      state_flushed <= 1'b0;
+      settle_count  <= '0;
+    end else begin
+      state_run     <= (state_run & core_running) | (state_flushed & core_running & ~hold_seen);
+      state_drain   <= (state_run & ~core_running) | (state_drain & ~drain_done);
+      state_wait    <= (state_drain & drain_done) | (state_wait & ~settled) | ((state_settle | state_walk | state_flushed) & ~core_running) | (state_settle & ~hold_seen);
+      state_settle  <= (state_wait & settled) | (state_settle & settled & (settle_count != 2'd2));
+      state_walk    <= (state_settle & settled & (settle_count == 2'd2)) | (state_walk & core_running & ~walk_done);
+      state_flushed <= (state_walk & core_running & walk_done) | (state_flushed & core_running & hold_seen);
+      settle_count  <= state_settle ? settle_count + 2'd1 : 2'd0;
+    end
+  end
+
+  assign stop_request = state_wait;
+  assign flushed      = state_flushed;
+
+  // FIFO HEAD, KEPT THROUGH AN ACC_CLK RESET
+  // These registers follow a reset of both domains only. Their updates go through one flop first,
+  // so an acc_clk reset that lands next to a clock edge leaves them either stepped or not.
+  always_ff @(posedge clk or negedge pointer_rst_n) begin
+    if (!pointer_rst_n) begin
+      advance_pending   <= 1'b0;
+      discard_pending   <= 1'b0;
+      header_clear      <= 1'b0;
+      restart_clear     <= 1'b0;
+      read_pointer_gray <= '0;
+      head_is_header    <= 1'b1;
+      restart_flag      <= 1'b1;
+      carried_dropped   <= '0;
+      carried_malformed <= '0;
+    end else begin
+      advance_pending <= (accept & from_fifo) | walk_step;
+      discard_pending <= walk_step;
+      header_clear    <= accept & from_fifo & (position == 9'd0);
+      restart_clear   <= accept & from_fifo & (position == 9'd0) & m_axis_tdata[31] & state_run & core_running;
+
+      if (advance_pending) begin
+        read_pointer_gray <= to_gray(read_count + 5'd1);
+        head_is_header    <= head_last;
+      end
+
+      if (!core_running) begin
+        restart_flag <= 1'b1;
+      end else if (restart_clear) begin
+        restart_flag <= 1'b0;
+      end
+
+      if (header_clear) begin
+        carried_dropped   <= '0;
+        carried_malformed <= '0;
+      end else if (discard_pending & head_is_header) begin
+        carried_dropped   <= add_dropped(carried_dropped, head_dropped);
+        carried_malformed <= add_malformed(carried_malformed, head_malformed);
+      end else if (discard_pending & head_last) begin
+        carried_dropped <= add_dropped(carried_dropped, 7'd1);
+      end
+    end
+  end
+
+endmodule

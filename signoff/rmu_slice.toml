@@ -1,0 +1,41 @@
+include = "signoff/rmu_slice.limits.toml"
+design = "designs/rmu_slice.json"
+patience = 3
+
+[files]
+synth = "build/rmu_slice/out/synth.v"
+odb = "build/rmu_slice/out/final.odb"
+gds = "build/rmu_slice/out/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/rmu_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rmu_slice/shift.sdc"]
+
+# PORT BUDGETS
+# Every slice port is a flop on both sides, so the outside part is the top's
+# launch or capture flop and at most a few hundred micrometres of wire.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and their ports are stitched by the flow after placement"

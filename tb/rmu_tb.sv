@@ -1,0 +1,1113 @@
+`timescale 1ns / 1ps
+
+module rmu_tb;
+
+  // SIZES
+  localparam int InputMax = 65536;
+  localparam int ExpectMax = 65536;
+  localparam int PacketMax = 4096;
+  localparam int SendMax = 1024;
+  localparam int LogMax = 1024;
+  localparam int EpochMax = 64;
+  localparam int TileWords = 257;
+  localparam int TilePacketWords = 613;
+  localparam int ConfigPacketWords = 3;
+  localparam int ErrorPrintMax = 40;
+  localparam logic [31:0] Filler = 32'hFFFF_FFFF;
+
+  localparam int KindTile = 0;
+  localparam int KindConfig = 1;
+  localparam int KindMalformed = 2;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  string case_name = "";
+  int unsigned seed = 1;
+  real core_period = 9.708;
+  real acc_period = 12.048;
+  real core_phase = 0.0;
+  real acc_phase = 0.0;
+  real watchdog_us = 2000.0;
+  logic setup_done = 1'b0;
+  int errors = 0;
+
+  // DUT
+  logic        core_clk = 1'b0;
+  logic        acc_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        acc_rst_n = 1'b0;
+  logic [31:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic        s_axis_tlast = 1'b0;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  logic        m_axis_tlast;
+  logic [19:0] scan_out;
+
+  rmu dut (
+    .core_clk      (core_clk),
+    .acc_clk       (acc_clk),
+    .core_rst_n    (core_rst_n),
+    .acc_rst_n     (acc_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (20'd0),
+    .scan_out      (scan_out)
+  );
+
+  // ERRORS
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ErrorPrintMax)
+      $display("ERROR %t: %s", $realtime, message);
+  endfunction
+
+  // CLOCKS
+  initial begin
+    wait (setup_done);
+    #(core_phase);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    #(acc_phase);
+    forever begin
+      acc_clk = 1'b1;
+      #(acc_period / 2.0);
+      acc_clk = 1'b0;
+      #(acc_period / 2.0);
+    end
+  end
+
+  longint core_cycles = 0;
+
+  always @(posedge core_clk)
+    core_cycles <= core_cycles + 1;
+
+  // CASE DATA
+  logic [32:0] input_words [InputMax];
+  logic [31:0] expect_words [ExpectMax];
+  logic [31:0] meta_words [4];
+  int input_count = 0;
+  int packet_count = 0;
+  int packet_start [PacketMax];
+  int packet_length [PacketMax];
+  int packet_kind [PacketMax];
+  int packet_tile [PacketMax];
+  int case_tiles = 0;
+  int case_malformed = 0;
+  int case_configs = 0;
+
+  function automatic string case_file(string suffix);
+    return {"tests/cases/", case_name, suffix};
+  endfunction
+
+  function automatic logic file_present(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    int start;
+    int kind;
+    logic [31:0] header;
+    logic pixels_clean;
+
+    if (!file_present(case_file(".in.hex")) || !file_present(case_file(".exp.hex"))
+        || !file_present(case_file(".meta.hex"))) begin
+      fail($sformatf("case %s is missing in tests/cases", case_name));
+      return;
+    end
+    $readmemh(case_file(".meta.hex"), meta_words);
+    input_count = int'(meta_words[0]);
+    if (input_count <= 0 || input_count > InputMax) begin
+      fail($sformatf("case %s: %0d input words do not fit", case_name, input_count));
+      return;
+    end
+    if (int'(meta_words[1]) * TileWords > ExpectMax) begin
+      fail($sformatf("case %s: %0d tiles do not fit", case_name, meta_words[1]));
+      return;
+    end
+    $readmemh(case_file(".in.hex"), input_words, 0, input_count - 1);
+    if (meta_words[1] != 0)
+      $readmemh(case_file(".exp.hex"), expect_words, 0, int'(meta_words[1]) * TileWords - 1);
+
+    // Packets end at tlast and are classed as the receiver rules class them.
+    start = 0;
+    for (int i = 0; i < input_count; i++) begin
+      if (!input_words[i][32] && i != input_count - 1)
+        continue;
+      if (packet_count == PacketMax) begin
+        fail("too many packets in the case");
+        return;
+      end
+      header = input_words[start][31:0];
+      pixels_clean = 1'b1;
+      for (int j = start + 1; j <= i; j++)
+        if (input_words[j][31:24] != 8'h00)
+          pixels_clean = 1'b0;
+      if (header[31:24] == 8'hA5 && i - start + 1 == TilePacketWords && pixels_clean && input_words[i][32])
+        kind = KindTile;
+      else if (header[31:24] == 8'hC3 && i - start + 1 == ConfigPacketWords && input_words[i][32])
+        kind = KindConfig;
+      else
+        kind = KindMalformed;
+      packet_start[packet_count] = start;
+      packet_length[packet_count] = i - start + 1;
+      packet_kind[packet_count] = kind;
+      packet_tile[packet_count] = (kind == KindTile) ? case_tiles : -1;
+      if (kind == KindTile) begin
+        if (expect_words[case_tiles * TileWords][15:0] != header[15:0])
+          fail($sformatf("case %s: expected tile %0d has ID %04h, input has %04h", case_name, case_tiles,
+                         expect_words[case_tiles * TileWords][15:0], header[15:0]));
+        case_tiles++;
+      end
+      if (kind == KindConfig)
+        case_configs++;
+      if (kind == KindMalformed)
+        case_malformed++;
+      packet_count++;
+      start = i + 1;
+    end
+
+    if (case_tiles != int'(meta_words[1]) || case_malformed != int'(meta_words[2])
+        || case_configs != int'(meta_words[3]))
+      fail($sformatf("case %s: parsed %0d tiles, %0d malformed, %0d configurations; meta says %0d, %0d, %0d",
+                     case_name, case_tiles, case_malformed, case_configs, meta_words[1], meta_words[2],
+                     meta_words[3]));
+    $display("case %s: %0d words, %0d packets, %0d tiles, %0d malformed, %0d configurations", case_name,
+             input_count, packet_count, case_tiles, case_malformed, case_configs);
+  endtask
+
+  // RESET HISTORY
+  // The power-up reset counts as the first core reset, with both domains in reset.
+  int      core_resets = 1;
+  realtime core_reset_at = 0.0;
+  logic    core_reset_overlap = 1'b1;
+  int      acc_resets = 0;
+  realtime acc_reset_at = 0.0;
+  int      epoch_acc_resets [EpochMax];
+
+  always @(negedge core_rst_n) begin
+    core_reset_at = $realtime;
+    core_reset_overlap = !acc_rst_n;
+    if (core_resets < EpochMax - 1)
+      core_resets = core_resets + 1;
+    #0.01;
+    if (s_axis_tready)
+      fail("s_axis_tready is high after core_rst_n fell");
+  end
+
+  always @(negedge acc_rst_n) begin
+    acc_reset_at = $realtime;
+    acc_resets = acc_resets + 1;
+    epoch_acc_resets[core_resets] = epoch_acc_resets[core_resets] + 1;
+    #0.01;
+    if (m_axis_tvalid)
+      fail("m_axis_tvalid is high after acc_rst_n fell");
+  end
+
+  // s_axis_tready stays low in reset and for the two edges in which the synchronizer holds the domain.
+  int core_release_edges = 2;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (s_axis_tready)
+        fail("s_axis_tready is high while core_rst_n is low");
+      core_release_edges = 0;
+    end else if (core_release_edges < 2) begin
+      if (s_axis_tready)
+        fail($sformatf("s_axis_tready is high on edge %0d after core_rst_n rose", core_release_edges + 1));
+      core_release_edges++;
+    end
+  end
+
+  // SEND LIST
+  int          send_count = 0;
+  int          send_packet [SendMax];
+  logic        send_rename [SendMax];
+  logic [15:0] send_id [SendMax];
+  logic        send_accepted [SendMax];
+  realtime     send_accept_time [SendMax];
+  int          send_epoch [SendMax];
+  int          send_acc_resets [SendMax];
+  int          send_malformed_before [SendMax];
+  logic        send_delivered [SendMax];
+  int          tiles_queued = 0;
+  int          tile_ordinal = 0;
+  int          rename_next = 'h1000;
+
+  task automatic queue_packet(int packet, logic rename, logic [15:0] id);
+    if (send_count == SendMax) begin
+      fail("send list is full");
+      return;
+    end
+    send_packet[send_count] = packet;
+    send_rename[send_count] = rename;
+    send_id[send_count] = rename ? id : input_words[packet_start[packet]][15:0];
+    send_accepted[send_count] = 1'b0;
+    send_delivered[send_count] = 1'b0;
+    if (packet_kind[packet] == KindTile)
+      tiles_queued++;
+    send_count = send_count + 1;
+  endtask
+
+  task automatic queue_case();
+    for (int p = 0; p < packet_count; p++)
+      queue_packet(p, 1'b0, 16'h0);
+  endtask
+
+  // Ordinary tiles are sent again under fresh IDs, so every sending is matched on its own.
+  task automatic queue_tile(int ordinal);
+    for (int p = 0; p < packet_count; p++)
+      if (packet_tile[p] == ordinal % case_tiles) begin
+        queue_packet(p, 1'b1, 16'(rename_next));
+        rename_next++;
+        return;
+      end
+  endtask
+
+  task automatic queue_tiles(int count);
+    for (int i = 0; i < count; i++) begin
+      queue_tile(tile_ordinal);
+      tile_ordinal++;
+    end
+  endtask
+
+  function automatic logic any_delivered(int first, int count);
+    for (int i = first; i < first + count && i < send_count; i++)
+      if (send_delivered[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_any_delivered(int first, int count);
+    while (!any_delivered(first, count))
+      @(posedge acc_clk);
+  endtask
+
+  // S_AXIS SOURCE
+  int   drive_item = 0;
+  int   drive_word = 0;
+  logic drive_cut = 1'b0;
+  int   drive_gap = 0;
+  int   drive_epoch = 1;
+  int   gap_percent = 0;
+  int   gap_longest = 1;
+  int   malformed_sent [EpochMax];
+
+  function automatic logic [32:0] word_to_send(int item, int word);
+    logic [32:0] value;
+    value = input_words[packet_start[send_packet[item]] + word];
+    if (word == 0 && send_rename[item])
+      value[15:0] = send_id[item];
+    return value;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int packet;
+    logic [32:0] next_word;
+
+    // A core reset in mid-packet leaves a tail that the receiver counts as one malformed packet.
+    if (core_resets != drive_epoch) begin
+      drive_epoch = core_resets;
+      if (drive_word != 0)
+        drive_cut = 1'b1;
+    end
+
+    if (s_axis_tvalid && s_axis_tready) begin
+      packet = send_packet[drive_item];
+      if (drive_word == 0 && packet_kind[packet] == KindTile) begin
+        send_accepted[drive_item] = 1'b1;
+        send_accept_time[drive_item] = $realtime;
+        send_epoch[drive_item] = core_resets;
+        send_acc_resets[drive_item] = acc_resets;
+        send_malformed_before[drive_item] = malformed_sent[core_resets];
+      end
+      if (s_axis_tlast) begin
+        if (drive_cut || packet_kind[packet] == KindMalformed)
+          malformed_sent[core_resets] = malformed_sent[core_resets] + 1;
+        drive_cut = 1'b0;
+        drive_item++;
+        drive_word = 0;
+      end else begin
+        drive_word++;
+      end
+    end
+
+    // The word and valid are held until accepted, so a gap starts only between words.
+    if (!s_axis_tvalid || s_axis_tready) begin
+      if (drive_gap > 0) begin
+        drive_gap--;
+        s_axis_tvalid <= 1'b0;
+      end else if (drive_item < send_count) begin
+        if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+          drive_gap = $urandom_range(gap_longest - 1);
+          s_axis_tvalid <= 1'b0;
+        end else begin
+          next_word = word_to_send(drive_item, drive_word);
+          s_axis_tvalid <= 1'b1;
+          s_axis_tdata <= next_word[31:0];
+          s_axis_tlast <= next_word[32];
+        end
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // M_AXIS SINK AND CHECKER
+  int      ready_mode = 0;      // 0 always ready, 1 random bursts
+  logic    ready_hold = 1'b0;
+  int      ready_stop_at = -1;  // stop before this word of every packet
+  int      ready_low_left = 0;
+  logic    expect_quiet = 1'b0;
+
+  logic [31:0] packet_words [TileWords];
+  realtime packet_header_time = 0.0;
+  int      packet_fill = 0;
+  int      packet_item = -1;
+  logic    packet_cut = 1'b0;
+  logic    packet_free_used = 1'b0;
+
+  int      monitor_core_resets = 1;
+  logic    flag_pending = 1'b1;
+  logic    flag_required = 1'b0;
+  realtime flag_notice = 0.0;
+  logic    cut_pending = 1'b0;
+  realtime cut_notice = 0.0;
+
+  int      acc_release_edges = 2;
+  logic    previous_valid = 1'b0;
+  logic    previous_ready = 1'b0;
+  logic    previous_last = 1'b0;
+  logic [31:0] previous_data = '0;
+  int      acc_resets_seen = 0;
+
+  int      delivered_total = 0;
+  int      cut_total = 0;
+  int      discarded_total = 0;
+  int      dropped_reported = 0;
+  int      malformed_reported [EpochMax];
+  int      malformed_lower [EpochMax];
+  int      bit31_headers = 0;
+  longint  completion_cycles [SendMax];
+  int      completions = 0;
+
+  int          log_count = 0;
+  logic [31:0] log_header [LogMax];
+  int          log_item [LogMax];
+  int          log_filler [LogMax];
+  logic        log_exact [LogMax];
+
+  function automatic int find_item(logic [15:0] id);
+    for (int i = 0; i < send_count; i++)
+      if (send_accepted[i] && !send_delivered[i] && send_id[i] == id)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int label_mismatches(int item, int filler_start, logic report);
+    int base;
+    int count;
+    base = packet_tile[send_packet[item]] * TileWords;
+    count = 0;
+    for (int j = 1; j < filler_start; j++)
+      if (packet_words[j] != expect_words[base + j]) begin
+        count++;
+        if (report && count <= 6)
+          fail($sformatf("tile %04h label word %0d (pixels %0d, %0d): expected %08h, got %08h", send_id[item], j,
+                         2 * j - 2, 2 * j - 1, expect_words[base + j], packet_words[j]));
+      end
+    return count;
+  endfunction
+
+  // A packet is judged at tlast: exact labels, or, for the packet that a core reset cut, exact labels up to
+  // filler words that run to word 257.
+  function automatic void judge_packet(logic last_seen);
+    int filler_start;
+    int item;
+    int mismatches;
+    logic exact;
+
+    filler_start = packet_fill;
+    for (int j = 1; j < packet_fill; j++)
+      if (packet_words[j] == Filler) begin
+        filler_start = j;
+        break;
+      end
+    for (int j = filler_start; j < packet_fill; j++)
+      if (packet_words[j] != Filler)
+        fail($sformatf("tile %04h word %0d is %08h after filler began at word %0d", packet_words[0][15:0], j,
+                       packet_words[j], filler_start));
+    if (filler_start < packet_fill && !packet_cut)
+      fail($sformatf("tile %04h has filler from word %0d, but no core reset cut it", packet_words[0][15:0],
+                     filler_start));
+    if (!last_seen)
+      fail($sformatf("tile %04h: word 257 without tlast", packet_words[0][15:0]));
+    else if (packet_fill != TileWords)
+      fail($sformatf("tile %04h: tlast on word %0d, expected on word 257", packet_words[0][15:0], packet_fill));
+
+    // Among tiles of one ID in flight, the one whose labels match is taken.
+    item = -1;
+    for (int i = 0; i < send_count; i++)
+      if (send_accepted[i] && !send_delivered[i] && send_id[i] == packet_words[0][15:0]
+          && label_mismatches(i, filler_start, 1'b0) == 0) begin
+        item = i;
+        break;
+      end
+    if (item < 0)
+      item = packet_item;
+
+    exact = 1'b0;
+    if (item < 0) begin
+      fail($sformatf("packet with header %08h matches no tile in flight", packet_words[0]));
+    end else begin
+      mismatches = label_mismatches(item, filler_start, 1'b1);
+      if (mismatches > 0)
+        fail($sformatf("tile %04h: %0d of %0d label words differ", send_id[item], mismatches, filler_start - 1));
+      exact = mismatches == 0 && filler_start == TileWords && packet_fill == TileWords && last_seen;
+      if (exact) begin
+        send_delivered[item] = 1'b1;
+        delivered_total++;
+        completion_cycles[completions] = core_cycles;
+        completions++;
+      end
+    end
+    if (filler_start < packet_fill)
+      cut_total++;
+
+    if (log_count < LogMax) begin
+      log_header[log_count] = packet_words[0];
+      log_item[log_count] = item;
+      log_filler[log_count] = filler_start < packet_fill ? filler_start : -1;
+      log_exact[log_count] = exact;
+      log_count++;
+    end
+  endfunction
+
+  function automatic void take_header(logic [31:0] header);
+    int item;
+    int epoch;
+
+    item = find_item(header[15:0]);
+    packet_item = item;
+    epoch = item >= 0 ? send_epoch[item] : core_resets;
+    dropped_reported += int'(header[30:24]);
+    malformed_reported[epoch] += int'(header[23:16]);
+    if (item >= 0 && send_malformed_before[item] > malformed_lower[epoch])
+      malformed_lower[epoch] = send_malformed_before[item];
+    if (header[31])
+      bit31_headers++;
+
+    // Bit 31 marks exactly the first header written after a core reset.
+    if (header[31]) begin
+      if (!flag_pending || $realtime < flag_notice - 4.0 * acc_period)
+        fail($sformatf("header %08h has bit 31 set, but no core reset came before it", header));
+      flag_pending = 1'b0;
+    end else if (flag_pending && !packet_cut && $realtime > flag_notice) begin
+      if (flag_required)
+        fail($sformatf("header %08h is the first after a core reset and has bit 31 clear", header));
+      flag_pending = 1'b0;
+    end
+  endfunction
+
+  function automatic void take_word(logic [31:0] data, logic last);
+    // After a core reset the open packet may take one more word from the FIFO, then only filler.
+    if (cut_pending && $realtime > cut_notice) begin
+      if (!packet_cut) begin
+        if (packet_fill == 0 && (data[31] || !flag_required)) begin
+          cut_pending = 1'b0;
+        end else begin
+          packet_cut = 1'b1;
+          packet_free_used = 1'b1;
+        end
+      end else if (data != Filler) begin
+        fail($sformatf("word %0d of tile %04h after a core reset is %08h, expected filler (or bit 31 on its header)",
+                       packet_fill, packet_words[0][15:0], data));
+      end
+    end
+
+    if (packet_fill == 0) begin
+      packet_header_time = $realtime;
+      packet_words[0] = data;
+      packet_fill = 1;
+      take_header(data);
+    end else begin
+      packet_words[packet_fill] = data;
+      packet_fill++;
+    end
+
+    if (last || packet_fill == TileWords) begin
+      if (packet_cut)
+        cut_pending = 1'b0;
+      judge_packet(last);
+      packet_fill = 0;
+      packet_item = -1;
+      packet_cut = 1'b0;
+      packet_free_used = 1'b0;
+    end
+  endfunction
+
+  always @(posedge acc_clk) begin
+    if (!acc_rst_n) begin
+      if (m_axis_tvalid)
+        fail("m_axis_tvalid is high while acc_rst_n is low");
+      acc_release_edges = 0;
+
+      // The accelerator shares this reset and forgets an open packet.
+      if (packet_fill > 0) begin
+        discarded_total++;
+        packet_fill = 0;
+        packet_item = -1;
+        packet_cut = 1'b0;
+        packet_free_used = 1'b0;
+      end
+      cut_pending = 1'b0;
+      if (flag_pending)
+        flag_required = 1'b0;
+      previous_valid = 1'b0;
+      acc_resets_seen = acc_resets;
+    end else begin
+      if (acc_release_edges < 2) begin
+        if (m_axis_tvalid)
+          fail($sformatf("m_axis_tvalid is high on edge %0d after acc_rst_n rose", acc_release_edges + 1));
+        acc_release_edges++;
+      end
+
+      if (previous_valid && !previous_ready && acc_resets_seen == acc_resets
+          && (!m_axis_tvalid || m_axis_tdata != previous_data || m_axis_tlast != previous_last))
+        fail($sformatf("m_axis changed an unaccepted word: %08h/%0b became valid %0b %08h/%0b", previous_data,
+                       previous_last, m_axis_tvalid, m_axis_tdata, m_axis_tlast));
+
+      if (monitor_core_resets != core_resets) begin
+        monitor_core_resets = core_resets;
+        flag_pending = 1'b1;
+        flag_required = !core_reset_overlap && !(acc_resets > 0 && acc_reset_at >= core_reset_at);
+        flag_notice = core_reset_at + 4.0 * acc_period;
+        cut_pending = flag_required;
+        cut_notice = flag_notice;
+      end
+      if (acc_resets_seen != acc_resets) begin
+        acc_resets_seen = acc_resets;
+        flag_required = 1'b0;
+      end
+
+      if (expect_quiet && m_axis_tvalid)
+        fail($sformatf("m_axis_tvalid with word %08h while no tile is in flight", m_axis_tdata));
+      if (m_axis_tvalid && m_axis_tready)
+        take_word(m_axis_tdata, m_axis_tlast);
+    end
+
+    previous_valid = m_axis_tvalid;
+    previous_ready = m_axis_tready;
+    previous_data = m_axis_tdata;
+    previous_last = m_axis_tlast;
+
+    // next ready
+    if (ready_low_left > 0)
+      ready_low_left--;
+    else if (ready_mode == 1 && $urandom_range(999) < 15) begin
+      case ($urandom_range(99)) inside
+        [0 : 84]: ready_low_left = 1 + $urandom_range(15);
+        [85 : 98]: ready_low_left = 16 + $urandom_range(184);
+        default: ready_low_left = 500 + $urandom_range(2500);
+      endcase
+    end
+    if (ready_hold || (ready_stop_at >= 0 && packet_fill >= ready_stop_at) || ready_low_left > 0)
+      m_axis_tready <= 1'b0;
+    else
+      m_axis_tready <= 1'b1;
+  end
+
+  // SEQUENCE HELPERS
+  task automatic wait_acc(int cycles);
+    repeat (cycles) @(posedge acc_clk);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_delivered(int target);
+    wait (delivered_total >= target);
+  endtask
+
+  // Places the next event at a fraction of the given clock's period after its rising edge.
+  task automatic align_core(real fraction);
+    @(posedge core_clk);
+    #(fraction * core_period + 0.013);
+  endtask
+
+  task automatic align_acc(real fraction);
+    @(posedge acc_clk);
+    #(acc_period * fraction + 0.011);
+  endtask
+
+  function automatic real random_fraction();
+    return real'($urandom_range(999)) / 1000.0;
+  endfunction
+
+  task automatic core_reset(real length);
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic acc_reset(real length);
+    acc_rst_n = 1'b0;
+    #(length);
+    acc_rst_n = 1'b1;
+  endtask
+
+  // Both resets with the acc_clk reset placed skew ns after the core_clk one (earlier when negative).
+  task automatic both_reset(real core_length, real acc_length, real skew);
+    fork
+      begin
+        if (skew < 0.0)
+          #(-skew);
+        core_rst_n = 1'b0;
+        #(core_length);
+        core_rst_n = 1'b1;
+      end
+      begin
+        if (skew > 0.0)
+          #(skew);
+        acc_rst_n = 1'b0;
+        #(acc_length);
+        acc_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  function automatic int open_tiles();
+    int count;
+    count = 0;
+    for (int i = 0; i < send_count; i++)
+      if (packet_kind[send_packet[i]] == KindTile && !send_delivered[i]
+          && !(send_accepted[i] && (send_epoch[i] < core_resets || send_acc_resets[i] < acc_resets)))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int doubtful_tiles();
+    int count;
+    count = 0;
+    for (int i = 0; i < send_count; i++)
+      if (packet_kind[send_packet[i]] == KindTile && send_accepted[i] && !send_delivered[i]
+          && send_epoch[i] == core_resets && send_acc_resets[i] < acc_resets)
+        count++;
+    return count;
+  endfunction
+
+  // Waits until every tile that must arrive has arrived. A tile that an acc_clk reset may have dropped
+  // is waited for over a long quiet period, because it may still wait in a slice.
+  task automatic wait_settled();
+    int quiet;
+    wait (drive_item == send_count);
+    while (open_tiles() > 0)
+      @(posedge acc_clk);
+    quiet = doubtful_tiles() > 0 ? 12000 : 400;
+    for (int i = 0; i < quiet; i++) begin
+      @(posedge acc_clk);
+      if (m_axis_tvalid || packet_fill > 0)
+        i = 0;
+    end
+  endtask
+
+  // Checks the packet logged at index entry: its tile, where filler starts, and its header fields.
+  task automatic expect_log(int entry, int item, int filler, int bit31, int dropped, int malformed, string what);
+    wait (log_count > entry);
+    if (item >= 0 && log_item[entry] != item)
+      fail($sformatf("%s: packet of tile %04h, expected tile %04h", what, log_header[entry][15:0],
+                     item >= 0 ? send_id[item] : 16'hFFFF));
+    if (log_filler[entry] != filler)
+      fail($sformatf("%s: filler from word %0d, expected %0d", what, log_filler[entry], filler));
+    if (bit31 >= 0 && int'(log_header[entry][31]) != bit31)
+      fail($sformatf("%s: header %08h, bit 31 expected %0d", what, log_header[entry], bit31));
+    if (dropped >= 0 && int'(log_header[entry][30:24]) != dropped)
+      fail($sformatf("%s: header %08h reports %0d dropped, expected %0d", what, log_header[entry],
+                     log_header[entry][30:24], dropped));
+    if (malformed >= 0 && int'(log_header[entry][23:16]) != malformed)
+      fail($sformatf("%s: header %08h reports %0d malformed, expected %0d", what, log_header[entry],
+                     log_header[entry][23:16], malformed));
+  endtask
+
+  // RUNS
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    acc_rst_n = 1'b0;
+    #(150.0 + 20.0 * random_fraction());
+    acc_rst_n = 1'b1;
+    #(30.0 * random_fraction());
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic run_case();
+    queue_case();
+    wait_settled();
+  endtask
+
+  task automatic run_workload();
+    longint span;
+    int tiles_between;
+    queue_case();
+    wait_settled();
+    if (completions < 6) begin
+      fail($sformatf("workload: %0d completions, too few for the figure", completions));
+      return;
+    end
+    span = completion_cycles[completions - 1] - completion_cycles[4];
+    tiles_between = completions - 5;
+    $display("workload: %0d tiles, completion 5 at core cycle %0d, completion %0d at core cycle %0d", completions,
+             completion_cycles[4], completions, completion_cycles[completions - 1]);
+    $display("FIGURE tile_cycles %0d", (4 * span + tiles_between / 2) / tiles_between);
+  endtask
+
+  task automatic run_stalls();
+    gap_percent = 8;
+    gap_longest = 60;
+    ready_mode = 1;
+    queue_case();
+    wait_settled();
+  endtask
+
+  task automatic run_core_reset();
+    int held_words;
+    int held_item;
+    int mark;
+    int cut;
+
+    // A core reset while m_axis is stalled in mid-packet: the packet ends in filler, the next header has bit 31.
+    queue_tiles(8);
+    wait_delivered(2);
+    wait (packet_fill >= 100);
+    ready_hold = 1'b1;
+    wait_acc(3);
+    held_words = packet_fill;
+    held_item = packet_item;
+    mark = log_count;
+    wait_acc(40);
+    align_acc(random_fraction());
+    cut = drive_word != 0;
+    fork
+      core_reset(100.0);
+      begin
+        #1.0;
+        queue_tiles(3);
+      end
+    join
+    #(200.0 * random_fraction());
+    ready_hold = 1'b0;
+    expect_log(mark, held_item, held_words + 1, 0, -1, -1, "packet stalled at a core reset");
+    expect_log(mark + 1, -1, -1, 1, 0, cut, "first packet after a core reset");
+
+    // Core resets in mid-traffic under random backpressure, each at the minimum length.
+    ready_mode = 1;
+    for (int round = 0; round < 2; round++) begin
+      wait_core(500 + $urandom_range(4000));
+      align_core(random_fraction());
+      mark = send_count;
+      fork
+        core_reset(100.0);
+        begin
+          #1.0;
+          queue_tiles(3);
+        end
+      join
+      wait_any_delivered(mark, 3);
+    end
+
+    ready_mode = 0;
+    queue_tiles(2);
+    wait_settled();
+  endtask
+
+  task automatic run_acc_reset();
+    int mark;
+    int first;
+
+    // The last word waits in the m_axis register, then a finished tile's tail waits in the FIFO, then the
+    // collector is stopped in mid-tile. Each lost tile is reported once in the next header.
+    for (int scene = 0; scene < 3; scene++) begin
+      first = send_count;
+      queue_tiles(1);
+      ready_stop_at = scene == 0 ? 256 : scene == 1 ? 245 : 100;
+      wait (packet_fill >= ready_stop_at && packet_item == first);
+      wait_acc(scene == 0 ? 30 : 300);
+      mark = log_count;
+      align_acc(random_fraction());
+      fork
+        acc_reset(100.0);
+        begin
+          #50.0;
+          ready_stop_at = -1;
+        end
+      join
+      queue_tiles(1);
+      expect_log(mark, first + 1, -1, 0, 1, 0, $sformatf("first packet after acc_clk reset %0d", scene + 1));
+    end
+
+    // Resets in mid-traffic with tiles waiting in the slices.
+    ready_mode = 1;
+    queue_tiles(6);
+    for (int round = 0; round < 2; round++) begin
+      wait_delivered(delivered_total + 1);
+      wait_acc(50 + $urandom_range(1500));
+      align_acc(random_fraction());
+      mark = send_count;
+      fork
+        acc_reset(100.0);
+        begin
+          #1.0;
+          queue_tiles(2);
+        end
+      join
+      wait_any_delivered(mark, 2);
+    end
+
+    ready_mode = 0;
+    queue_tiles(2);
+    wait_settled();
+  endtask
+
+  task automatic run_both_reset();
+    real skew [3];
+    int mark;
+
+    skew[0] = 5.0 + 30.0 * random_fraction();
+    skew[1] = -5.0 - 30.0 * random_fraction();
+    skew[2] = 0.0;
+    ready_mode = 1;
+    queue_tiles(8);
+    mark = 0;
+    for (int round = 0; round < 3; round++) begin
+      wait_any_delivered(mark, send_count - mark);
+      wait_acc(20 + $urandom_range(300));
+      align_core(random_fraction());
+      mark = send_count;
+      fork
+        both_reset(100.0 + 20.0 * round, 100.0, skew[round]);
+        begin
+          #1.0;
+          queue_tiles(3);
+        end
+      join
+    end
+
+    ready_mode = 0;
+    queue_tiles(2);
+    wait_settled();
+  endtask
+
+  // Minimum-length resets of each kind, their edges stepped across the other domain's clock cycle.
+  task automatic run_reset_sweep();
+    int mark;
+    int kind;
+    real fraction;
+
+    queue_tiles(4);
+    wait_delivered(1);
+    for (int round = 0; round < 9; round++) begin
+      kind = round % 3;
+      fraction = (real'(round / 3) + random_fraction()) / 3.0;
+      mark = send_count;
+      if (kind == 1)
+        align_core(fraction);
+      else
+        align_acc(fraction);
+      fork
+        begin
+          if (kind == 0)
+            core_reset(100.0);
+          else if (kind == 1)
+            acc_reset(100.0);
+          else
+            both_reset(100.0, 100.0, 0.0);
+        end
+        begin
+          #1.0;
+          queue_tiles(2);
+        end
+      join
+      wait_any_delivered(mark, 2);
+      wait_core($urandom_range(2000));
+    end
+    queue_tiles(2);
+    wait_settled();
+  endtask
+
+  // Nothing may leave m_axis after a reset when no tile is in flight.
+  task automatic run_phantom();
+    int mark;
+
+    queue_tiles(3);
+    wait_settled();
+    for (int kind = 0; kind < 3; kind++) begin
+      wait_acc(300);
+      expect_quiet = 1'b1;
+      if (kind == 1)
+        align_core(random_fraction());
+      else
+        align_acc(random_fraction());
+      if (kind == 0)
+        core_reset(100.0);
+      else if (kind == 1)
+        acc_reset(100.0);
+      else
+        both_reset(100.0, 100.0, 10.0 * random_fraction());
+      wait_acc(3000);
+      expect_quiet = 1'b0;
+      mark = log_count;
+      queue_tiles(1);
+      expect_log(mark, send_count - 1, -1, kind == 0 ? 1 : kind == 1 ? 0 : -1, 0, 0,
+                 $sformatf("first packet after reset kind %0d with no tile in flight", kind));
+    end
+    wait_settled();
+  endtask
+
+  // FINAL ACCOUNTING
+  task automatic final_checks();
+    int lost_core;
+    int lost_acc;
+
+    lost_core = 0;
+    lost_acc = 0;
+    for (int i = 0; i < send_count; i++) begin
+      if (packet_kind[send_packet[i]] != KindTile)
+        continue;
+      if (!send_accepted[i])
+        fail($sformatf("tile %04h was never accepted on s_axis", send_id[i]));
+      else if (!send_delivered[i]) begin
+        if (send_epoch[i] < core_resets)
+          lost_core++;
+        else if (send_acc_resets[i] < acc_resets)
+          lost_acc++;
+        else
+          fail($sformatf("tile %04h was accepted at %t and never delivered", send_id[i],
+                         send_accept_time[i]));
+      end
+    end
+    if (drive_item != send_count)
+      fail($sformatf("s_axis took %0d of %0d packets", drive_item, send_count));
+    if (packet_fill != 0)
+      fail($sformatf("an m_axis packet of %0d words is still open", packet_fill));
+    if (flag_pending && flag_required)
+      fail("no header with bit 31 followed the last core reset");
+
+    // Tiles lost to an acc_clk reset alone must be reported; a core_clk reset may lose tiles silently.
+    if (dropped_reported < lost_acc || dropped_reported > lost_acc + lost_core)
+      fail($sformatf("headers report %0d dropped tiles; %0d were lost to acc_clk resets and %0d to core_clk resets",
+                     dropped_reported, lost_acc, lost_core));
+
+    for (int epoch = 1; epoch <= core_resets; epoch++) begin
+      if (malformed_reported[epoch] > malformed_sent[epoch])
+        fail($sformatf("headers of reset epoch %0d report %0d malformed packets, %0d were sent", epoch,
+                       malformed_reported[epoch], malformed_sent[epoch]));
+      if (epoch_acc_resets[epoch] == 0 && malformed_reported[epoch] < malformed_lower[epoch])
+        fail($sformatf("headers of reset epoch %0d report %0d malformed packets, at least %0d came before them",
+                       epoch, malformed_reported[epoch], malformed_lower[epoch]));
+    end
+
+    $display("summary: %0d tiles sent, %0d delivered, %0d cut by a core reset, %0d discarded by an acc reset",
+             tiles_queued, delivered_total, cut_total, discarded_total);
+    $display("summary: lost %0d to core resets, %0d to acc resets; headers report %0d dropped, %0d with bit 31",
+             lost_core, lost_acc, dropped_reported, bit31_headers);
+    $display("summary: %0d core resets, %0d acc resets (power-up included in core), %0d core cycles", core_resets,
+             acc_resets, core_cycles);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    wait (setup_done);
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s still busy after %0.0f us", test_name, watchdog_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    int unused;
+
+    $timeformat(-9, 3, " ns", 0);
+    for (int i = 0; i < EpochMax; i++) begin
+      malformed_sent[i] = 0;
+      malformed_reported[i] = 0;
+      malformed_lower[i] = 0;
+      epoch_acc_resets[i] = 0;
+    end
+    unused = $value$plusargs("test=%s", test_name);
+    unused = $value$plusargs("seed=%d", seed);
+    unused = $value$plusargs("period_ns=%f", core_period);
+    if (!$value$plusargs("case=%s", case_name))
+      case (test_name)
+        "stalls": case_name = "workload";
+        "core_reset", "acc_reset", "both_reset", "reset_sweep", "phantom": case_name = "resets";
+        default: case_name = test_name;
+      endcase
+    unused = $urandom(seed);
+    core_phase = 0.5 + random_fraction() * core_period;
+    acc_phase = 0.5 + random_fraction() * acc_period;
+    $display("run %s, case %s, seed %0d, core_clk %0.3f ns, acc_clk %0.3f ns", test_name, case_name, seed,
+             core_period, acc_period);
+
+    load_case();
+    if (case_tiles == 0)
+      fail($sformatf("case %s has no tile", case_name));
+    if (errors > 0) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    case (test_name)
+      "stalls": watchdog_us = 3000.0;
+      "reset_sweep": watchdog_us = 2500.0;
+      default: watchdog_us = 1500.0;
+    endcase
+    setup_done = 1'b1;
+    power_up();
+
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "core_reset": run_core_reset();
+      "acc_reset": run_acc_reset();
+      "both_reset": run_both_reset();
+      "reset_sweep": run_reset_sweep();
+      "phantom": run_phantom();
+      "config", "malformed", "patterns", "extremes": run_case();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    final_checks();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
