@@ -260,9 +260,11 @@ Each tile gives one packet of 257 words on m_axis: a header, then 256 label word
    * - 30:24
      - tiles dropped since the previous header, saturating at 127
    * - 31
-     - set on the first header after a ``core_clk`` reset
+     - set on the first header accepted after a ``core_clk`` reset, power-up included
 
 Tiles leave in the order in which their slices finish. Where two slices finish in one cycle the lower slice number goes first. The order of tiles on m_axis is therefore not the order in which they arrived, and users match tiles by ID.
+
+Counts that were due in a header discarded by a FIFO flush are carried into the next header that leaves.
 
 A filler label word is ``0xFFFFFFFF``. It appears only in a packet that a ``core_clk`` reset cut (see below).
 
@@ -301,9 +303,9 @@ Reset of ``core_clk`` alone
 Reset of ``acc_clk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Every ``acc_clk`` register clears, and ``m_axis_tvalid`` falls (the accelerator shares this reset).
+- Every ``acc_clk`` register of the m_axis side clears, and ``m_axis_tvalid`` falls (the accelerator shares this reset). The FIFO read pointer, the counts carried into the next header and the bit-31 flag are kept, because only both resets together clear them.
 - The FIFO is emptied. Each ``tlast`` among the discarded words, the one held in the m_axis register included, adds one to the dropped count.
-- The collector discards the tile it is writing through that tile's last word, and counts it as dropped. It writes no FIFO word until the FIFO has been emptied.
+- The collector discards the tile that it has granted, whether or not any of its words were written, through that tile's last word, and counts it as dropped. It writes no FIFO word until the FIFO has been emptied.
 - Tiles in the slices wait and are sent afterwards. Nothing on s_axis changes.
 
 A tile counts as delivered only when m_axis has accepted its ``tlast``.
@@ -410,7 +412,7 @@ A header beat to a slice that holds no tile credit does not happen.
 Label stream
 ~~~~~~~~~~~~
 
-When the absorb pass is finished the slice raises ``l_request``. The collector grants one slice at a time: the one whose request came first, the lower slice number among requests that rose in one cycle. It gives that slice 8 credits at once, and one more with each beat received.
+When the absorb pass is finished the slice raises ``l_request``. The collector grants one slice at a time: the one whose request came first, the lower slice number among requests that rose in one cycle. It gives that slice up to 8 credits, one pulse a cycle, then one more with each beat received, so at most 8 are outstanding and exactly 257 are given for a tile. A credit is given only while the FIFO has room for every beat that can still arrive.
 The slice then sends 257 beats: a header beat with the tile ID in bits 15:0, then the 256 label words in the output format, ``l_last`` on the last.
 ``l_request`` falls with the header beat. ``t_done`` pulses after the last beat.
 

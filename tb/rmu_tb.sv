@@ -395,6 +395,7 @@ module rmu_tb;
   logic    flag_required = 1'b0;
   realtime flag_notice = 0.0;
   logic    cut_pending = 1'b0;
+  logic    cut_checked = 1'b0;
   realtime cut_notice = 0.0;
 
   int      acc_release_edges = 2;
@@ -606,7 +607,15 @@ module rmu_tb;
         flag_required = !core_reset_overlap && !(acc_resets > 0 && acc_reset_at >= core_reset_at);
         flag_notice = core_reset_at + 4.0 * acc_period;
         cut_pending = flag_required;
+        cut_checked = 1'b0;
         cut_notice = flag_notice;
+      end
+
+      // Only a packet open when the reset has been seen may be completed with filler.
+      if (cut_pending && !cut_checked && $realtime > cut_notice) begin
+        cut_checked = 1'b1;
+        if (packet_fill == 0 && !m_axis_tvalid)
+          cut_pending = 1'b0;
       end
       if (acc_resets_seen != acc_resets) begin
         acc_resets_seen = acc_resets;
@@ -1063,7 +1072,7 @@ module rmu_tb;
     if (!$value$plusargs("case=%s", case_name))
       case (test_name)
         "stalls": case_name = "workload";
-        "core_reset", "acc_reset", "both_reset", "reset_sweep", "phantom": case_name = "resets";
+        "core_reset", "acc_reset", "both_reset", "both_resets", "reset_sweep", "phantom": case_name = "resets";
         default: case_name = test_name;
       endcase
     unused = $urandom(seed);
@@ -1093,7 +1102,7 @@ module rmu_tb;
       "stalls": run_stalls();
       "core_reset": run_core_reset();
       "acc_reset": run_acc_reset();
-      "both_reset": run_both_reset();
+      "both_reset", "both_resets": run_both_reset();
       "reset_sweep": run_reset_sweep();
       "phantom": run_phantom();
       "config", "malformed", "patterns", "extremes": run_case();

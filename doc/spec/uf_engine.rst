@@ -377,12 +377,112 @@ Where requests meet
 Model check
 -----------
 
-To be completed with the model results.
+Two Rumur models check the slot pipeline before the RTL (``make -C model/murphi``, 4 threads).
+They use the RTL's cycle structure: arbitration, input register, macro, data register, forwarding in the cycle of use, the pending-write table with its hold window, the broadcast registers, the head stall and the threshold pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - checks
+     - result
+   * - ``union.m``
+     - 4 nodes (2 a bank), 2 slots, 5 edges of free ends and free arrival times, 3 table entries, 3 threshold stages
+     - at every commit the head's roots, sizes and ranks equal the newest node words and the sequential union-find's decision; commits in edge order; the newest node words always form a forest of the committed partition with correct sizes; final bank contents; deadlock
+     - 4,594,663 states, no error, 89 s
+   * - ``readout.m``
+     - every forest of 5 nodes, 3 slots, 3 table entries
+     - every retired label equals the lowest index of the region; retirement in index order; every run can finish
+     - 703,765 states, no error, 16 s
+
+The merge rule is abstracted.
+Each edge carries a free accept bit, used by the engine and by the sequential reference alike, and a free "slow" bit, which stalls the commit while a root of the head has ``pending`` set.
+That covers every merge outcome and every wait for the threshold pipeline without the arithmetic.
+Deadlock is found by Rumur's stuttering check, since apart from the bounded arrivals the pipeline is deterministic and a stuck pipeline ends in a state that only leads to itself.
+
+Left out, with the reason:
+
+- the sort banks, the fetch queue and the reject writes, which share no state with the node words (free arrival times cover every fetch timing);
+- the flatten and absorb passes, which run the same pipeline with other commit rules, and init;
+- label packing and credits;
+- 8 table entries (3 are modeled, and the full table is reached) and rank saturation at 15 (modeled at 3).
+
+What the models decided
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rule below was removed in turn from the model, and each removal fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - failure
+     - so the design
+   * - no forwarding from the table
+     - stale root at commit: a read of a loser sampled before its write returns it as a root (R2)
+     - forwards every returning read
+   * - hold of 1 cycle after the grant
+     - stale size at commit: a read sampled in the cycle of the grant misses the entry
+     - keeps an entry through cycle 2 of its write
+   * - no head stall on the broadcast
+     - stale root at commit: the head commits on a root that the previous commit just replaced
+     - stalls the head for that cycle
+   * - broadcast not applied to found lanes
+     - stale root at commit
+     - updates found lanes from the broadcast
+   * - table takes the threshold one cycle after the broadcast register
+     - deadlock: a read returning in that cycle gets ``pending`` from the table and misses the broadcast, so the head waits for ever
+     - writes the table entry and the broadcast register at the same edge
+   * - readout without the label broadcast, the head stall or forwarding
+     - a later node of the region retires with its own index (R3)
+     - uses all three
+
+One entry per node, updated in place, was chosen before the model: with two entries for one node the forwarding would need an age order.
 
 Directed tests
 --------------
 
-To be completed with the model results.
+Each failure above becomes an engine-level test.
+The edges are listed in sorted order as ``edge ID (weight)``, with ID ``4 * index + direction``.
+Every edge not listed has weight 63, ``k = 0`` so that ``T(w, n) = 8w`` and every weight-63 edge is rejected, and ``min_size = 1`` so that nothing is absorbed, unless stated.
+Each runs at ``UF_SLOTS`` 4, 8 and 16, and the labels are compared with the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - edges
+     - expected regions
+     - covers
+   * - forwarding
+     - 1 (0), 7 (0), 0 (0)
+     - {0, 1, 32}
+     - R2, forwarding
+   * - broadcast
+     - 0 (0), 5 (0), 2 (0)
+     - {0, 1, 33}
+     - broadcast, head stall
+   * - loser chain
+     - the 31 E edges of row 0 (IDs 0, 4, ..., 120) at weight 0
+     - row 0 is one region
+     - hold window
+   * - flat tile
+     - every edge at weight 0, any ``k``
+     - one region, label 0 everywhere
+     - hold window, table full, chains at one weight
+   * - threshold race
+     - ``k = 4095``; the E edges of even pixels of row 0 (IDs 0, 8, ..., 120) at weight 0, then the S edges of row 0 (IDs 1, 5, ..., 125) at weight 1
+     - from the reference model; the run must finish
+     - threshold broadcast
+   * - label race
+     - 5 (0), 0 (0)
+     - {0, 1, 33} with root 1, label 0
+     - R3
+   * - absorb all
+     - any tile with ``min_size = 513``
+     - one region, label 0 everywhere
+     - absorb
 
 Measured cycles
 ---------------

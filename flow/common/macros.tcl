@@ -39,7 +39,7 @@ foreach edge {north south} {
 
   foreach inst $insts x $xs {
     set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-    place_macro -macro_name [$inst getName] -orientation $orientation \
+    place_macro -macro_name [$inst getName] -orientation $orientation -exact \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }

@@ -34,7 +34,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/common/routing_layers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/common/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/common/rows.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/common/pdn_jumpers.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/common/post_pdn.tcl
 export MAX_ROUTING_LAYER = Metal5
 export MIN_ROUTING_LAYER = Metal2
 

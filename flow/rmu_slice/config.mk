@@ -13,9 +13,9 @@ export MACRO_NAMES = RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm
 
 # FLOORPLAN
 # Sizes are derived in the floorplan specification. The core's lower edge sits
-# half a Metal5 track off the reserved pattern (10.71 = 5 x 2.1 + 0.21).
+# half a Metal5 track off the reserved pattern once row_offset.tcl has run.
 export DIE_AREA = 0 0 1160.16 924.0
-export CORE_AREA = 9.6 10.71 1150.56 910.35
+export CORE_AREA = 9.6 11.34 1150.56 910.98
 export RESERVED_ORIGIN_Y = 56.7
 export PIN_LAYER = Metal4
 export PIN_PITCH = 1.92

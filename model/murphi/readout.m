@@ -142,7 +142,7 @@ end;
 
 -- START
 
--- Any parent function; nodes on a cycle become roots, so every forest of four nodes is reached.
+-- Any parent function; nodes on a cycle become roots, so every forest of five nodes is reached.
 ruleset p0: node_t; p1: node_t; p2: node_t; p3: node_t; p4: node_t do
 startstate "forest"
   m.memory[0].parent := p0;

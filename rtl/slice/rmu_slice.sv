@@ -47,9 +47,12 @@ module rmu_slice #(
   logic             engine_owns_banks;
 
   logic             beat_valid;
-  logic [27:0]      beat_data;
+  logic [3:0]       beat_edge_valid;
   logic [3:0][5:0]  beat_weights;
-  logic [3:0][10:0] offsets;
+  logic             step;
+  logic [1:0]       step_edge_valid;
+  logic [1:0][5:0]  step_weights;
+  logic [1:0][10:0] offsets;
   logic [10:0]      split;
   logic [10:0]      edge_count;
 
@@ -131,14 +134,22 @@ module rmu_slice #(
   );
 
   // HISTOGRAM AND OFFSETS
-  // Pass-1 beats count straight from the receive flops, pass-2 beats at the moment they leave
-  // the input buffer.
-  assign beat_valid = pass1_valid | pop;
-  assign beat_data  = scatter_enable ? head_data : in_data;
-
+  // Pass-1 beats count straight from the receive flops. In pass 2 the scatter presents two
+  // edges a step in slots 0 and 1 and the histogram moves their offsets on at once.
   always_comb begin
-    for (int e = 0; e < 4; e++)
-      beat_weights[e] = beat_data[6*e +: 6];
+    if (scatter_enable) begin
+      beat_valid      = step;
+      beat_edge_valid = {2'b00, step_edge_valid};
+      beat_weights[0] = step_weights[0];
+      beat_weights[1] = step_weights[1];
+      beat_weights[2] = 6'd0;
+      beat_weights[3] = 6'd0;
+    end else begin
+      beat_valid      = pass1_valid;
+      beat_edge_valid = in_data[27:24];
+      for (int e = 0; e < 4; e++)
+        beat_weights[e] = in_data[6*e +: 6];
+    end
   end
 
   slice_histogram u_histogram (
@@ -147,7 +158,7 @@ module rmu_slice #(
     .scan_en         (scan_en),
     .clear           (tile_clear),
     .beat_valid      (beat_valid),
-    .beat_edge_valid (beat_data[27:24]),
+    .beat_edge_valid (beat_edge_valid),
     .beat_weights    (beat_weights),
     .prefix_enable   (prefix_enable),
     .prefix_last     (prefix_last),
@@ -164,8 +175,11 @@ module rmu_slice #(
     .enable          (scatter_enable),
     .head_valid      (head_valid),
     .head_data       (head_data),
-    .offsets         (offsets),
     .pop             (pop),
+    .step            (step),
+    .step_edge_valid (step_edge_valid),
+    .step_weights    (step_weights),
+    .offsets         (offsets),
     .bank_enable     (front_bank_enable),
     .bank_address    (front_bank_address),
     .bank_data       (front_bank_data),

@@ -35,8 +35,10 @@ module slice_control (
   } phase_t;
 
   phase_t     phase;
+  phase_t     next_phase;
   logic [8:0] pass1_count;
   logic       header_b;
+  logic       front_busy;
 
   // BEAT DECODE
   assign tile_clear  = in_valid && in_type == TYPE_HEADER_A && phase == IDLE;
@@ -44,52 +46,64 @@ module slice_control (
   assign pass1_valid = in_valid && in_type == TYPE_PASS1;
 
   // PHASE
+  always_comb begin
+    next_phase = phase;
+    case (phase)
+      IDLE: begin
+        if (tile_clear)
+          next_phase = HEADER;
+      end
+      HEADER: begin
+        if (header_b)
+          next_phase = HISTOGRAM;
+      end
+      HISTOGRAM: begin
+        if (pass1_valid && pass1_count == 9'd511)
+          next_phase = PREFIX;
+      end
+      PREFIX: begin
+        if (prefix_last)
+          next_phase = SCATTER;
+      end
+      SCATTER: begin
+        if (scatter_drained)
+          next_phase = ENGINE;
+      end
+      ENGINE: begin
+        if (engine_done)
+          next_phase = IDLE;
+      end
+      default: begin
+        next_phase = IDLE;
+      end
+    endcase
+  end
+
+  // The phase flags are registered on their own because they select the next state of
+  // every bucket and of the input to the histogram.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase       <= IDLE;
-      pass1_count <= 9'd0;
-      tile_start  <= 1'b0;
-      sort_done   <= 1'b0;
+      phase             <= IDLE;
+      prefix_enable     <= 1'b0;
+      scatter_enable    <= 1'b0;
+      engine_owns_banks <= 1'b0;
+      front_busy        <= 1'b0;
+      pass1_count       <= 9'd0;
+      tile_start        <= 1'b0;
+      sort_done         <= 1'b0;
     end else begin
-      tile_start <= header_b;
-      sort_done  <= 1'b0;
+      phase             <= next_phase;
+      prefix_enable     <= next_phase == PREFIX;
+      scatter_enable    <= next_phase == SCATTER;
+      engine_owns_banks <= next_phase == ENGINE;
+      front_busy        <= next_phase != IDLE && next_phase != ENGINE;
+      tile_start        <= header_b;
+      sort_done         <= phase == SCATTER && scatter_drained;
 
       if (tile_clear)
         pass1_count <= 9'd0;
       else if (pass1_valid)
         pass1_count <= pass1_count + 9'd1;
-
-      case (phase)
-        IDLE: begin
-          if (tile_clear)
-            phase <= HEADER;
-        end
-        HEADER: begin
-          if (header_b)
-            phase <= HISTOGRAM;
-        end
-        HISTOGRAM: begin
-          if (pass1_valid && pass1_count == 9'd511)
-            phase <= PREFIX;
-        end
-        PREFIX: begin
-          if (prefix_last)
-            phase <= SCATTER;
-        end
-        SCATTER: begin
-          if (scatter_drained) begin
-            phase     <= ENGINE;
-            sort_done <= 1'b1;
-          end
-        end
-        ENGINE: begin
-          if (engine_done)
-            phase <= IDLE;
-        end
-        default: begin
-          phase <= IDLE;
-        end
-      endcase
     end
   end
 
@@ -109,10 +123,6 @@ module slice_control (
     end
   end
 
-  // PHASE OUTPUTS
-  assign prefix_enable     = phase == PREFIX;
-  assign scatter_enable    = phase == SCATTER;
-  assign engine_owns_banks = phase == ENGINE;
-  assign front_enable      = (phase != IDLE && phase != ENGINE) || in_valid;
+  assign front_enable = front_busy || in_valid;
 
 endmodule

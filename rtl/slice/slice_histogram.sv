@@ -9,7 +9,7 @@ module slice_histogram (
   input  logic [3:0][5:0]  beat_weights,
   input  logic             prefix_enable,
   output logic             prefix_last,
-  output logic [3:0][10:0] offsets,
+  output logic [1:0][10:0] offsets,
   output logic [10:0]      split,
   output logic [10:0]      edge_count
 );
@@ -80,9 +80,8 @@ module slice_histogram (
   assign prefix_last = prefix_enable && prefix_step == 6'd63;
 
   // OFFSET READ
-  always_comb begin
-    for (int e = 0; e < 4; e++)
-      offsets[e] = bucket[beat_weights[e]];
-  end
+  // Pass 2 presents two edges a cycle in edge slots 0 and 1, so two read ports are enough.
+  assign offsets[0] = bucket[beat_weights[0]];
+  assign offsets[1] = bucket[beat_weights[1]];
 
 endmodule

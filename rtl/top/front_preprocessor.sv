@@ -45,6 +45,7 @@ module front_preprocessor (
   typedef struct packed {
     logic      read;      // carries an apron pixel
     logic      buffer;
+    logic      last;      // last read of pass 2, frees the buffer
     logic      shift;     // moves the smoothed row
     beat_tag_t beat;
   } slot_t;
@@ -116,13 +117,11 @@ module front_preprocessor (
     end
   end
 
-  assign tile_start     = advance & frame_end & start_ready;
-  assign tile_buffer    = next_buffer;
-  assign release_valid  = advance & frame == PASS2 & position == LAST_POSITION;
-  assign release_buffer = frame_buffer;
-  assign read_enable    = advance & reading;
-  assign read_buffer    = frame_buffer;
-  assign read_address   = position;
+  assign tile_start   = advance & frame_end & start_ready;
+  assign tile_buffer  = next_buffer;
+  assign read_enable  = advance & reading;
+  assign read_buffer  = frame_buffer;
+  assign read_address = position;
 
   // SLOT EVENTS
   // Beat (x, y) leaves with the arrival of smoothed pixel (x+1, y+1). Beat (31, y) takes the
@@ -145,9 +144,10 @@ module front_preprocessor (
   assign tail_beat   = tail_corner | tail_row;
 
   always_comb begin
-    slot_issue.read     = reading;
-    slot_issue.buffer   = frame_buffer;
-    slot_issue.shift    = arrival | tail_shift;
+    slot_issue.read          = reading;
+    slot_issue.buffer        = frame_buffer;
+    slot_issue.last          = frame == PASS2 & position == LAST_POSITION;
+    slot_issue.shift         = arrival | tail_shift;
     slot_issue.beat.valid    = inner_beat | corner_beat | tail_beat;
     slot_issue.beat.pass2    = tail_beat ? tail_pass2 : frame == PASS2;
     slot_issue.beat.slice    = tail_beat ? tail_slice : frame_slice;
@@ -193,6 +193,11 @@ module front_preprocessor (
 
   assign capture_enable[0] = advance & slot_fetch.read & ~slot_fetch.buffer;
   assign capture_enable[1] = advance & slot_fetch.read & slot_fetch.buffer;
+
+  // The buffer is freed when its last word is captured rather than when it is read, so the
+  // receiver never writes a bank whose read word still waits at the macro output.
+  assign release_valid  = advance & slot_fetch.last;
+  assign release_buffer = slot_fetch.buffer;
 
   // CLOCK GATES
   logic busy;
@@ -241,8 +246,8 @@ module front_preprocessor (
   end
 
   // GAIN PRODUCTS
-  // The 8x8 product is split at the gain nibble: (value * gain) >> 4 is exactly
-  // ((value * gain[3:0]) >> 4) + value * gain[7:4].
+  // The 8x8 product is split at the gain nibble to halve the multiplier depth. The split is
+  // exact, because (value * gain) >> 4 equals ((value * gain[3:0]) >> 4) + value * gain[7:4].
   logic [23:0] pixel;
   logic [23:0] gains;
   logic [23:0] product_low_next;
@@ -356,13 +361,13 @@ module front_preprocessor (
 
   assign neighbour = {smooth_row[1], smooth, smooth_row[0], smooth_row[31]};
 
-  for (genvar lane = 0; lane < 12; lane++) begin : g_difference
+  for (genvar term = 0; term < 12; term++) begin : g_difference
     logic [7:0] own;
     logic [7:0] other;
 
-    assign own   = row_out[8*(lane%3) +: 8];
-    assign other = neighbour[8*lane +: 8];
-    assign difference_next[8*lane +: 8] = (own >= other) ? own - other : other - own;
+    assign own   = row_out[8*(term%3) +: 8];
+    assign other = neighbour[8*term +: 8];
+    assign difference_next[8*term +: 8] = (own >= other) ? own - other : other - own;
   end
 
   always_ff @(posedge datapath_clk)

@@ -1,31 +1,31 @@
 // Input packet parser with the configuration sets and the tile buffer bookkeeping.
 module front_receiver (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic [31:0]     s_axis_tdata,
-  input  logic            s_axis_tvalid,
-  output logic            s_axis_tready,
-  input  logic            s_axis_tlast,
-  output logic            write_valid,
-  output logic            write_buffer,
-  output logic [9:0]      write_address,
-  output logic [23:0]     write_data,
-  output logic [1:0]      buffer_full,
-  input  logic            release_valid,
-  input  logic            release_buffer,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [31:0]      s_axis_tdata,
+  input  logic             s_axis_tvalid,
+  output logic             s_axis_tready,
+  input  logic             s_axis_tlast,
+  output logic             write_valid,
+  output logic             write_buffer,
+  output logic [9:0]       write_address,
+  output logic [23:0]      write_data,
+  output logic [1:0]       buffer_full,
+  input  logic             release_valid,
+  input  logic             release_buffer,
   output logic [1:0][15:0] buffer_tile_id,
   output logic [1:0][11:0] buffer_k,
   output logic [1:0][9:0]  buffer_min_size,
   output logic [1:0][23:0] buffer_gains,   // {red, green, blue}, 4.4 fixed point
-  output logic            malformed_pulse
+  output logic             malformed_pulse
 );
 
-  localparam logic [7:0]  TILE_TYPE        = 8'hA5;
-  localparam logic [7:0]  CONFIG_TYPE      = 8'hC3;
-  localparam logic [9:0]  LAST_PIXEL       = 10'd611;
-  localparam logic [11:0] RESET_K          = 12'd256;
-  localparam logic [9:0]  RESET_MIN_SIZE   = 10'd8;
-  localparam logic [23:0] RESET_GAINS      = {3{8'd16}};
+  localparam logic [7:0]  TILE_TYPE      = 8'hA5;
+  localparam logic [7:0]  CONFIG_TYPE    = 8'hC3;
+  localparam logic [9:0]  LAST_PIXEL     = 10'd611;
+  localparam logic [11:0] RESET_K        = 12'd256;
+  localparam logic [9:0]  RESET_MIN_SIZE = 10'd8;
+  localparam logic [23:0] RESET_GAINS    = {3{8'd16}};
 
   typedef enum logic [1:0] {
     HEADER,

@@ -55,7 +55,7 @@ module out_fifo_read (
   logic        core_running;
 
   // FIFO HEAD, KEPT THROUGH AN ACC_CLK RESET
-  logic [4:0]  read_count;
+  logic [4:0]  read_count;       // binary copy of the read pointer
   logic        advance_pending;
   logic        discard_pending;
   logic        head_is_header;   // the word at the read pointer starts a packet
@@ -127,17 +127,22 @@ module out_fifo_read (
     .q     (core_running)
   );
 
-  assign write_count = to_binary(write_pointer_seen);
+  always_ff @(posedge clk or negedge pointer_rst_n) begin
+    if (!pointer_rst_n) begin
+      write_count <= '0;
+    end else begin
+      write_count <= to_binary(write_pointer_seen);
+    end
+  end
 
   // FIFO HEAD
-  assign read_count  = to_binary(read_pointer_gray);
-  assign head        = read_count + {4'd0, advance_pending};
+  assign head           = read_count + {4'd0, advance_pending};
   assign head_last      = words[33 * read_count[3:0] + 32];
   assign head_dropped   = words[33 * read_count[3:0] + 24 +: 7];
   assign head_malformed = words[33 * read_count[3:0] + 16 +: 8];
-  assign fetch_index = head + {4'd0, m_axis_tvalid};
-  assign fetch_word  = word_at(words, fetch_index[3:0]);
-  assign fetch_ready = fetch_index != write_count;
+  assign fetch_index    = head + {4'd0, m_axis_tvalid};
+  assign fetch_word     = word_at(words, fetch_index[3:0]);
+  assign fetch_ready    = fetch_index != write_count;
 
   // M_AXIS REGISTER
   assign accept        = m_axis_tvalid & m_axis_tready;
@@ -195,7 +200,10 @@ module out_fifo_read (
     end else begin
       state_run     <= (state_run & core_running) | (state_flushed & core_running & ~hold_seen);
       state_drain   <= (state_run & ~core_running) | (state_drain & ~drain_done);
-      state_wait    <= (state_drain & drain_done) | (state_wait & ~settled) | ((state_settle | state_walk | state_flushed) & ~core_running) | (state_settle & ~hold_seen);
+      state_wait    <= (state_drain & drain_done)
+                       | (state_wait & ~settled)
+                       | ((state_settle | state_walk | state_flushed) & ~core_running)
+                       | (state_settle & ~hold_seen);
       state_settle  <= (state_wait & settled) | (state_settle & settled & (settle_count != 2'd2));
       state_walk    <= (state_settle & settled & (settle_count == 2'd2)) | (state_walk & core_running & ~walk_done);
       state_flushed <= (state_walk & core_running & walk_done) | (state_flushed & core_running & hold_seen);
@@ -216,6 +224,7 @@ module out_fifo_read (
       header_clear      <= 1'b0;
       restart_clear     <= 1'b0;
       read_pointer_gray <= '0;
+      read_count        <= '0;
       head_is_header    <= 1'b1;
       restart_flag      <= 1'b1;
       carried_dropped   <= '0;
@@ -228,6 +237,7 @@ module out_fifo_read (
 
       if (advance_pending) begin
         read_pointer_gray <= to_gray(read_count + 5'd1);
+        read_count        <= read_count + 5'd1;
         head_is_header    <= head_last;
       end
 

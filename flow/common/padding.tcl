@@ -1,0 +1,19 @@
+# Pin-access rule: every master with five or more signal pins keeps one site free
+# on each side. Run before every legalization.
+set pin_dense {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] ne "CORE"} continue
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals >= 5} {
+      lappend pin_dense [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $pin_dense -left 1 -right 1
+utl::info FLW 930 "Padding one site on each side of [llength $pin_dense] pin-dense masters"
