@@ -1,0 +1,101 @@
+# CI gate on a placed database (CHECK_ODB) with the flow's own SDC read afresh: no
+# unconstrained endpoint, no constraint that matches nothing, no illegal macro and
+# no unconnected supply. Writes CHECK_REPORT and ends with PASS or FAIL.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set report [open $::env(CHECK_REPORT) w]
+set failures 0
+
+proc record {ok message} {
+  global report failures
+  set line "[expr {$ok ? {pass} : {FAIL}}] $message"
+  puts $line
+  puts $report $line
+  if {!$ok} {
+    incr failures
+  }
+}
+
+# UNMATCHED CONSTRAINTS
+# Every object query in the SDC is counted, and one that finds nothing is a failure.
+set unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::ci_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set found [ci_COMMAND {*}$args]
+    if {![llength $found] && "-quiet" ni $args} {
+      lappend ::unmatched "COMMAND [lindex $args end]"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(SDC_FILE)
+record [expr {![llength $unmatched]}] "constraints matching nothing: [llength $unmatched] [lrange $unmatched 0 9]"
+
+# UNCONSTRAINED ENDPOINTS
+set checks {
+  unconstrained_endpoints {0 0 0 0 1 0 0}
+  registers_without_clock {0 0 0 1 0 0 0}
+  inputs_without_delay {1 0 0 0 0 0 0}
+  outputs_without_delay {0 1 0 0 0 0 0}
+  combinational_loops {0 0 0 0 0 1 0}
+}
+foreach {name flags} $checks {
+  set errors [sta::check_timing_cmd {*}$flags]
+  set count [tcl::mathop::+ 0 {*}[lmap error $errors {expr {[llength $error] - 1}}]]
+  record [expr {$count == 0}] "$name: $count [lrange [join [lmap error $errors {lrange $error 1 end}]] 0 9]"
+}
+
+# MACROS
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  record [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "macro $name fixed ([$inst getPlacementStatus])"
+  record [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] \
+    && [$box yMax] <= [$core yMax]}] "macro $name inside the core"
+  lassign [$inst getLocation] x y
+  record [expr {$x % $grid == 0 && $y % $grid == 0}] "macro $name on the manufacturing grid"
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set them [$other getBBox]
+    set apart [expr {[$box xMax] <= [$them xMin] || [$them xMax] <= [$box xMin] || [$box yMax] <= [$them yMin] \
+      || [$them yMax] <= [$box yMin]}]
+    if {!$apart} {
+      record 0 "macro $name overlaps [$other getName]"
+    }
+  }
+}
+record [expr {[llength $macros] > 0}] "[llength $macros] macros found"
+
+# SUPPLIES
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type} {
+      incr floating
+      if {$floating <= 10} {
+        puts "  [$inst getName]/[[$iterm getMTerm] getName] not on a $type net"
+      }
+    }
+  }
+}
+record [expr {$floating == 0}] "supply pins off their nets: $floating"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  set ok [expr {![catch {check_power_grid -net [$net getName]} result] && $result}]
+  record $ok "check_power_grid [$net getName]"
+}
+
+close $report
+if {$failures} {
+  puts "CI GATE FAIL: $failures"
+  exit 1
+}
+puts "CI GATE PASS"
