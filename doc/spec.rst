@@ -162,3 +162,15 @@ Unit notes
 ----------
 
 .. include:: spec/modules.rst
+
+.. include:: spec/top_front.rst
+
+.. include:: spec/top_output.rst
+
+.. include:: spec/slice_front.rst
+
+.. include:: spec/uf_engine.rst
+
+.. include:: spec/model.rst
+
+.. include:: spec/cycle_model.rst

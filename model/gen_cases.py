@@ -121,7 +121,7 @@ def patterns():
     rng = random.Random(4004)
     stream = []
     stream += tile_packet(0x0000, scenes.uniform_tile(0x5080A0))
-    stream += tile_packet(0x4001, scenes.two_region_tile())
+    stream += tile_packet(0x4001, scenes.two_label_tile())
     stream += tile_packet(0x4002, scenes.noise_tile(rng))
     stream += tile_packet(0x4003, scenes.ramp_tile(*PARITY_RAMP))
     stream += tile_packet(0x4004, scenes.column_stripe_tile())

@@ -110,6 +110,12 @@ def two_region_tile():
             for y in range(APRON_HEIGHT) for x in range(APRON_WIDTH)]
 
 
+def two_label_tile():
+    # The step is small enough that both blurred columns join the dark side at reset values.
+    return [pack(100, 100, 100) if x < 13 else pack(108, 108, 100)
+            for y in range(APRON_HEIGHT) for x in range(APRON_WIDTH)]
+
+
 def noise_tile(rng):
     return [rng.randrange(1 << 24) for _ in range(APRON_WIDTH * APRON_HEIGHT)]
 
@@ -125,6 +131,6 @@ def checkerboard_tile(square=4):
 
 
 def ramp_tile(slopes, offsets):
-    # slopes are (x, y) per channel in 1/4 levels, so rounding makes the S weights alternate
+    # slopes (x, y) and offsets per channel, in quarter levels
     return [pack(*((offset * 4 + sx * x + sy * y) // 4 for offset, (sx, sy) in zip(offsets, slopes)))
             for y in range(APRON_HEIGHT) for x in range(APRON_WIDTH)]

@@ -13,8 +13,10 @@ PREPROCESS_LATENCY = 6    # gain, two smoothing stages, distance, quantizer, bea
 HISTOGRAM_LATENCY = 2
 PREFIX_CYCLES = 64
 HANDOVER = 2              # between engine passes
-NODE_READ_LATENCY = 3     # grant, macro access, output flop; the slot compares in the third cycle
-SORT_READ_LATENCY = 2
+NODE_READ_LATENCY = 3     # grant to the cycle in which the lane compares
+SORT_READ_LATENCY = 3
+THRESHOLD_LATENCY = 4
+TABLE_ENTRIES = 8         # pending-write table
 INPUT_BEATS = 8           # pass-2 input buffer and dispatcher credits
 FETCH_DEPTH = 4
 LABEL_CREDITS = 8
@@ -22,7 +24,7 @@ FIFO_DEPTH = 16
 FIFO_SYNC = 3
 RECEIVE_WORDS = model.TILE_WORDS
 ACC_PERIOD = 12.048 / 9.708   # in core_clk cycles
-QUEUE_DEPTH = 4
+QUEUE_DEPTH = 8           # scatter write queue per sort bank
 
 
 # FRONT END
@@ -39,14 +41,15 @@ def beat_ready_offsets():
 READY = beat_ready_offsets()
 
 
-def beat_banks(segmentation):
+def step_banks(segmentation):
+    # two steps a beat, E and S then SE and SW, and only the first in the bottom row
     position = {}
     for place, edge in enumerate(segmentation.sorted_edges):
         position[edge.edge_id] = place
-    banks = [[] for _ in range(PIXELS)]
+    steps = [[[], []] for _ in range(PIXELS)]
     for edge in segmentation.edges:
-        banks[edge.index].append(position[edge.edge_id] & 1)
-    return banks
+        steps[edge.index][edge.direction // 2].append(position[edge.edge_id] & 1)
+    return [pixel if pixel[1] else pixel[:1] for pixel in steps]
 
 
 @dataclass
@@ -60,15 +63,18 @@ class Front:
 
 
 def run_front(segmentation, queue_depth):
-    # pass 1: headers at cycles 0 and 1, then one apron read a cycle
+    if queue_depth < 2:
+        raise ValueError("a scatter queue must take the two edges of one step")
+
+    # pass 1 at one apron read a cycle after the two headers
     sent = 1
     for index in range(PIXELS):
         sent = max(sent + 1, 2 + READY[index])
     pass1_done = sent + LINK_LATENCY + HISTOGRAM_LATENCY
     prefix_done = pass1_done + PREFIX_CYCLES
 
-    # pass 2: reads restart after pass 1 and stall while the dispatcher holds no credit
-    banks = beat_banks(segmentation)
+    # pass 2 reads stall while the dispatcher holds no credit
+    steps = step_banks(segmentation)
     base = 2 + model.APRON_PIXELS
     stall = 0
     credits = INPUT_BEATS
@@ -77,12 +83,14 @@ def run_front(segmentation, queue_depth):
     next_beat = 0
     last_sent = -1
     buffer = []
-    queues = [0, 0]
-    taken = 0
+    room = [queue_depth, queue_depth]
+    placed = [[], []]             # cycle from which each admitted edge can be written
+    beat = 0
+    step = 0
     writes = 0
     last_write = 0
     cycle = base
-    while taken < PIXELS or queues[0] or queues[1]:
+    while beat < PIXELS or placed[0] or placed[1]:
         while credit_returns and credit_returns[0] <= cycle:
             credit_returns.pop(0)
             credits += 1
@@ -100,53 +108,70 @@ def run_front(segmentation, queue_depth):
             buffer.append(arrivals.pop(0))
 
         for bank in (0, 1):
-            if queues[bank]:
-                queues[bank] -= 1
+            if placed[bank] and placed[bank][0] <= cycle:
+                placed[bank].pop(0)
+                room[bank] += 1
                 writes += 1
                 last_write = cycle
 
+        # a step goes ahead only when each bank has room for all of its edges
         if cycle >= prefix_done and buffer:
-            edges = banks[taken]
-            if all(queues[bank] + edges.count(bank) <= queue_depth for bank in (0, 1)):
-                buffer.pop(0)
+            edges = steps[beat][step]
+            if min(room) >= len(edges):
                 for bank in edges:
-                    queues[bank] += 1
-                taken += 1
-                credit_returns.append(cycle + 1 + LINK_LATENCY)
+                    room[bank] -= 1
+                    placed[bank].append(cycle + 2)
+                step += 1
+                if step == len(steps[beat]):
+                    buffer.pop(0)
+                    beat += 1
+                    step = 0
+                    credit_returns.append(cycle + 1 + LINK_LATENCY)
         cycle += 1
 
-    return Front(pass1_done, prefix_done, last_write + 1, last_sent + 1,
+    return Front(pass1_done, prefix_done, last_write + 2, last_sent + 1,
                  base + READY[-1] + stall - PREPROCESS_LATENCY, writes)
 
 
 # UNION-FIND ENGINE
+IDLE, REQUEST, WAIT, FOUND = range(4)
+
+
 @dataclass
 class Job:
     order: int
     nodes: list
     edge: object = None
 
-    def start(self):
-        self.found = [None] * len(self.nodes)
-        self.current = list(self.nodes)
-        self.paths = [[] for _ in self.nodes]
+
+@dataclass
+class Lane:
+    state: int = IDLE
+    start: int = 0
+    node: int = 0
+    compare_cycle: int = 0
+    deep: bool = False
+    compress: bool = False
+
+    def begin(self, node):
+        self.state = REQUEST
+        self.start = node
+        self.node = node
+        self.deep = False
+        self.compress = False
 
 
 @dataclass
 class Slot:
     job: Job = None
-    compare_cycle: int = -1
-    reading: int = -1              # endpoint whose read is in flight
-    compress: list = field(default_factory=list)
-    committed: bool = False
+    lanes: list = field(default_factory=lambda: [Lane(), Lane()])
 
-    def walking(self):
-        if self.job is None or self.reading >= 0 or self.committed:
-            return None
-        for endpoint, node in enumerate(self.job.current):
-            if node is not None:
-                return endpoint
-        return None
+
+@dataclass
+class TableEntry:
+    dirty: bool = True
+    ready: int = 0                 # cycle from which a pending threshold is known
+    hold: int = 0                  # last cycle in which the entry stays visible after its write
 
 
 @dataclass
@@ -162,12 +187,14 @@ class Counts:
 class Engine:
     def __init__(self, tile, slots, root_sharing):
         self.config = tile.config
-        self.slots = slots
+        self.slot_count = slots
         self.root_sharing = root_sharing
         self.parent = list(range(PIXELS))
         self.rank = [0] * PIXELS
         self.size = [1] * PIXELS
         self.threshold = [model.threshold(0, 1, self.config.k)] * PIXELS
+        self.lower_bound = [0] * PIXELS
+        self.threshold_ready = [0] * PIXELS
         self.label = [None] * PIXELS
         self.rejected = []
         self.marked = [False] * PIXELS
@@ -175,78 +202,58 @@ class Engine:
         self.retire_cycle = [0] * PIXELS
         self.counts = {}
 
-    def join(self, first, second):
-        if self.rank[first] < self.rank[second]:
-            first, second = second, first
-        if self.rank[first] == self.rank[second]:
-            self.rank[first] += 1
-        self.parent[second] = first
-        self.size[first] += self.size[second]
-        return first, second
-
     def run_pass(self, kind, jobs, fetched=None):
         counts = Counts()
         self.counts[kind] = counts
-        in_order = kind != "flatten"
-        compressing = kind != "readout"
-        self.slot_list = slots = [Slot() for _ in range(self.slots)]
-        self.commit_writes = [[], []]
-        self.write_back = [[], []]
+        self.kind = kind
+        self.slots = [Slot() for _ in range(self.slot_count)]
+        self.table = {}
+        self.broadcast = ()
+        self.reject_writes = [[], []]
         fetch_queue = []
         fetch_flight = []
         next_fetch = 0
         next_job = 0
-        self.next_commit = 0
-        done = 0
+        order = []                 # occupied slots, oldest first
+        retired = 0
         cycle = 0
 
-        while done < len(jobs) or any(self.commit_writes) or any(self.write_back):
-            # compare stage
-            for slot in slots:
-                if slot.job is None or slot.compare_cycle != cycle:
-                    continue
-                endpoint = slot.reading
-                slot.reading = -1
-                node = slot.job.current[endpoint]
-                if self.parent[node] == node:
-                    self.found(slot, endpoint, node, compressing)
-                else:
-                    slot.job.paths[endpoint].append(node)
-                    slot.job.current[endpoint] = self.parent[node]
+        while retired < len(jobs) or self.table or any(self.reject_writes):
+            # read data returns, forwarded through the table
+            for slot in order:
+                for lane in slot.lanes:
+                    if lane.state == WAIT and lane.compare_cycle == cycle:
+                        self.compare(lane)
 
-            # roots that another slot holds are taken without a read
+            # last cycle's commit reaches the found lanes
+            stall_nodes = self.broadcast
+            if self.broadcast:
+                loser, winner = self.broadcast
+                for slot in order:
+                    for lane in slot.lanes:
+                        if lane.state == FOUND and lane.node in (loser, winner):
+                            lane.node = winner
+                self.broadcast = ()
+
             if self.root_sharing:
-                for slot in slots:
-                    endpoint = slot.walking()
-                    if endpoint is not None:
-                        node = slot.job.current[endpoint]
-                        if node in self.held_roots(slot):
-                            self.found(slot, endpoint, node, compressing)
+                held = {lane.node for slot in order for lane in slot.lanes if lane.state == FOUND}
+                for slot in order:
+                    for lane in slot.lanes:
+                        if lane.state == REQUEST and lane.node in held:
+                            self.found(lane)
 
-            # commit stage, in sorted order and one a cycle for the union, absorb and readout
-            for slot in slots:
-                job = slot.job
-                if job is None or slot.committed or None in job.found:
-                    continue
-                if in_order and job.order != self.next_commit:
-                    continue
-                self.commit(kind, job, cycle)
-                slot.committed = True
-                self.next_commit += 1
-                if in_order:
-                    break
+            # commit at the head
+            if order and self.ready(order[0], stall_nodes, cycle):
+                slot = order.pop(0)
+                self.commit(slot, cycle)
+                slot.job = None
+                retired += 1
 
-            for slot in slots:
-                if slot.job is not None and slot.committed and not slot.compress:
-                    slot.job = None
-                    slot.committed = False
-                    done += 1
-
-            # sort banks: rejected-edge write-backs first, then the edge fetch
+            # reject writes before the fetch
             sort_busy = [False, False]
             for bank in (0, 1):
-                if self.write_back[bank]:
-                    self.write_back[bank].pop(0)
+                if self.reject_writes[bank]:
+                    self.reject_writes[bank].pop(0)
                     sort_busy[bank] = True
                     counts.sort_writes += 1
             if fetched is not None:
@@ -254,18 +261,15 @@ class Engine:
                     entry = fetch_flight.pop(0)[1]
                     if entry is not None:
                         fetch_queue.append(entry)
-                while next_fetch < len(fetched) and len(fetch_queue) + len(fetch_flight) < FETCH_DEPTH:
-                    bank = next_fetch & 1
-                    if sort_busy[bank]:
-                        break
-                    sort_busy[bank] = True
+                bank = next_fetch & 1
+                if next_fetch < len(fetched) and len(fetch_queue) + len(fetch_flight) < FETCH_DEPTH \
+                        and not sort_busy[bank]:
                     counts.sort_reads += 1
                     fetch_flight.append((cycle + SORT_READ_LATENCY, fetched[next_fetch]))
                     next_fetch += 1
 
-            # slot load, one job a cycle
-            free = next((slot for slot in slots if slot.job is None), None)
-            if free is not None:
+            # slot fill at the tail, one a cycle
+            if len(order) < self.slot_count:
                 job = None
                 if fetched is not None and fetch_queue:
                     job = fetch_queue.pop(0)
@@ -273,104 +277,129 @@ class Engine:
                     job = jobs[next_job]
                     next_job += 1
                 if job is not None:
-                    job.start()
-                    free.job = job
+                    slot = next(slot for slot in self.slots if slot.job is None)
+                    slot.job = job
+                    for lane, node in zip(slot.lanes, job.nodes):
+                        lane.begin(node)
+                    order.append(slot)
 
-            # node banks: commit writes first, then the oldest job's read or compression write
+            # node bank arbitration
             for bank in (0, 1):
-                if self.commit_writes[bank]:
-                    self.commit_writes[bank].pop(0)
+                writable = [node for node, entry in self.table.items()
+                            if entry.dirty and entry.ready <= cycle and node & 1 == bank]
+                if writable:
+                    entry = self.table[writable[0]]
+                    entry.dirty = False
+                    entry.hold = cycle + 2
                     counts.node_writes += 1
                     counts.bank_busy[bank] += 1
                     continue
-                best = None
-                for slot in slots:
-                    endpoint = slot.walking()
-                    if endpoint is not None and slot.job.current[endpoint] & 1 == bank:
-                        if best is None or (slot.job.order, 0) < best[0]:
-                            best = ((slot.job.order, 0), slot, endpoint)
-                    if slot.compress and slot.compress[0][0] & 1 == bank:
-                        if best is None or (slot.job.order, 1) < best[0]:
-                            best = ((slot.job.order, 1), slot, None)
-                if best is None:
-                    continue
-                _, slot, endpoint = best
-                counts.bank_busy[bank] += 1
-                if endpoint is None:
-                    node, root = slot.compress.pop(0)
-                    self.parent[node] = root
-                    counts.node_writes += 1
-                else:
-                    slot.reading = endpoint
-                    slot.compare_cycle = cycle + NODE_READ_LATENCY
-                    counts.node_reads += 1
+                for slot in order:
+                    lane = next((lane for lane in slot.lanes if self.wants(lane, bank)), None)
+                    if lane is None:
+                        continue
+                    counts.bank_busy[bank] += 1
+                    if lane.state == REQUEST:
+                        lane.state = WAIT
+                        lane.compare_cycle = cycle + NODE_READ_LATENCY
+                        counts.node_reads += 1
+                    else:
+                        self.parent[lane.start] = lane.node
+                        lane.compress = False
+                        counts.node_writes += 1
+                    break
+
+            for node in [node for node, entry in self.table.items()
+                         if not entry.dirty and entry.ready <= cycle and entry.hold <= cycle]:
+                del self.table[node]
             cycle += 1
 
         counts.cycles = cycle
         return cycle
 
-    def found(self, slot, endpoint, root, compressing):
+    # lanes
+    def wants(self, lane, bank):
+        if lane.state == REQUEST:
+            return lane.node & 1 == bank
+        return lane.state == FOUND and lane.compress and lane.start & 1 == bank
+
+    def compare(self, lane):
+        if self.parent[lane.node] == lane.node:
+            self.found(lane)
+        else:
+            lane.deep = lane.deep or lane.node != lane.start
+            lane.node = self.parent[lane.node]
+            lane.state = REQUEST
+
+    def found(self, lane):
+        lane.state = FOUND
+        lane.compress = lane.deep and self.kind != "readout"
+
+    # commit unit
+    def ready(self, slot, stall_nodes, cycle):
+        lanes = [lane for lane in slot.lanes if lane.state != IDLE]
+        if any(lane.state != FOUND or lane.compress for lane in lanes):
+            return False
+        roots = [lane.node for lane in lanes]
+        if any(root in stall_nodes for root in roots):
+            return False
+        if self.kind in ("union", "absorb", "readout") and len(self.table) > TABLE_ENTRIES - 2:
+            return False
+        if self.kind == "union" and roots[0] != roots[1]:
+            level = 8 * slot.job.edge.weight
+            for root in roots:
+                if self.threshold_ready[root] > cycle and level > self.lower_bound[root]:
+                    return False
+        return True
+
+    def write(self, node, ready=0):
+        entry = self.table.setdefault(node, TableEntry())
+        entry.dirty = True
+        entry.ready = max(entry.ready, ready)
+
+    def merge(self, first, second):
+        if (self.rank[first], -first) < (self.rank[second], -second):
+            first, second = second, first
+        if self.rank[first] == self.rank[second]:
+            self.rank[first] = min(15, self.rank[first] + 1)
+        self.parent[second] = first
+        self.size[first] += self.size[second]
+        self.broadcast = (second, first)
+        self.write(second)
+        return first
+
+    def commit(self, slot, cycle):
         job = slot.job
-        job.found[endpoint] = root
-        job.current[endpoint] = None
-        if compressing:
-            slot.compress += [(node, root) for node in job.paths[endpoint] if self.parent[node] != root]
-        job.paths[endpoint] = []
-
-    def held_roots(self, asking):
-        held = set()
-        for slot in self.slot_list:
-            if slot is not asking and slot.job is not None and not slot.committed:
-                held.update(root for root in slot.job.found if root is not None)
-        return held
-
-    def snoop(self, child):
-        # a slot holding the old root either takes the new one from the commit or walks on from it
-        for slot in self.slot_list:
-            job = slot.job
-            if job is None or slot.committed:
-                continue
-            for endpoint, root in enumerate(job.found):
-                if root != child:
-                    continue
-                if self.root_sharing:
-                    job.found[endpoint] = self.parent[child]
-                else:
-                    job.found[endpoint] = None
-                    job.current[endpoint] = child
-
-    def merge(self, a, b):
-        root, child = self.join(a, b)
-        self.commit_writes[child & 1].append(child)
-        self.commit_writes[root & 1].append(root)
-        self.snoop(child)
-        return root
-
-    def commit(self, kind, job, cycle):
-        if kind == "union":
-            a, b = job.found
+        roots = [lane.node for lane in slot.lanes if lane.state != IDLE]
+        if any(self.parent[root] != root for root in roots):
+            raise AssertionError(f"{self.kind} pass, cycle {cycle}: stale root at commit")
+        if self.kind == "union":
+            a, b = roots
             if a == b:
                 return
             level = 8 * job.edge.weight
             if level <= self.threshold[a] and level <= self.threshold[b]:
                 root = self.merge(a, b)
                 self.threshold[root] = model.threshold(job.edge.weight, self.size[root], self.config.k)
+                self.lower_bound[root] = level
+                self.threshold_ready[root] = cycle + THRESHOLD_LATENCY
+                self.write(root, cycle + THRESHOLD_LATENCY)
             else:
-                self.write_back[len(self.rejected) & 1].append(job.edge)
+                self.reject_writes[len(self.rejected) & 1].append(job.edge)
                 self.rejected.append(job.edge)
-        elif kind == "absorb":
-            a, b = job.found
+        elif self.kind == "absorb":
+            a, b = roots
             if a != b and min(self.size[a], self.size[b]) < self.config.min_size:
-                self.merge(a, b)
-        elif kind == "flatten":
-            root = job.found[0]
-            self.marked[job.nodes[0]] = self.size[root] < self.config.min_size
+                self.write(self.merge(a, b))
+        elif self.kind == "flatten":
+            self.marked[job.nodes[0]] = self.size[roots[0]] < self.config.min_size
         else:
             pixel = job.nodes[0]
-            root = job.found[0]
+            root = roots[0]
             if self.label[root] is None:
                 self.label[root] = pixel
-                self.commit_writes[root & 1].append(root)
+                self.broadcast = (root, root)
+                self.write(root)
             self.labels[pixel] = self.label[root]
             self.retire_cycle[pixel] = cycle
 
@@ -418,9 +447,10 @@ def run_tile(tile, slots, root_sharing, queue_depth=QUEUE_DEPTH):
 # TOP: RECEIVER, DISPATCHER, COLLECTOR AND OUTPUT FIFO
 @dataclass
 class TileRun:
-    tile_id: int
+    number: int
     slice: int
     start: int
+    readout_start: int
     request: int
     grant: int = 0
     done: int = 0
@@ -446,17 +476,19 @@ class Collector:
         self.reads.append(read)
         return write, read
 
-    def send(self, timing, grant):
-        start = grant + LINK_LATENCY
+    def send(self, timing, readout_start, grant):
+        # the finds are not held back by a late grant, which flatters a tile that waits for the collector
+        credit = [grant + LINK_LATENCY + pulse for pulse in range(LABEL_CREDITS)]
         sent = []
-        credit = [start] * LABEL_CREDITS
         last_write = 0
         last_read = 0.0
         for beat in range(model.OUTPUT_WORDS):
-            ready = start
+            time = credit[beat]
+            if sent:
+                time = max(time, sent[-1] + 1)
             if beat:
-                ready = start + max(timing.retire_cycle[2 * beat - 2], timing.retire_cycle[2 * beat - 1]) + 1
-            time = max(ready, credit[beat], sent[-1] + 1 if sent else start)
+                pair = max(timing.retire_cycle[2 * beat - 2], timing.retire_cycle[2 * beat - 1])
+                time = max(time, readout_start + pair + 1)
             sent.append(time)
             last_write, last_read = self.push(time + LINK_LATENCY)
             credit.append(last_write + LINK_LATENCY)
@@ -504,7 +536,7 @@ def run_system(timings, slices=4):
             run = min(pending, key=lambda item: (item.request, item.slice))
             pending.remove(run)
             run.grant = time
-            run.done, collector_free, run.completed = collector.send(timings[runs.index(run)], time)
+            run.done, collector_free, run.completed = collector.send(timings[run.number], run.readout_start, time)
             post(collector_free, 2, "collect")
             post(run.done + LINK_LATENCY, 0, "free", run.slice)
 
@@ -516,7 +548,8 @@ def run_system(timings, slices=4):
             slice_number = idle.index(True)
             idle[slice_number] = False
             timing = timings[next_tile]
-            run = TileRun(timing.tile_id, slice_number, time, time + timing.absorb_end + 1)
+            readout_start = time + timing.absorb_end + HANDOVER
+            run = TileRun(next_tile, slice_number, time, readout_start, readout_start + LINK_LATENCY)
             runs.append(run)
             dispatcher_free = time + timing.front.dispatch_busy
             buffer_free[next_tile] = time + timing.front.buffer_free
@@ -538,7 +571,8 @@ def tile_cycles(runs, slices=4, first=5):
 
 
 # REPORT
-PHASES = ("pass 1 and prefix", "scatter", "union", "flatten", "absorb", "readout")
+PHASES = ("pass 1, prefix", "scatter", "union", "flatten", "absorb", "readout")
+ENGINE_PASSES = ("union", "flatten", "absorb", "readout")
 
 
 def phase_cycles(timing, run):
@@ -548,42 +582,63 @@ def phase_cycles(timing, run):
             timing.absorb_end - timing.flatten_end, run.done - run.start - timing.absorb_end)
 
 
-def evaluate(tiles, slots, root_sharing, queue_depth=QUEUE_DEPTH):
-    timings = [run_tile(tile, slots, root_sharing, queue_depth) for tile in tiles]
-    runs = run_system(timings)
-    return timings, runs
-
-
 def mean(values):
     values = list(values)
     return sum(values) / len(values)
 
 
-def report(case, slot_counts, queue_depth):
+def evaluate(tiles, slots, root_sharing, queue_depth=QUEUE_DEPTH):
+    timings = [run_tile(tile, slots, root_sharing, queue_depth) for tile in tiles]
+    return timings, run_system(timings)
+
+
+def report(case, slot_counts, detail_slots, queue_depth):
     tiles = model.run_stream(model.read_input(model.case_path(case, ".in.hex"))).tiles
-    print(f"{case}: {len(tiles)} tiles, scatter queues of {queue_depth} writes")
+    print(f"{case}: {len(tiles)} tiles, scatter queues of {queue_depth} writes, 4 slices")
+
+    results = {}
     print()
-    print("UF_SLOTS  roots   tile_cycles  slice mean  " + "  ".join(PHASES) + "  node accesses")
-    for slots in slot_counts:
+    print("UF_SLOTS  tile_cycles (roots read)  tile_cycles (roots shared)  slice mean (read, shared)")
+    for slots in sorted(set(slot_counts) | {detail_slots}):
         for root_sharing in (False, True):
-            timings, runs = evaluate(tiles, slots, root_sharing, queue_depth)
-            phases = [mean(phase_cycles(timing, run)[number] for timing, run in zip(timings, runs))
-                      for number in range(len(PHASES))]
-            accesses = mean(sum(counts.node_reads + counts.node_writes for counts in timing.counts.values())
-                            for timing in timings)
-            sharing = "shared" if root_sharing else "read"
-            cells = "  ".join(f"{value:>{len(name)}.0f}" for value, name in zip(phases, PHASES))
-            print(f"{slots:<9} {sharing:<7} {tile_cycles(runs):>11.0f}  "
-                  f"{mean(run.done - run.start for run in runs):>10.0f}  {cells}  {accesses:>13.0f}")
+            results[slots, root_sharing] = evaluate(tiles, slots, root_sharing, queue_depth)
+        if slots not in slot_counts:
+            continue
+        figures = [tile_cycles(results[slots, sharing][1]) for sharing in (False, True)]
+        slice_means = [mean(run.done - run.start for run in results[slots, sharing][1]) for sharing in (False, True)]
+        print(f"{slots:<9} {figures[0]:>24.0f}  {figures[1]:>26.0f}  {slice_means[0]:>10.0f} {slice_means[1]:>7.0f}")
+
+    print()
+    print(f"UF_SLOTS = {detail_slots}, mean over the tiles")
+    print("phase            cycles (read, shared)   node reads (read, shared)   node writes (read, shared)")
+    per_mode = {sharing: results[detail_slots, sharing] for sharing in (False, True)}
+    for number, phase in enumerate(PHASES):
+        cycles = [mean(phase_cycles(timing, run)[number] for timing, run in zip(*per_mode[sharing]))
+                  for sharing in (False, True)]
+        line = f"{phase:<16} {cycles[0]:>7.0f} {cycles[1]:>7.0f}"
+        if phase in ENGINE_PASSES:
+            reads = [mean(timing.counts[phase].node_reads for timing in per_mode[sharing][0]) for sharing in (False, True)]
+            writes = [mean(timing.counts[phase].node_writes for timing in per_mode[sharing][0]) for sharing in (False, True)]
+            line += f"   {reads[0]:>13.0f} {reads[1]:>7.0f}   {writes[0]:>14.0f} {writes[1]:>7.0f}"
+        print(line)
+    for sharing in (False, True):
+        busy = [sorted(timing.counts["union"].bank_busy) for timing in per_mode[sharing][0]]
+        cycles = [timing.counts["union"].cycles for timing in per_mode[sharing][0]]
+        print(f"union, roots {'shared' if sharing else 'read'}: busier bank busy "
+              f"{100 * mean(pair[1] / total for pair, total in zip(busy, cycles)):.0f}% of the cycles, "
+              f"the other {100 * mean(pair[0] / total for pair, total in zip(busy, cycles)):.0f}%")
+    dispatch = mean(timing.front.dispatch_busy for timing in per_mode[False][0])
+    print(f"dispatcher busy  {dispatch:>7.0f} a tile")
 
 
 def main():
     parser = argparse.ArgumentParser(description="slice cycle model: tile_cycles against UF_SLOTS")
     parser.add_argument("case", nargs="?", default="workload")
     parser.add_argument("--slots", type=int, nargs="+", default=[4, 8, 12, 16])
+    parser.add_argument("--detail", type=int, default=8, help="UF_SLOTS of the phase table")
     parser.add_argument("--queue-depth", type=int, default=QUEUE_DEPTH)
     arguments = parser.parse_args()
-    report(arguments.case, arguments.slots, arguments.queue_depth)
+    report(arguments.case, arguments.slots, arguments.detail, arguments.queue_depth)
     return 0
 
 

@@ -87,10 +87,32 @@ foreach inst [$block getInsts] {
   }
 }
 record [expr {$floating == 0}] "supply pins off their nets: $floating"
+
+# After global placement the cells are not yet on rows, so check_power_grid judges
+# the grid alone, and each macro supply pin must hold a via of its net.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
-  set ok [expr {![catch {check_power_grid -net [$net getName]} result] && $result}]
+  set ok [expr {![catch {check_power_grid -net [$net getName] -floorplanning} result] && $result}]
   record $ok "check_power_grid [$net getName]"
+  set vias [concat {*}[lmap swire [$net getSWires] {
+    lmap sbox [$swire getWires] {expr {[$sbox isVia] ? $sbox : [continue]}}
+  }]]
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set reached 0
+    foreach geometry [$iterm getGeometries] {
+      set geometry [lindex $geometry 1]
+      foreach via $vias {
+        if {[$via xMin] < [$geometry xMax] && [$via xMax] > [$geometry xMin] && [$via yMin] < [$geometry yMax] \
+            && [$via yMax] > [$geometry yMin]} {
+          set reached 1
+          break
+        }
+      }
+      if {$reached} break
+    }
+    record $reached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] reached by the grid"
+  }
 }
 
 close $report

@@ -42,7 +42,8 @@ export MIN_ROUTING_LAYER = Metal2
 # Timing-driven global placement stays off with scan flops on IHP.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/padding.tcl
 export SCAN_FLOP = sg13g2_sdfrbpq_1
 export SCAN_CHAINS = 4

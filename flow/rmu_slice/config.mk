@@ -8,14 +8,15 @@ export DESIGN_NICKNAME = rmu_slice
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/$(DESIGN_JSON)))
 export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.inc // [] | .[]' $(PROJECT_ROOT)/$(DESIGN_JSON)))
 export SDC_FILE = $(PROJECT_ROOT)/flow/rmu_slice/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
 export CLOCK_PERIOD_PS = 9708
 export MACRO_NAMES = RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # FLOORPLAN
 # Sizes are derived in the floorplan specification. The core's lower edge sits
 # half a Metal5 track off the reserved pattern once row_offset.tcl has run.
-export DIE_AREA = 0 0 1160.16 924.0
-export CORE_AREA = 9.6 11.34 1150.56 910.98
+export DIE_AREA = 0 0 1449.12 1247.4
+export CORE_AREA = 9.6 11.34 1439.52 1232.28
 export RESERVED_ORIGIN_Y = 56.7
 export PIN_LAYER = Metal4
 export PIN_PITCH = 1.92
@@ -31,5 +32,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/rmu_slice/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export UTILIZATION_TARGET = 52
+export IR_DROP_PCT = 2.0
 
 include $(PROJECT_ROOT)/flow/common/settings.mk

@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the stacks that still come too close and joins those rails to a neighbour.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 18.9
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 9.45
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_rows 1 -max_columns 1
 
 # SRAM GRIDS

@@ -122,13 +122,22 @@ begin
   undefine s.label;
 end;
 
+-- A clean entry holds a root word equal to the bank's and may be dropped at any time.
+function clean(var s: machine_t; e: entry_t): boolean;
+begin
+  if !s.table[e].valid then
+    return false;
+  end;
+  return !s.table[e].dirty & s.table[e].hold = 0;
+end;
+
 function drained(var s: machine_t): boolean;
 begin
   if s.committed != NODES then
     return false;
   end;
   for e: entry_t do
-    if s.table[e].valid then
+    if s.table[e].valid & !clean(s, e) then
       return false;
     end;
   end;
@@ -200,18 +209,22 @@ var
   free_count: 0..ENTRIES;
   done: boolean;
   where: entry_t;
+  forward_hit: array [bank_t] of boolean;
+  parent_hit: boolean;
 begin
   n := m;
   head := m.committed % SLOTS;
 
   -- forwarding of returning reads
   for k: bank_t do
+    forward_hit[k] := false;
     if m.data[k].valid then
       forward[k] := m.data[k].word;
       for e: entry_t do
         if m.table[e].valid then
           if m.table[e].node = m.data[k].node then
             forward[k] := m.table[e].word;
+            forward_hit[k] := true;
           end;
         end;
       end;
@@ -238,8 +251,22 @@ begin
             ln.thr := forward[b].thr;
           else
             ln.node := forward[b].parent;
-            ln.state := REQUEST;
-            want_read[i] := true;
+            -- a parent that the table holds as a root needs no read
+            parent_hit := false;
+            for e: entry_t do
+              if m.table[e].valid then
+                if m.table[e].node = forward[b].parent & m.table[e].word.parent = forward[b].parent then
+                  parent_hit := true;
+                  ln.state := FOUND;
+                  ln.size := m.table[e].word.size;
+                  ln.thr := m.table[e].word.thr;
+                end;
+              end;
+            end;
+            if !parent_hit then
+              ln.state := REQUEST;
+              want_read[i] := true;
+            end;
           end;
         else
           ln.delay := lo.delay - 1;
@@ -303,7 +330,7 @@ begin
       stall := m.commit_bc.valid & m.commit_bc.node = root;
       free_count := 0;
       for e: entry_t do
-        if !m.table[e].valid then
+        if !m.table[e].valid | clean(m, e) then
           free_count := free_count + 1;
         end;
       end;
@@ -332,6 +359,13 @@ begin
               n.table[e].hold := 0;
             end;
           end;
+          for e: entry_t do
+            if !done & clean(m, e) then
+              where := e;
+              done := true;
+              n.table[e].hold := 0;
+            end;
+          end;
           n.table[where].valid := true;
           n.table[where].node := root;
           n.table[where].word.parent := root;
@@ -350,12 +384,28 @@ begin
     end;
   end;
 
-  -- free table entries whose last write is out of the read window
-  for e: entry_t do
-    if n.table[e].valid then
-      if !n.table[e].dirty & n.table[e].hold = 0 then
-        undefine n.table[e];
-        n.table[e].valid := false;
+  -- one read of a root a cycle fills a free entry, unless a commit writes that node now
+  done := false;
+  for k: bank_t do
+    if !done & m.data[k].valid then
+      if !forward_hit[k] & forward[k].parent = m.data[k].node then
+        for e: entry_t do
+          if n.table[e].valid then
+            if n.table[e].node = m.data[k].node then
+              done := true;
+            end;
+          end;
+        end;
+        for e: entry_t do
+          if !done & !n.table[e].valid then
+            done := true;
+            n.table[e].valid := true;
+            n.table[e].node := m.data[k].node;
+            n.table[e].word := forward[k];
+            n.table[e].dirty := false;
+            n.table[e].hold := 0;
+          end;
+        end;
       end;
     end;
   end;
@@ -411,6 +461,10 @@ begin
       m.memory[i].size := c;
       m.memory[i].thr := 0;
     end;
+  end;
+  for e: entry_t do
+    undefine m.table[e];
+    m.table[e].valid := false;
   end;
   reset_machine(m);
 end;

@@ -1,7 +1,7 @@
 const
   NODES: 4;
   SLOTS: 2;
-  EDGES: 5;
+  EDGES: 4;
   ENTRIES: 3;
   STAGES: 3;       -- threshold pipeline registers after the commit
 
@@ -222,13 +222,22 @@ begin
   s.committed := 0;
 end;
 
+-- A clean entry holds a root word equal to the bank's and may be dropped at any time.
+function clean(var s: machine_t; e: entry_t): boolean;
+begin
+  if !s.table[e].valid then
+    return false;
+  end;
+  return !s.table[e].dirty & !s.table[e].pending & s.table[e].hold = 0;
+end;
+
 function drained(var s: machine_t): boolean;
 begin
   if s.committed != EDGES then
     return false;
   end;
   for e: entry_t do
-    if s.table[e].valid then
+    if s.table[e].valid & !clean(s, e) then
       return false;
     end;
   end;
@@ -245,7 +254,7 @@ begin
   return !s.commit_bc.valid & !s.thr_bc.valid;
 end;
 
--- Write a root's new word into the table: update the node's entry, else take a free one.
+-- Write a root's new word into the table: update the node's entry, else take a free one, else a clean one.
 procedure table_write(var old: machine_t; var nxt: machine_t; var taken: array [entry_t] of boolean;
                       n: node_t; w: word_t; pending: boolean; var where: entry_t);
 var
@@ -264,6 +273,13 @@ begin
     if !done & !old.table[e].valid & !taken[e] then
       where := e;
       done := true;
+    end;
+  end;
+  for e: entry_t do
+    if !done & clean(old, e) & !taken[e] then
+      where := e;
+      done := true;
+      nxt.table[e].hold := 0;
     end;
   end;
   assert done "no table entry";
@@ -321,6 +337,9 @@ var
   n: machine_t;
   forward: array [bank_t] of word_t;
   forward_pending: array [bank_t] of boolean;
+  forward_hit: array [bank_t] of boolean;
+  fill_done: boolean;
+  parent_hit: boolean;
   want_read: array [slot_t] of array [lane_t] of boolean;
   want_write: array [slot_t] of array [lane_t] of boolean;
   granted: boolean;
@@ -348,6 +367,7 @@ begin
   -- forwarding of returning reads
   for k: bank_t do
     forward_pending[k] := false;
+    forward_hit[k] := false;
     if m.data[k].valid then
       forward[k] := m.data[k].word;
       for e: entry_t do
@@ -355,6 +375,7 @@ begin
           if m.table[e].node = m.data[k].node then
             forward[k] := m.table[e].word;
             forward_pending[k] := m.table[e].pending;
+            forward_hit[k] := true;
           end;
         end;
       end;
@@ -391,9 +412,25 @@ begin
                   ln.deep := true;
                 end;
                 ln.node := forward[b].parent;
-                ln.state := REQUEST;
                 undefine ln.delay;
-                want_read[i][l] := true;
+                -- a parent that the table holds as a root needs no read
+                parent_hit := false;
+                for e: entry_t do
+                  if m.table[e].valid then
+                    if m.table[e].node = forward[b].parent & m.table[e].word.parent = forward[b].parent then
+                      parent_hit := true;
+                      ln.state := FOUND;
+                      ln.size := m.table[e].word.size;
+                      ln.rank := m.table[e].word.rank;
+                      ln.pending := m.table[e].pending;
+                      ln.compress := ln.deep;
+                    end;
+                  end;
+                end;
+                if !parent_hit then
+                  ln.state := REQUEST;
+                  want_read[i][l] := true;
+                end;
               end;
             else
               ln.delay := lo.delay - 1;
@@ -514,7 +551,7 @@ begin
       end;
       free_count := 0;
       for e: entry_t do
-        if !m.table[e].valid then
+        if !m.table[e].valid | clean(m, e) then
           free_count := free_count + 1;
         end;
       end;
@@ -550,8 +587,12 @@ begin
           w_word.parent := winner;
           w_word.size := hs.lane[0].size + hs.lane[1].size;
           l_word.parent := winner;
+          -- entries of the two roots are never taken as clean victims for the other
           for e: entry_t do
             taken[e] := false;
+            if m.table[e].valid then
+              taken[e] := m.table[e].node = loser | m.table[e].node = winner;
+            end;
           end;
           table_write(m, n, taken, loser, l_word, false, l_entry);
           table_write(m, n, taken, winner, w_word, true, w_entry);
@@ -584,12 +625,29 @@ begin
     end;
   end;
 
-  -- free table entries whose last write is out of the read window
-  for e: entry_t do
-    if n.table[e].valid then
-      if !n.table[e].dirty & !n.table[e].pending & n.table[e].hold = 0 then
-        undefine n.table[e];
-        n.table[e].valid := false;
+  -- one read of a root a cycle fills a free entry, unless a commit writes that node now
+  fill_done := false;
+  for k: bank_t do
+    if !fill_done & m.data[k].valid then
+      if !forward_hit[k] & forward[k].parent = m.data[k].node then
+        for e: entry_t do
+          if n.table[e].valid then
+            if n.table[e].node = m.data[k].node then
+              fill_done := true;
+            end;
+          end;
+        end;
+        for e: entry_t do
+          if !fill_done & !n.table[e].valid then
+            fill_done := true;
+            n.table[e].valid := true;
+            n.table[e].node := m.data[k].node;
+            n.table[e].word := forward[k];
+            n.table[e].pending := false;
+            n.table[e].dirty := false;
+            n.table[e].hold := 0;
+          end;
+        end;
       end;
     end;
   end;

@@ -165,14 +165,10 @@ module uf_fetch
     stage3_high <= stage2_high;
   end
 
-  // Each bank's read data goes straight into its own flop.
+  // Each bank's read data goes straight into its own flop, loaded every cycle.
   always_ff @(posedge clk) begin
-    if (stage2_valid && !stage2_bank) begin
-      data0 <= sort_read_data0;
-    end
-    if (stage2_valid && stage2_bank) begin
-      data1 <= sort_read_data1;
-    end
+    data0 <= sort_read_data0;
+    data1 <= sort_read_data1;
   end
 
   // ABSORB FILTER

@@ -70,7 +70,8 @@ module uf_readout (
       l_last <= 1'b0;
       done <= 1'b0;
     end else begin
-      credits <= credits + 4'(l_credit) - 4'(send);
+      // Credits left from the previous tile are dropped when a new one starts.
+      credits <= start ? 4'(l_credit) : credits + 4'(l_credit) - 4'(send);
       buffer_count <= buffer_count + 2'(word_push) - 2'(send_word);
       if (word_push) begin
         buffer_write <= !buffer_write;

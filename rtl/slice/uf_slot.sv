@@ -20,6 +20,7 @@ module uf_slot
   input  threshold_broadcast_t threshold_broadcast,
   output logic                 busy,
   output logic                 ready,
+  output logic                 pair,
   output logic [1:0]           request,
   output logic [1:0]           request_write,
   output logic [1:0][8:0]      request_node,
@@ -31,7 +32,6 @@ module uf_slot
 );
 
   logic       slot_clk;
-  logic       pair;
   logic [1:0] found;
   logic [1:0] compress;
 

@@ -38,9 +38,10 @@ module sg13g2_slgcp_1 (
 endmodule
 EOF
 
+# Packages go first, because each file is read once in the order given.
 sources=(
-  rtl/common/*.sv
-  rtl/slice/*.sv
+  $(ls rtl/common/*.sv rtl/slice/*.sv | grep '_pkg\.sv$' || true)
+  $(ls rtl/common/*.sv rtl/slice/*.sv | grep -v '_pkg\.sv$')
   "$build/sg13g2_slgcp_1.sv"
   "$sram/RM_IHPSG13_1P_1024x16_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"

@@ -14,7 +14,8 @@ rm -f "$build/xcheck.vvp"
 
 # Icarus ignores the cells' ifnone timing paths and says so once per path.
 iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$build/xcheck.vvp" \
-  "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv \
+  $(ls "$rtl"/*/*.sv | grep '_pkg\.sv$' || true) \
+  $(ls "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv | grep -v '_pkg\.sv$') \
   "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_1024x16_c2_bm_bist.v" \

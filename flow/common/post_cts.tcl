@@ -1,0 +1,11 @@
+# The SDC is read again now that the tree exists, so that port delays count from the
+# mean clock arrival. ORFS drops SDC_FILE before this stage, hence FLOW_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

@@ -1,0 +1,61 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+DESIGN_JSON ?= design.json
+
+export DESIGN_NAME = rmu
+export DESIGN_NICKNAME = rmu
+
+# SYNTHESIS
+# The slice is a hardened partition: its RTL (rtl/slice) stays out of the top's
+# synthesis, and each u_sliceN is a cell of the slice's Liberty.
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/slice/%,$(shell jq -r '.files[]' $(PROJECT_ROOT)/$(DESIGN_JSON))))
+export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.inc // [] | .[]' $(PROJECT_ROOT)/$(DESIGN_JSON)))
+export SDC_FILE = $(PROJECT_ROOT)/flow/top/flow.sdc
+export CLOCK_PERIOD_PS = 9708
+export MACRO_NAMES = RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+# SLICE VIEWS
+# Abstract, one Liberty file a corner and the GDS of the hardened slice.
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/rmu_slice/out
+export ADDITIONAL_LEFS += $(SLICE_VIEWS)/rmu_slice.lef
+export ADDITIONAL_SLOW_LIBS += $(SLICE_VIEWS)/rmu_slice_slow.lib
+export ADDITIONAL_FAST_LIBS += $(SLICE_VIEWS)/rmu_slice_fast.lib
+export ADDITIONAL_TYP_LIBS += $(SLICE_VIEWS)/rmu_slice_typ.lib
+export ADDITIONAL_GDS += $(SLICE_VIEWS)/final.gds
+
+# FLOORPLAN
+# Sizes are derived in the top floorplan note. Row and stripe phases against the
+# reserved Metal5 tracks are set by the scripts from the die origin.
+export DIE_AREA = 0 0 4770 1363
+export CORE_AREA = 9.6 11.34 4731.84 1360.8
+export RESERVED_ORIGIN_Y = 0
+export SLICE_ORIGIN = 20.16 56.7
+export SLICE_CHANNEL = 20.16
+export SRAM_GAP = 1500
+export PIN_LAYER = Metal4
+export PIN_PITCH = 1.92
+export PIN_CENTRE_NORTH = core_clk
+export PIN_CENTRE_SOUTH = acc_clk
+export PINS_NORTH = core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] s_axis_*
+export PINS_SOUTH = acc_rst_n m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+export MACRO_HALO = 10
+export MACRO_PIN_BAND = 20
+export MACRO_PIN_DENSITY = 40
+export STAGE_FENCE = 240 18.9
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export SCAN_SYNC_FIRST = *.meta*
+export SCAN_LOCKUP = sg13g2_dllrq_1
+
+include $(PROJECT_ROOT)/flow/common/settings.mk
+
+# TOP HOOKS
+# Settings that the top does not share with the slice come after the common file.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/top/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/top/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/top/rows.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/top/stages.tcl
+export PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/top/post_pdn.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/scan_stitch.tcl

@@ -1,0 +1,57 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_WORK := $(TOP_ROOT)/build/rmu
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rmu/base
+TOP_OUT := $(TOP_WORK)/out
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=4 $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
+
+# SLICE VIEWS
+# Until the slice has been through its flow, the top is placed with views written
+# from an early slice database that already has the final outline and pins. Give
+# SLICE_EARLY_RESULTS (the slice flow's results folder) and SLICE_EARLY_STAGE, then
+# run the top with SLICE_VIEWS=build/rmu/slice_early/out. Each Liberty view is
+# written in a session of its own, so that one corner's clock-to-output does not
+# leak into another's.
+SLICE_EARLY_STAGE ?= 2_floorplan
+SLICE_EARLY_WORK := $(TOP_WORK)/slice_early
+SLICE_EARLY_COPY := $(SLICE_EARLY_WORK)/results/ihp-sg13g2/rmu_slice/base
+SLICE_EARLY_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/rmu_slice/config.mk \
+  WORK_HOME=$(SLICE_EARLY_WORK) FLOW_VARIANT=base NUM_CORES=4 ABSTRACT_SOURCE=$(SLICE_EARLY_STAGE)
+
+.PHONY: top-slice-early-views
+top-slice-early-views:
+	@test -n "$(SLICE_EARLY_RESULTS)" || { echo "SLICE_EARLY_RESULTS names no slice results folder"; exit 1; }
+	rm -rf $(SLICE_EARLY_WORK)
+	mkdir -p $(SLICE_EARLY_COPY) $(SLICE_EARLY_WORK)/out
+	cp $(SLICE_EARLY_RESULTS)/$(SLICE_EARLY_STAGE).odb $(SLICE_EARLY_RESULTS)/$(SLICE_EARLY_STAGE).sdc $(SLICE_EARLY_COPY)/
+	for corner in slow fast typ; do \
+	  $(SLICE_EARLY_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	cp $(SLICE_EARLY_COPY)/rmu_slice.lef $(SLICE_EARLY_COPY)/rmu_slice_slow.lib \
+	  $(SLICE_EARLY_COPY)/rmu_slice_fast.lib $(SLICE_EARLY_COPY)/rmu_slice_typ.lib $(SLICE_EARLY_WORK)/out/
+
+# STAGES
+# Each stage leaves its databases in build/rmu/results; the hand-off files go to
+# build/rmu/out.
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+top-synth:
+	$(TOP_ORFS) synth
+	mkdir -p $(TOP_OUT)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/synth.v
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
