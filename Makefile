@@ -1,99 +1,121 @@
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
-PYTHON ?= python3
 
-# SLICE
-SLICE_JSON ?= designs/rmu_slice.json
-SLICE_WORK ?= build/rmu_slice
-SLICE_CONFIG := $(CURDIR)/flow/rmu_slice/config.mk
-SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/rmu_slice/base
-SLICE_LOGS = $(SLICE_WORK)/logs/ihp-sg13g2/rmu_slice/base
-SLICE_REPORTS = $(SLICE_WORK)/reports/ihp-sg13g2/rmu_slice/base
-SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
-	WORK_HOME=$(abspath $(SLICE_WORK)) NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(SLICE_JSON)
-SLICE_RTL = $(shell jq -r '.files[]' $(SLICE_JSON))
+# LEVELS
+# Each level has its own config under flow/DESIGN/ and builds into build/DESIGN/.
+# The top (rmu) is added later by one more LEVEL line with design.json.
+slice_DESIGN = rmu_slice
+slice_JSON ?= designs/rmu_slice.json
+slice_WORK ?= build/rmu_slice
 
-COMMON = flow/common
+# STAGE INPUTS
 # Synthesis follows the RTL and the SDC. A change of a synthesis setting needs
-# 'make slice-clean' first, since the settings files also carry every later stage.
-SYNTH_INPUTS = $(SLICE_JSON) flow/rmu_slice/flow.sdc flow/rmu_slice/func.sdc
-FLOORPLAN_INPUTS = $(SLICE_CONFIG) $(COMMON)/settings.mk $(addprefix $(COMMON)/,tracks.tcl routing_layers.tcl post_floorplan.tcl row_offset.tcl reserved_tracks.tcl \
-	pins.tcl scan_swap.tcl macros.tcl rows.tcl reserved.tcl post_pdn.tcl pdn_jumpers.tcl) flow/rmu_slice/pdn.tcl
-PLACE_INPUTS = $(addprefix $(COMMON)/,post_global_place.tcl scan_stitch.tcl post_resize.tcl padding.tcl)
-CTS_INPUTS = $(COMMON)/post_cts.tcl $(COMMON)/padding.tcl
-
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-clean slice-ci \
-	slice-gate slice-floorplan-check slice-manufacturability slice-timing slice-ir
-
-slice-synth: $(SLICE_RESULTS)/1_synth.odb
-slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
-slice-place: $(SLICE_RESULTS)/3_place.odb
-slice-cts: $(SLICE_RESULTS)/4_cts.odb
-slice-route: $(SLICE_RESULTS)/5_route.odb
-slice-final: $(SLICE_RESULTS)/6_final.odb
-
-# Each stage restarts when its own scripts change, and ORFS then redoes the stages after it.
-$(SLICE_RESULTS)/1_synth.odb: $(SYNTH_INPUTS) $(SLICE_RTL)
-	@test -f $(SLICE_JSON) || { echo "$(SLICE_JSON) is missing"; exit 1; }
-	$(SLICE_ORFS) clean_synth
-	$(SLICE_ORFS) synth
-
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
-	$(SLICE_ORFS) clean_floorplan
-	$(SLICE_ORFS) floorplan
-
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
-	$(SLICE_ORFS) clean_place
-	$(SLICE_ORFS) $(abspath $@)
-
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
-	$(SLICE_ORFS) place
-
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(CTS_INPUTS)
-	$(SLICE_ORFS) clean_cts
-	$(SLICE_ORFS) cts
-
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb
-	$(SLICE_ORFS) clean_route
-	$(SLICE_ORFS) route
-
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
-	$(SLICE_ORFS) clean_finish
-	$(SLICE_ORFS) finish
-
-slice-clean:
-	rm -rf $(SLICE_WORK)
+# 'make LEVEL-clean' first, since the settings files also carry every later stage.
+COMMON = flow/common
+FLOORPLAN_SCRIPTS = $(addprefix $(COMMON)/,settings.mk tracks.tcl routing_layers.tcl post_floorplan.tcl \
+	row_offset.tcl pins.tcl scan_swap.tcl macros.tcl rows.tcl reserved.tcl post_pdn.tcl pdn_jumpers.tcl \
+	reserved_tracks.tcl)
+PLACE_SCRIPTS = $(addprefix $(COMMON)/,post_global_place.tcl scan_stitch.tcl post_resize.tcl repair.tcl padding.tcl)
+CTS_SCRIPTS = $(addprefix $(COMMON)/,pre_cts.tcl sram_clocks.tcl post_cts.tcl repair.tcl padding.tcl)
 
 # CHECKS
-# Each runs in OpenROAD with the level's ORFS settings on CHECK_STAGE's database
-# and fails on its own exit status or on a missing verdict in its report.
+# Each check runs in OpenROAD with the level's ORFS settings on CHECK_STAGE's
+# database, and fails on its own exit status or on a missing verdict in its log.
 CHECK_STAGE ?= 3_place
-SLICE_CHECK = $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/$(1).tcl RUN_LOG_NAME_STEM=check_$(1)_$(CHECK_STAGE) \
-	CHECK_ODB=$(abspath $(SLICE_RESULTS))/$(CHECK_STAGE).odb CHECK_REPORT=$(abspath $(SLICE_REPORTS))/check_$(1)_$(CHECK_STAGE).txt
-SLICE_VERDICT = grep -q "$(2) PASS" $(SLICE_LOGS)/check_$(1)_$(CHECK_STAGE).log || \
-	{ echo "$(SLICE_LOGS)/check_$(1)_$(CHECK_STAGE).log has no $(2) PASS"; exit 1; }
 
-slice-gate:
-	$(call SLICE_CHECK,ci_gate)
-	$(call SLICE_VERDICT,ci_gate,CI GATE)
-	test -s $(SLICE_REPORTS)/check_ci_gate_$(CHECK_STAGE).txt
+define LEVEL
+$(1)_CONFIG := $(CURDIR)/flow/$$($(1)_DESIGN)/config.mk
+$(1)_RESULTS = $$($(1)_WORK)/results/ihp-sg13g2/$$($(1)_DESIGN)/base
+$(1)_LOGS = $$($(1)_WORK)/logs/ihp-sg13g2/$$($(1)_DESIGN)/base
+$(1)_REPORTS = $$($(1)_WORK)/reports/ihp-sg13g2/$$($(1)_DESIGN)/base
+$(1)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$($(1)_CONFIG) \
+	WORK_HOME=$$(abspath $$($(1)_WORK)) NUM_CORES=$$(NUM_CORES) DESIGN_JSON=$$($(1)_JSON)
+$(1)_RTL = $$(shell jq -r '.files[]' $$($(1)_JSON))
+$(1)_CHECK = $$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/checks/$$(1).tcl RUN_LOG_NAME_STEM=check_$$(1)_$$(CHECK_STAGE) \
+	CHECK_ODB=$$(abspath $$($(1)_RESULTS))/$$(CHECK_STAGE).odb \
+	CHECK_REPORT=$$(abspath $$($(1)_REPORTS))/check_$$(1)_$$(CHECK_STAGE).txt
+$(1)_VERDICT = grep -q "$$(2) PASS" $$($(1)_LOGS)/check_$$(1)_$$(CHECK_STAGE).log || \
+	{ echo "$$($(1)_LOGS)/check_$$(1)_$$(CHECK_STAGE).log has no $$(2) PASS"; exit 1; }
 
-slice-floorplan-check:
-	$(call SLICE_CHECK,floorplan)
-	$(call SLICE_VERDICT,floorplan,FLOORPLAN CHECK)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-clean $(1)-ci \
+	$(1)-gate $(1)-floorplan-check $(1)-manufacturability $(1)-timing $(1)-ir
 
-slice-manufacturability:
-	$(call SLICE_CHECK,manufacturability)
-	$(call SLICE_VERDICT,manufacturability,MANUFACTURABILITY)
+$(1)-synth: $$($(1)_RESULTS)/1_synth.odb
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$($(1)_RESULTS)/6_final.odb
 
-slice-timing:
-	$(call SLICE_CHECK,placed_timing)
-	$(call SLICE_VERDICT,placed_timing,PLACED TIMING)
+# STAGES
+# A stage restarts when its own scripts change, and ORFS then redoes the stages after it.
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_JSON) $$($(1)_RTL) $$(wildcard flow/$$($(1)_DESIGN)/*.sdc)
+	@test -f $$($(1)_JSON) || { echo "$$($(1)_JSON) is missing"; exit 1; }
+	$$($(1)_ORFS) clean_synth
+	$$($(1)_ORFS) synth
 
-slice-ir:
-	$(call SLICE_CHECK,ir_drop)
-	$(call SLICE_VERDICT,ir_drop,IR DROP)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_CONFIG) $$(FLOORPLAN_SCRIPTS) \
+		flow/$$($(1)_DESIGN)/pdn.tcl
+	$$($(1)_ORFS) clean_floorplan
+	$$($(1)_ORFS) floorplan
 
-# CI: the slice through global placement, then the gate and the floorplan check.
-slice-ci: $(SLICE_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory slice-gate slice-floorplan-check CHECK_STAGE=3_3_place_gp
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_SCRIPTS)
+	$$($(1)_ORFS) clean_place
+	$$($(1)_ORFS) $$(abspath $$@)
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)_ORFS) place
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CTS_SCRIPTS)
+	$$($(1)_ORFS) clean_cts
+	$$($(1)_ORFS) cts
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_ORFS) clean_route
+	$$($(1)_ORFS) route
+
+# Sign-off reads the synthesized netlist, the final database and the GDS from out/.
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) clean_finish
+	$$($(1)_ORFS) finish
+	mkdir -p $$($(1)_WORK)/out
+	cp $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_WORK)/out/synth.v
+	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_WORK)/out/final.odb
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_WORK)/out/final.gds
+
+# VIEWS
+# One corner a session: with several corners loaded, every view gets the slow
+# corner's clock-to-output.
+$(1)-views: $$($(1)_RESULTS)/6_final.odb
+	for corner in slow typ fast; do $$($(1)_ORFS) do-generate_abstract CORNERS=$$$$corner || exit 1; done
+
+$(1)-clean:
+	rm -rf $$($(1)_WORK)
+
+$(1)-gate:
+	$$(call $(1)_CHECK,ci_gate)
+	$$(call $(1)_VERDICT,ci_gate,CI GATE)
+	test -s $$($(1)_REPORTS)/check_ci_gate_$$(CHECK_STAGE).txt
+
+$(1)-floorplan-check:
+	$$(call $(1)_CHECK,floorplan)
+	$$(call $(1)_VERDICT,floorplan,FLOORPLAN CHECK)
+
+$(1)-manufacturability:
+	$$(call $(1)_CHECK,manufacturability)
+	$$(call $(1)_VERDICT,manufacturability,MANUFACTURABILITY)
+
+$(1)-timing:
+	$$(call $(1)_CHECK,placed_timing)
+	$$(call $(1)_VERDICT,placed_timing,PLACED TIMING)
+
+$(1)-ir:
+	$$(call $(1)_CHECK,ir_drop)
+	$$(call $(1)_VERDICT,ir_drop,IR DROP)
+
+# CI: through global placement, then the gate and the floorplan check.
+$(1)-ci: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$(MAKE) --no-print-directory $(1)-gate $(1)-floorplan-check CHECK_STAGE=3_3_place_gp
+endef
+
+$(eval $(call LEVEL,slice))

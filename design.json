@@ -7,12 +7,24 @@
     "rtl/common/rmu_sram_1024x32.sv",
     "rtl/common/rmu_sram_256x32.sv",
     "rtl/common/rmu_sync2.sv",
+    "rtl/slice/uf_pkg.sv",
     "rtl/slice/rmu_slice.sv",
     "rtl/slice/slice_control.sv",
     "rtl/slice/slice_histogram.sv",
     "rtl/slice/slice_input.sv",
     "rtl/slice/slice_label_port.sv",
     "rtl/slice/slice_scatter.sv",
+    "rtl/slice/uf_bank_arbiter.sv",
+    "rtl/slice/uf_commit.sv",
+    "rtl/slice/uf_engine.sv",
+    "rtl/slice/uf_fetch.sv",
+    "rtl/slice/uf_lane.sv",
+    "rtl/slice/uf_marks.sv",
+    "rtl/slice/uf_readout.sv",
+    "rtl/slice/uf_recip.sv",
+    "rtl/slice/uf_slot.sv",
+    "rtl/slice/uf_threshold.sv",
+    "rtl/slice/uf_write_table.sv",
     "rtl/top/front_dispatcher.sv",
     "rtl/top/front_preprocessor.sv",
     "rtl/top/front_receiver.sv",
@@ -80,7 +92,8 @@
   "macros": [
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_1024x16_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "rmu_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

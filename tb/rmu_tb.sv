@@ -779,7 +779,7 @@ module rmu_tb;
 
   task automatic run_workload();
     longint span;
-    int tiles_between;
+    longint tiles_between;
     queue_case();
     wait_settled();
     if (completions < 6) begin
@@ -787,7 +787,7 @@ module rmu_tb;
       return;
     end
     span = completion_cycles[completions - 1] - completion_cycles[4];
-    tiles_between = completions - 5;
+    tiles_between = longint'(completions) - 5;
     $display("workload: %0d tiles, completion 5 at core cycle %0d, completion %0d at core cycle %0d", completions,
              completion_cycles[4], completions, completion_cycles[completions - 1]);
     $display("FIGURE tile_cycles %0d", (4 * span + tiles_between / 2) / tiles_between);
@@ -818,7 +818,7 @@ module rmu_tb;
     mark = log_count;
     wait_acc(40);
     align_acc(random_fraction());
-    cut = drive_word != 0;
+    cut = int'(drive_word != 0);
     fork
       core_reset(100.0);
       begin

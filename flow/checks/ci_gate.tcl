@@ -1,6 +1,3 @@
-# CI gate on a placed database (CHECK_ODB) with the flow's own SDC read afresh: no
-# unconstrained endpoint, no constraint that matches nothing, no illegal macro and
-# no unconnected supply. Writes CHECK_REPORT and ends with PASS or FAIL.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)

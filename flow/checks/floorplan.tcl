@@ -1,5 +1,3 @@
-# The placed design (CHECK_ODB) and the flow's settings against the floorplan and
-# scan targets of this level.
 source $::env(FLOW_DIR)/common/reserved.tcl
 source $::env(FLOW_DIR)/checks/wires.tcl
 read_db $::env(CHECK_ODB)

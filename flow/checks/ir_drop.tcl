@@ -1,15 +1,14 @@
-# Static IR drop of the slice grid on a placed database (CHECK_ODB), fed at the
-# TopMetal1 block pins. Activity: 0.2 on inputs and registers, the clock at its
-# period. The limit is the slice's share, IR_DROP_PCT of the supply.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+# ACTIVITY AND SUPPLY
+# An estimate before the workload's activity exists: 0.2 everywhere, the clock at its
+# period, slow corner. The grid is fed over the TopMetal1 block pins.
 set_power_activity -input -activity 0.2
 set_power_activity -global -activity 0.2
-
 set supply 1.08
 set limit [expr {$::env(IR_DROP_PCT) / 100.0 * $supply}]
 set failures 0

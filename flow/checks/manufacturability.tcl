@@ -1,6 +1,3 @@
-# Manufacturability rules on one database (CHECK_ODB): clock nets above the leaf
-# buffers on Metal4 and Metal5 only, one free site on each side of every cell with
-# five or more signal pins, and no Metal5 shape on or beside a reserved track.
 source $::env(FLOW_DIR)/common/reserved.tcl
 source $::env(FLOW_DIR)/checks/wires.tcl
 read_db $::env(CHECK_ODB)

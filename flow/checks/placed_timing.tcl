@@ -1,6 +1,3 @@
-# Slow-corner setup on a placed database (CHECK_ODB) with the flow's SDC: the worst
-# slack must be within 5% of the period. Every failing endpoint is listed in
-# CHECK_REPORT with its startpoint, for the RTL owners.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)

@@ -1,8 +1,3 @@
-# Macros by master, flush with the north or south core edge. A plan per edge in
-# MACROS_NORTH and MACROS_SOUTH: the master, then "centre GAP" (a pair either side
-# of a central channel of GAP um) or "corners" (a pair flush with the west and east
-# core edges). North macros are R0 with their pins facing south, south ones MX with
-# their pins facing north.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -21,6 +16,7 @@ foreach edge {north south} {
   set width [$master getWidth]
   set height [$master getHeight]
 
+  # A pair either side of a central channel of GAP um, or flush with the core's corners.
   if {$layout eq "centre"} {
     set middle [expr {([$core xMin] + [$core xMax]) / 2}]
     set half_gap [expr {round($gap * $dbu / 2)}]
@@ -28,6 +24,7 @@ foreach edge {north south} {
   } else {
     set xs [list [$core xMin] [expr {[$core xMax] - $width}]]
   }
+  # North macros stay R0 with their pins facing south, south ones are MX facing north.
   if {$edge eq "north"} {
     set rows [expr {([$core yMax] - $height - [$core yMin]) / $row_height}]
     set y [expr {[$core yMin] + $rows * $row_height}]

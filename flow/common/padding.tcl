@@ -1,5 +1,5 @@
-# Pin-access rule: every master with five or more signal pins keeps one site free
-# on each side. Run before every legalization.
+# PIN-DENSE MASTERS
+# Five or more signal pins: one free site on each side, before every legalization.
 set pin_dense {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

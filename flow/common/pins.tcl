@@ -1,5 +1,3 @@
-# Pins by name pattern, in list order, centred on the north and south edges.
-# PIN_CENTRE goes to the track nearest the middle of the north edge.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]

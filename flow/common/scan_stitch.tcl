@@ -1,8 +1,3 @@
-# Chains by location after global placement. The scan flops are split into
-# SCAN_CHAINS bands of equal count from west to east, and each band is walked north
-# to south in strips of four rows, alternating direction, from scan_in[c] to
-# scan_out[c]. A flop that matches SCAN_SYNC_FIRST (first synchronizer stages) never
-# ends a chain.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set strip [expr {4 * $row_height}]
@@ -29,6 +24,8 @@ set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
 
 # BANDS AND ORDER
+# Bands of equal count from west to east, each walked north to south in strips of
+# four rows. A first synchronizer stage (SCAN_SYNC_FIRST) never ends a chain.
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set end [expr {($chain + 1) * $total / $chains}]

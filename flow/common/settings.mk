@@ -1,6 +1,3 @@
-# ORFS settings shared by every level. A level's config.mk sets its own names,
-# sizes and pin and macro plans, then includes this file.
-
 export FLOW_DIR := $(PROJECT_ROOT)/flow
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -47,13 +44,15 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/common/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/padding.tcl
 export SCAN_FLOP = sg13g2_sdfrbpq_1
 export SCAN_CHAINS = 4
+# First stages of rmu_sync2 and rmu_reset_sync, which no chain may end on.
+export SCAN_SYNC_FIRST = *.meta$$* *.meta\[*
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree as well.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
-export PRE_CTS_TCL = $(FLOW_DIR)/common/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03

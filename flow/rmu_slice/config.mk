@@ -15,14 +15,15 @@ export MACRO_NAMES = RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm
 # FLOORPLAN
 # Sizes are derived in the floorplan specification. The core's lower edge sits
 # half a Metal5 track off the reserved pattern once row_offset.tcl has run.
-export DIE_AREA = 0 0 1449.12 1247.4
-export CORE_AREA = 9.6 11.34 1439.52 1232.28
+export DIE_AREA = 0 0 1465.92 1266.3
+export CORE_AREA = 9.6 11.34 1456.32 1251.18
 export RESERVED_ORIGIN_Y = 56.7
 export PIN_LAYER = Metal4
 export PIN_PITCH = 1.92
 export PIN_CENTRE = core_clk
 export PINS_NORTH = core_rst_n test_mode scan_en scan_in* t_valid t_type* t_data* t_credit t_done
 export PINS_SOUTH = l_request l_credit l_valid l_data* l_last scan_out*
+# Per edge: the master, then "centre GAP" or "corners".
 export MACROS_NORTH = RM_IHPSG13_1P_1024x16_c2_bm_bist centre 120
 export MACROS_SOUTH = RM_IHPSG13_1P_256x32_c2_bm_bist corners
 export MACRO_HALO = 10

@@ -30,12 +30,17 @@ set_load 0.020 [all_outputs]
 set outside [at_mean_arrival core_clk]
 set boundary_inputs [get_ports {core_rst_n t_valid t_type[*] t_data[*] l_credit scan_in[*]}]
 set boundary_outputs [get_ports {t_credit t_done l_request l_valid l_data[*] l_last scan_out[*]}]
-if {[info exists scan_free] && $scan_free} {
-  set boundary_inputs [concat $boundary_inputs [get_ports {scan_en test_mode}]]
-}
 
 # TILE STREAM, LABEL STREAM, RESET AND SCAN PORTS
 set_input_delay {*}$outside -max 5.058 $boundary_inputs
 set_input_delay {*}$outside -min 0.0 $boundary_inputs
 set_output_delay {*}$outside -max 5.058 $boundary_outputs
 set_output_delay {*}$outside -min 0.0 $boundary_outputs
+
+# SCAN ENABLE AND TEST MODE IN THE FLOW
+# Both are static in functional use and have 24 ns in shift. The flow times them
+# with nothing outside only so that shift paths get hold repair.
+if {[info exists scan_free] && $scan_free} {
+  set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+}

@@ -10,8 +10,9 @@ set_clock_uncertainty -setup 0.362 [get_clocks acc_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks acc_clk]
 
 # TEST PINS
-# Functional sign-off holds scan_en and test_mode low. The flow leaves both free
-# (flow.sdc sets scan_free) so that shift paths get hold repair.
+# Functional sign-off holds scan_en and test_mode low. The flow leaves both free and
+# untimed (flow.sdc sets scan_free), so that shift paths get hold repair. Timed on
+# core_clk, they would start paths into the acc_clk flops that exist in no mode.
 if {![info exists scan_free] || !$scan_free} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -48,9 +49,6 @@ set_output_delay {*}$acc_outside -min 0.0 $accelerator_outputs
 # stream: chain 3 ends in the acc_clk flops, every other chain in core_clk flops.
 set scan_inputs [get_ports {scan_in[*]}]
 set core_scan_outputs [lmap port [get_ports {scan_out[*]}] {expr {[get_name $port] eq "scan_out\[3\]" ? [continue] : $port}}]
-if {[info exists scan_free] && $scan_free} {
-  set scan_inputs [concat $scan_inputs [get_ports {scan_en test_mode}]]
-}
 set_input_delay {*}$core_outside -max 3.9 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max 3.9 $core_scan_outputs

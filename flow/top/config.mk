@@ -10,6 +10,7 @@ export DESIGN_NICKNAME = rmu
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/slice/%,$(shell jq -r '.files[]' $(PROJECT_ROOT)/$(DESIGN_JSON))))
 export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.inc // [] | .[]' $(PROJECT_ROOT)/$(DESIGN_JSON)))
 export SDC_FILE = $(PROJECT_ROOT)/flow/top/flow.sdc
+export FLOW_SDC = $(PROJECT_ROOT)/flow/top/flow.sdc
 export CLOCK_PERIOD_PS = 9708
 export MACRO_NAMES = RM_IHPSG13_1P_1024x32_c2_bm_bist
 
@@ -26,7 +27,7 @@ export ADDITIONAL_GDS += $(SLICE_VIEWS)/final.gds
 # Sizes are derived in the top floorplan note. Row and stripe phases against the
 # reserved Metal5 tracks are set by the scripts from the die origin.
 export DIE_AREA = 0 0 4770 1363
-export CORE_AREA = 9.6 11.34 4731.84 1360.8
+export CORE_AREA = 9.6 3.78 4731.84 1360.8
 export RESERVED_ORIGIN_Y = 0
 export SLICE_ORIGIN = 20.16 56.7
 export SLICE_CHANNEL = 20.16
@@ -37,10 +38,12 @@ export PIN_CENTRE_NORTH = core_clk
 export PIN_CENTRE_SOUTH = acc_clk
 export PINS_NORTH = core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] s_axis_*
 export PINS_SOUTH = acc_rst_n m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+export SLICE_HALO = 10.56 2
 export MACRO_HALO = 10
 export MACRO_PIN_BAND = 20
 export MACRO_PIN_DENSITY = 40
-export STAGE_FENCE = 240 18.9
+export STAGE_ROWS = 5
+export SOUTH_ANCHORS = u_fifo.* u_collector.* u_acc_reset_sync.*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -55,7 +58,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/top/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/top/pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/top/rows.tcl
-export POST_TAPCELL_TCL = $(FLOW_DIR)/top/stages.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/top/post_tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/top/post_pdn.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/post_global_place.tcl

@@ -3,6 +3,7 @@ set scan_free 1
 
 # An exception loses every flop that is replaced after it has been read, and the
 # scan swap at the floorplan replaces them all. The crossings are therefore left out
-# until post_floorplan.tcl has swapped the flops and reads this file again.
-set crossings_deferred [expr {![info exists ::scan_swapped]}]
+# while plain flops remain, and post_floorplan.tcl reads this file again after the
+# swap.
+set crossings_deferred [llength [get_cells -quiet -filter "ref_name == sg13g2_dfrbpq_1" *]]
 source $::env(FLOW_DIR)/sdc/rmu_func.sdc

@@ -4,5 +4,4 @@ source $::env(FLOW_DIR)/common/row_offset.tcl
 source $::env(FLOW_DIR)/common/scan_swap.tcl
 
 # CONSTRAINTS ON THE SCAN FLOPS
-set ::scan_swapped 1
-read_sdc $::env(FLOW_DIR)/top/flow.sdc
+read_sdc $::env(FLOW_SDC)

@@ -1,17 +1,23 @@
-# The register stage of each slice is fenced in front of the slice pins that it
-# serves: the flops that drive or capture a pin on the slice's north edge above the
-# slice, those on its south edge below it. Without a fence the placer is free to put
-# a stage flop anywhere along its two-millimetre route, since the wire length is the
-# same. STAGE_FENCE gives each fence's width and height in um.
+# The register stage of each slice is placed in front of the slice pins that it
+# serves: the flops that drive or capture a pin on the slice's north edge go above the
+# slice, those on its south edge below it. Left to the global placer, a stage flop
+# could go anywhere along its two-millimetre route, since the wire length is the same.
+# The flops are set out in pin order, STAGE_ROWS rows deep from the row nearest the
+# slice, and stay fixed through global placement (post_global_place.tcl frees them).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-lassign $::env(STAGE_FENCE) fence_width fence_height
-set half_width [expr {round($fence_width * $dbu / 2)}]
-set height [expr {round($fence_height * $dbu)}]
+set halo [expr {round([lindex $::env(SLICE_HALO) 1] * $dbu)}]
+set stage_rows $::env(STAGE_ROWS)
 set rows [$block getRows]
-set row_height [[[lindex $rows 0] getSite] getHeight]
+set site [[lindex $rows 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 set row_base [tcl::mathfunc::min {*}[lmap row $rows {lindex [$row getOrigin] 1}]]
+set row_start [tcl::mathfunc::min {*}[lmap row $rows {lindex [$row getOrigin] 0}]]
+set row_orient {}
+foreach row $rows {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
 
 proc is_flop {inst} {
   return [expr {[$inst findITerm SCD] ne "NULL" || [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
@@ -24,7 +30,6 @@ foreach slice [$block getInsts] {
 
   # STAGE FLOPS BY EDGE
   set stages {north {} south {}}
-  set pin_xs {north {} south {}}
   foreach iterm [$slice getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]]} continue
@@ -33,31 +38,37 @@ foreach slice [$block getInsts] {
     if {[llength $others] != 1 || ![is_flop [lindex $others 0]]} continue
     set pin_box [$iterm getBBox]
     set edge [expr {[$pin_box yMin] > $edge_middle ? "north" : "south"}]
-    dict lappend stages $edge [lindex $others 0]
-    dict lappend pin_xs $edge [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    dict lappend stages $edge [list [lindex $others 0] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   }
 
-  # FENCES
+  # PLACEMENT
   foreach edge {north south} {
-    set flops [dict get $stages $edge]
+    set flops [lsort -integer -index 1 [dict get $stages $edge]]
     if {![llength $flops]} {
       utl::error FLW 970 "No stage flops at the $edge edge of [$slice getName]"
     }
-    set xs [dict get $pin_xs $edge]
-    set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     if {$edge eq "north"} {
-      set y1 [expr {$row_base + ([$box yMax] + $halo - $row_base + $row_height - 1) / $row_height * $row_height}]
-      set y2 [expr {$y1 + $height}]
+      set first_row [expr {$row_base + ([$box yMax] + $halo - $row_base + $row_height - 1) / $row_height * $row_height}]
+      set step $row_height
     } else {
-      set y2 [expr {$row_base + ([$box yMin] - $halo - $row_base) / $row_height * $row_height}]
-      set y1 [expr {$y2 - $height}]
+      set first_row [expr {$row_base + ([$box yMin] - $halo - $row_base) / $row_height * $row_height - $row_height}]
+      set step [expr {-$row_height}]
     }
-    set region [odb::dbRegion_create $block "[$slice getName]_${edge}_stage"]
-    odb::dbBox_create $region [expr {$centre - $half_width}] $y1 [expr {$centre + $half_width}] $y2
-    $region setRegionType EXCLUSIVE
+
+    # Columns one flop and two padding sites wide, centred on the pins.
+    set column [expr {([[[lindex $flops 0 0] getMaster] getWidth] + 3 * $site_width - 1) / $site_width * $site_width}]
+    set columns [expr {([llength $flops] + $stage_rows - 1) / $stage_rows}]
+    set centre [expr {([lindex $flops 0 1] + [lindex $flops end 1]) / 2}]
+    set left [expr {$row_start + ($centre - $columns * $column / 2 - $row_start) / $site_width * $site_width}]
+    set index 0
     foreach flop $flops {
-      $region addInst $flop
+      set inst [lindex $flop 0]
+      set y [expr {$first_row + ($index % $stage_rows) * $step}]
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation [expr {$left + ($index / $stage_rows) * $column + $site_width}] $y
+      $inst setPlacementStatus FIRM
+      incr index
     }
-    utl::info FLW 971 "[llength $flops] stage flops fenced at the $edge edge of [$slice getName]"
+    utl::info FLW 971 "[llength $flops] stage flops placed at the $edge edge of [$slice getName]"
   }
 }

@@ -47,7 +47,7 @@ type
     node: node_t;
     word: word_t;
     dirty: boolean;
-    hold: 0..2;
+    hold: 0..1;
   end;
 
   commit_bc_r: record
@@ -211,6 +211,7 @@ var
   where: entry_t;
   forward_hit: array [bank_t] of boolean;
   parent_hit: boolean;
+  present: boolean;
 begin
   n := m;
   head := m.committed % SLOTS;
@@ -302,7 +303,7 @@ begin
           n.access[k].node := m.table[e].node;
           n.access[k].word := m.table[e].word;
           n.table[e].dirty := false;
-          n.table[e].hold := 2;
+          n.table[e].hold := 1;
         end;
       end;
     end;
@@ -389,15 +390,16 @@ begin
   for k: bank_t do
     if !done & m.data[k].valid then
       if !forward_hit[k] & forward[k].parent = m.data[k].node then
+        present := false;
         for e: entry_t do
           if n.table[e].valid then
             if n.table[e].node = m.data[k].node then
-              done := true;
+              present := true;
             end;
           end;
         end;
         for e: entry_t do
-          if !done & !n.table[e].valid then
+          if !done & !present & !n.table[e].valid then
             done := true;
             n.table[e].valid := true;
             n.table[e].node := m.data[k].node;

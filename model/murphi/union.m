@@ -63,7 +63,7 @@ type
     word: word_t;
     pending: boolean;
     dirty: boolean;
-    hold: 0..2;
+    hold: 0..1;
   end;
 
   commit_bc_r: record
@@ -340,6 +340,7 @@ var
   forward_hit: array [bank_t] of boolean;
   fill_done: boolean;
   parent_hit: boolean;
+  present: boolean;
   want_read: array [slot_t] of array [lane_t] of boolean;
   want_write: array [slot_t] of array [lane_t] of boolean;
   granted: boolean;
@@ -476,7 +477,7 @@ begin
           n.access[k].node := m.table[e].node;
           n.access[k].word := m.table[e].word;
           n.table[e].dirty := false;
-          n.table[e].hold := 2;
+          n.table[e].hold := 1;
         end;
       end;
     end;
@@ -630,15 +631,16 @@ begin
   for k: bank_t do
     if !fill_done & m.data[k].valid then
       if !forward_hit[k] & forward[k].parent = m.data[k].node then
+        present := false;
         for e: entry_t do
           if n.table[e].valid then
             if n.table[e].node = m.data[k].node then
-              fill_done := true;
+              present := true;
             end;
           end;
         end;
         for e: entry_t do
-          if !fill_done & !n.table[e].valid then
+          if !fill_done & !present & !n.table[e].valid then
             fill_done := true;
             n.table[e].valid := true;
             n.table[e].node := m.data[k].node;

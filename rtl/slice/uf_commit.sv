@@ -114,14 +114,14 @@ module uf_commit
     loser_valid = merge || label_write;
     winner_valid = merge;
     winner_node = win.parent;
-    winner_word = '{thr: (phase == PHASE_UNION) ? scaled_weight : 9'd0, size: new_size, rank: new_rank, parent: win.parent};
+    winner_word = {(phase == PHASE_UNION) ? scaled_weight : 9'd0, new_size, new_rank, win.parent};
     winner_pending = phase == PHASE_UNION;
     if (label_write) begin
       loser_node = a.parent;
-      loser_word = '{thr: head_first, size: 10'd0, rank: a.rank, parent: a.parent};
+      loser_word = {head_first, 10'd0, a.rank, a.parent};
     end else begin
       loser_node = lose.parent;
-      loser_word = '{thr: lose.thr, size: lose.size, rank: lose.rank, parent: win.parent};
+      loser_word = {lose.thr, lose.size, lose.rank, win.parent};
     end
   end
 

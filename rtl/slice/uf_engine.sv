@@ -89,8 +89,11 @@ module uf_engine
   logic [1:0]       data_valid;
   logic [1:0][8:0]  data_node;
   node_word_t [1:0] data_word;
-  node_word_t [1:0] forward_word;
-  logic [1:0]       forward_pending;
+  logic [1:0]       bank_at_root;
+  logic [1:0]       bank_found;
+  logic [1:0][8:0]  bank_parent;
+  node_word_t [1:0] bank_root_word;
+  logic [1:0]       bank_pending;
 
   logic [1:0]       access_valid;
   logic [1:0]       access_write;
@@ -103,9 +106,6 @@ module uf_engine
   logic [1:0][8:0]        table_node;
   node_word_t [1:0]       table_word;
   logic [1:0]             table_grant;
-  node_word_t [1:0]       table_forward_word;
-  logic [1:0]             table_forward_hit;
-  logic [1:0]             table_forward_pending;
   logic                   table_room;
   logic                   table_empty;
   logic [ENTRY_WIDTH-1:0] winner_entry;
@@ -284,8 +284,11 @@ module uf_engine
       .item_pair           (item_pair),
       .compress_enable     (compress_enable),
       .retire              (retire && (head == HEAD_WIDTH'(s))),
-      .forward_word        (forward_word),
-      .forward_pending     (forward_pending),
+      .bank_at_root        (bank_at_root),
+      .bank_found          (bank_found),
+      .bank_parent         (bank_parent),
+      .bank_root_word      (bank_root_word),
+      .bank_pending        (bank_pending),
       .grant               (slot_grant[s]),
       .commit_broadcast    (commit_broadcast),
       .threshold_broadcast (threshold_broadcast),
@@ -342,44 +345,36 @@ module uf_engine
   // Init writes both banks at once and owns them, since nothing else runs in that phase.
   assign init_thr = (k > 12'd63) ? 9'd511 : {k[5:0], 3'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bank_enable <= 2'b00;
-      bank_write <= 2'b00;
-      stage1_read <= 2'b00;
-      stage2_read <= 2'b00;
-      data_valid <= 2'b00;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (phase == PHASE_INIT) begin
-          bank_enable[b] <= 1'b1;
-          bank_write[b] <= 1'b1;
-          stage1_read[b] <= 1'b0;
-        end else begin
-          bank_enable[b] <= access_valid[b];
-          bank_write[b] <= access_write[b];
-          stage1_read[b] <= access_valid[b] && !access_write[b];
-        end
+  for (genvar b = 0; b < 2; b++) begin : g_access
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_enable[b] <= 1'b0;
+        bank_write[b] <= 1'b0;
+        stage1_read[b] <= 1'b0;
+        stage2_read[b] <= 1'b0;
+        data_valid[b] <= 1'b0;
+      end else begin
+        bank_enable[b] <= (phase == PHASE_INIT) || access_valid[b];
+        bank_write[b] <= (phase == PHASE_INIT) || access_write[b];
+        stage1_read[b] <= (phase != PHASE_INIT) && access_valid[b] && !access_write[b];
+        stage2_read[b] <= stage1_read[b];
+        data_valid[b] <= stage2_read[b];
       end
-      stage2_read <= stage1_read;
-      data_valid <= stage2_read;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+    always_ff @(posedge clk) begin
       if (phase == PHASE_INIT) begin
         bank_address[b] <= init_count[7:0];
-        bank_write_word[b] <= '{thr: init_thr, size: 10'd1, rank: 4'd0, parent: {init_count[7:0], 1'(b)}};
+        bank_write_word[b] <= {init_thr, 10'd1, 4'd0, init_count[7:0], 1'(b)};
       end else begin
         bank_address[b] <= access_node[b][8:1];
         bank_write_word[b] <= access_word[b];
       end
       stage1_node[b] <= access_node[b];
+      stage2_node[b] <= stage1_node[b];
+      data_node[b] <= stage2_node[b];
+      data_word[b] <= bank_read_word[b];
     end
-    stage2_node <= stage1_node;
-    data_node <= stage2_node;
-    data_word <= bank_read_word;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -392,18 +387,16 @@ module uf_engine
       .write_data (bank_write_word[b]),
       .read_data  (bank_read_word[b])
     );
-
-    assign forward_word[b] = table_forward_hit[b] ? table_forward_word[b] : data_word[b];
-    assign forward_pending[b] = table_forward_hit[b] && table_forward_pending[b];
   end
 
-  // PENDING WRITES
+  // WRITE TABLE
   uf_write_table #(
     .ENTRIES     (ENTRIES),
     .ENTRY_WIDTH (ENTRY_WIDTH)
   ) u_table (
     .clk             (clk),
     .rst_n           (rst_n),
+    .flush           (tile_start),
     .loser_valid     (loser_valid),
     .loser_node      (loser_node),
     .loser_word      (loser_word),
@@ -423,9 +416,12 @@ module uf_engine
     .write_grant     (table_grant),
     .lookup_valid    (data_valid),
     .lookup_node     (data_node),
-    .forward_word    (table_forward_word),
-    .forward_hit     (table_forward_hit),
-    .forward_pending (table_forward_pending),
+    .lookup_word     (data_word),
+    .bank_at_root    (bank_at_root),
+    .bank_found      (bank_found),
+    .bank_parent     (bank_parent),
+    .bank_root_word  (bank_root_word),
+    .bank_pending    (bank_pending),
     .room            (table_room),
     .empty           (table_empty)
   );
@@ -471,7 +467,7 @@ module uf_engine
       threshold_broadcast <= '0;
     end else begin
       commit_broadcast <= next_broadcast;
-      threshold_broadcast <= '{valid: result_valid, node: result_node, size: result_size, thr: result_thr};
+      threshold_broadcast <= {result_valid, result_node, result_size, result_thr};
     end
   end
 

@@ -8,8 +8,11 @@ module uf_lane
   input  logic [8:0]           start_node,
   input  logic                 clear,
   input  logic                 compress_enable,
-  input  node_word_t [1:0]     forward_word,
-  input  logic [1:0]           forward_pending,
+  input  logic [1:0]           bank_at_root,
+  input  logic [1:0]           bank_found,
+  input  logic [1:0][8:0]      bank_parent,
+  input  node_word_t [1:0]     bank_root_word,
+  input  logic [1:0]           bank_pending,
   input  logic                 grant,
   input  commit_broadcast_t    commit_broadcast,
   input  threshold_broadcast_t threshold_broadcast,
@@ -29,42 +32,47 @@ module uf_lane
 
   logic [1:0] state;
   logic [1:0] delay;
+  logic       beyond;
   logic       deep;
   logic [8:0] node;
   logic [8:0] first;
-  node_word_t held;
+  logic [8:0] thr;
+  logic [9:0] size;
+  logic [3:0] rank;
 
-  node_word_t word;
-  logic       word_pending;
   logic       arrived;
   logic       at_root;
+  logic       found_now;
+  logic       deep_now;
   logic       commit_hit;
   logic       threshold_hit;
 
-  // DATA AND BROADCAST MATCH
-  assign word = forward_word[node[0]];
-  assign word_pending = forward_pending[node[0]];
+  // ARRIVING WORD
+  // The table has already compared the word with its node and looked up the parent.
   assign arrived = (state == WAIT) && (delay == 2'd0);
-  assign at_root = word.parent == node;
+  assign at_root = bank_at_root[node[0]];
+  assign found_now = bank_found[node[0]];
+  assign deep_now = deep || (!at_root && beyond);
 
   assign commit_hit = (state == FOUND) && commit_broadcast.valid
                       && ((node == commit_broadcast.loser) || (node == commit_broadcast.winner));
   assign threshold_hit = (state == FOUND) && threshold_broadcast.valid && pending
-                         && (node == threshold_broadcast.node) && (held.size == threshold_broadcast.size);
+                         && (node == threshold_broadcast.node) && (size == threshold_broadcast.size);
 
   // REQUESTS
-  assign request = (state == REQUEST) || (arrived && !at_root) || ((state == FOUND) && compress);
+  assign request = (state == REQUEST) || (arrived && !found_now) || ((state == FOUND) && compress);
   assign request_write = state == FOUND;
-  assign request_node = (state == FOUND) ? first : (arrived ? word.parent : node);
+  assign request_node = (state == FOUND) ? first : (arrived ? bank_parent[node[0]] : node);
 
   assign found = state == FOUND;
-  assign root_word = '{thr: held.thr, size: held.size, rank: held.rank, parent: node};
+  assign root_word = {thr, size, rank, node};
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       delay <= 2'd0;
+      beyond <= 1'b0;
       deep <= 1'b0;
       compress <= 1'b0;
       pending <= 1'b0;
@@ -73,6 +81,7 @@ module uf_lane
       compress <= 1'b0;
     end else if (start) begin
       state <= REQUEST;
+      beyond <= 1'b0;
       deep <= 1'b0;
       compress <= 1'b0;
       pending <= 1'b0;
@@ -88,12 +97,13 @@ module uf_lane
         WAIT: begin
           if (delay != 2'd0) begin
             delay <= delay - 2'd1;
-          end else if (at_root) begin
+          end else if (found_now) begin
             state <= FOUND;
-            compress <= deep && compress_enable;
-            pending <= word_pending;
+            compress <= deep_now && compress_enable;
+            pending <= bank_pending[node[0]];
           end else begin
-            deep <= deep || (node != first);
+            beyond <= 1'b1;
+            deep <= deep_now;
             if (grant) begin
               delay <= 2'd2;
             end else begin
@@ -124,15 +134,20 @@ module uf_lane
     if (start) begin
       node <= start_node;
       first <= start_node;
-    end else if (arrived && !at_root) begin
-      node <= word.parent;
     end else if (arrived) begin
-      held <= word;
+      if (!at_root) begin
+        node <= bank_parent[node[0]];
+      end
+      thr <= bank_root_word[node[0]].thr;
+      size <= bank_root_word[node[0]].size;
+      rank <= bank_root_word[node[0]].rank;
     end else if (commit_hit) begin
       node <= commit_broadcast.winner;
-      held <= commit_broadcast.word;
+      thr <= commit_broadcast.word.thr;
+      size <= commit_broadcast.word.size;
+      rank <= commit_broadcast.word.rank;
     end else if (threshold_hit) begin
-      held.thr <= threshold_broadcast.thr;
+      thr <= threshold_broadcast.thr;
     end
   end
 

@@ -13,8 +13,11 @@ module uf_slot
   input  logic                 item_pair,
   input  logic                 compress_enable,
   input  logic                 retire,
-  input  node_word_t [1:0]     forward_word,
-  input  logic [1:0]           forward_pending,
+  input  logic [1:0]           bank_at_root,
+  input  logic [1:0]           bank_found,
+  input  logic [1:0][8:0]      bank_parent,
+  input  node_word_t [1:0]     bank_root_word,
+  input  logic [1:0]           bank_pending,
   input  logic [1:0]           grant,
   input  commit_broadcast_t    commit_broadcast,
   input  threshold_broadcast_t threshold_broadcast,
@@ -66,27 +69,52 @@ module uf_slot
   assign ready = busy && found[0] && (found[1] || !pair) && !compress[0] && !compress[1];
 
   // LANES
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+  for (genvar side = 0; side < 2; side++) begin : g_lane
+    logic       lane_request;
+    logic       lane_request_write;
+    logic [8:0] lane_request_node;
+    logic       lane_found;
+    logic       lane_compress;
+    node_word_t lane_root_word;
+    logic       lane_pending;
+    logic       lane_start;
+    logic [8:0] lane_start_node;
+
+    // Icarus needs the genvar kept out of the port expressions.
+    assign lane_start = allocate && ((side == 0) || item_pair);
+    assign lane_start_node = (side == 0) ? item_first : item_second;
+
     uf_lane u_lane (
       .clk                 (slot_clk),
       .rst_n               (rst_n),
-      .start               (allocate && ((lane == 0) || item_pair)),
-      .start_node          ((lane == 0) ? item_first : item_second),
+      .start               (lane_start),
+      .start_node          (lane_start_node),
       .clear               (retire),
       .compress_enable     (compress_enable),
-      .forward_word        (forward_word),
-      .forward_pending     (forward_pending),
-      .grant               (grant[lane]),
+      .bank_at_root        (bank_at_root),
+      .bank_found          (bank_found),
+      .bank_parent         (bank_parent),
+      .bank_root_word      (bank_root_word),
+      .bank_pending        (bank_pending),
+      .grant               (grant[side]),
       .commit_broadcast    (commit_broadcast),
       .threshold_broadcast (threshold_broadcast),
-      .request             (request[lane]),
-      .request_write       (request_write[lane]),
-      .request_node        (request_node[lane]),
-      .found               (found[lane]),
-      .compress            (compress[lane]),
-      .root_word           (root_word[lane]),
-      .pending             (pending[lane])
+      .request             (lane_request),
+      .request_write       (lane_request_write),
+      .request_node        (lane_request_node),
+      .found               (lane_found),
+      .compress            (lane_compress),
+      .root_word           (lane_root_word),
+      .pending             (lane_pending)
     );
+
+    assign request[side] = lane_request;
+    assign request_write[side] = lane_request_write;
+    assign request_node[side] = lane_request_node;
+    assign found[side] = lane_found;
+    assign compress[side] = lane_compress;
+    assign root_word[side] = lane_root_word;
+    assign pending[side] = lane_pending;
   end
 
 endmodule

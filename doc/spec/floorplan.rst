@@ -1,0 +1,205 @@
+Slice floorplan
+===============
+
+The segmentation slice (``rmu_slice``) is a hardened block with four SRAMs on two edges and the logic between them.
+The sort banks sit on the north edge, either side of the tile-stream pins, and the node banks in the south corners with the union-find engine between them and the label pins in the middle of the south edge.
+Signals route on Metal1 to Metal5, the grid uses Metal1, Metal5 and TopMetal1, and one Metal5 track in five is kept free for the ISP's memory bus.
+
+Size
+----
+
+The first floorplan estimate (1,160 x 923 um) assumed 0.30 mm2 of standard cells. The first synthesis of the slice RTL is far larger, so we size the slice from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+     - source
+   * - standard cells after the scan swap
+     - 562,400
+     - floorplan stage, ABC buffers removed, 4,201 flops as sg13g2_sdfrbpq_1
+   * - clock tree and repair, 20% of the cells
+     - 112,500
+     - as seen on IHP blocks of this kind
+   * - four SRAMs
+     - 258,300
+     - 2 x 236.80 x 336.46 and 2 x 416.64 x 118.78
+   * - total
+     - 933,200
+     -
+   * - core at 52% utilization
+     - 1,794,600
+     - utilization counts cells and macros over the core, fill excluded
+
+We keep the top's outline at 3.5:1 and its strips as planned (south strip 56.7 um, north strip 383.3 um, 20 um between slices, 20 um west and 50 um east margin).
+A slice of width w and height h then gives a top of 4w + 110 by h + 440 um, so w = 0.875 h + 357.5.
+We take h as a multiple of 18.9 um, so that the north strip also starts on the common grid of rows and reserved tracks.
+The smallest such slice whose core holds 1,794,600 um2 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+   * - die
+     - 1,465.92 x 1,266.30
+   * - core
+     - x 9.60 to 1,456.32, y 10.71 to 1,250.55 (328 rows)
+   * - top die that follows
+     - 5,974 x 1,706 (3.50:1), slice origins at x = 20 + 1,485.92 i, y = 56.7
+
+The slice's cells are about twice the planned 15,000, and the histogram alone is about 30% of the logic.
+A smaller RTL shrinks the slice by the same rule, and the top must follow the slice size.
+
+Macros and pins
+---------------
+
+The macros are found by master, not by instance name, and placed flush with the core edge on the row and site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+   * - RM_IHPSG13_1P_1024x16_c2_bm_bist (two sort banks)
+     - north edge, either side of a 120 um channel at the middle
+     - R0, pins facing south
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist (two node banks)
+     - south-west and south-east corners
+     - MX, pins facing north
+
+Rows stop 10 um short of every macro. In front of each macro's pin edge a 20 um band is held to 40% density, which leaves room for the hold buffers that the SRAM inputs need (about 0.9 ns of hold on the address at the slow corner).
+
+Pins are on Metal4 at a 1.92 um pitch, centred on their edge, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``t_valid``, ``t_type``, then ``core_clk`` at the middle of the edge, then ``t_data``, ``t_credit``, ``t_done``
+   * - south
+     - ``l_request``, ``l_credit``, ``l_valid``, ``l_data``, ``l_last``, ``scan_out[3:0]``
+
+Reserved tracks
+---------------
+
+Metal5 tracks lie every 0.42 um from the die origin, and track k of the top die is reserved where k mod 5 = 0.
+The slice's die origin sits at y = 56.7 um of the top die, 135 tracks up, so the reserved tracks of the slice are those at y = 2.1 m um in its own coordinates.
+The floorplan puts a Metal5 routing blockage, as wide as a minimum wire (0.2 um), on every reserved track across the whole die.
+In the abstract these blockages are what the top and the ISP's bus see.
+
+A Metal5 shape keeps the Metal5 spacing of the technology to a minimum wire on a reserved track: 0.21 um, or 0.24 um where the shape is at least 0.39 um wide and runs more than 1 um along the track.
+The manufacturability check holds every wire, via pad, strap and pin to this rule.
+
+Rows are 3.78 um (nine tracks) and the reserved period is 2.1 um (five tracks), so the Metal1 rails take all five phases against the reserved tracks.
+The row grid starts 0.21 um (half a track) above a reserved track, which puts the rail centres at 0.21, 0.63, 1.05, 1.47 and 1.89 um past the nearest reserved track below.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - Metal1
+     - rails on every row boundary
+     - 0.44
+     - 3.78
+   * - Metal5
+     - horizontal straps over each SRAM, centred between two reserved tracks, crossing its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+     - 1.3
+     - 8.4 (VDD and VSS alternate every 4.2)
+   * - TopMetal1
+     - vertical straps over the whole core, the block's supply pins
+     - 2.2
+     - 37.8 (VDD and VSS alternate every 18.9)
+
+Each rail meets a TopMetal1 strap through a stack of single cuts from Via1 to TopVia1.
+Its Metal5 pad is 0.62 x 0.62 um, short enough for the 0.21 um spacing, so it clears a reserved track when its centre is at least 0.62 um away.
+That holds for the rails at 0.63, 1.05 and 1.47 um, three in five.
+The stacks on the other two rails are removed after pdngen, and each of those rails is joined to the rail of its net two rows away by a Metal2 jumper 0.2 um wide, 0.6 um beside the stack column under the same TopMetal1 strap (VDD to the west, VSS to the east), with a Via1 at each end.
+The script stops if a rail has no such neighbour within four rows.
+
+The SRAM straps connect to the SRAM pins by Via4 and to the TopMetal1 straps by TopVia1.
+The reserved-track blockages are added after pdngen, because pdngen drops every rail stack that comes near a blockage.
+
+The slice's share of the static drop is 2.0% of the supply. It is estimated on the placed design with the straps fed over the TopMetal1 pins.
+
+Clock
+-----
+
+``core_clk`` enters at the middle of the north edge. The tree is built by the flow with clusters of at most 8 sinks, because the Liberty fanout limit of 8 binds clock nets too.
+Clock nets route on Metal4 and Metal5 only, set for the global router with ``set_routing_layers -clock Metal4-Metal5``, and the detailed router follows its guides.
+The manufacturability check judges the routed clock nets above the leaf buffers: a net that drives a buffer, an inverter, a clock gate or a partition may have segments below Metal4 only inside the cells it connects.
+
+The tree builder would give the SRAMs a macro tree of their own and clock them early. Their clock pins are therefore taken off before the tree is built and then joined to the nearest leaf net below the same clock net that has fewer than eight sinks, so each SRAM is clocked with its capture flops.
+
+Port budgets count from the mean clock arrival of the slice's registers, so the SDC is read again once the tree is built, before timing repair.
+
+Scan
+----
+
+Every flop is synthesized as sg13g2_dfrbpq_1 and swapped to sg13g2_sdfrbpq_1 before the power grid is built.
+``SCE`` joins ``scan_en``, and ``SCD`` loops back to the flop's own ``Q`` until the chains are stitched after global placement.
+
+The stitch splits the scan flops into four bands of equal count from west to east.
+Each band is walked from north to south in strips of four rows, alternating direction, from ``scan_in[c]`` to ``scan_out[c]``, which replaces the tie cell that held ``scan_out[c]`` low.
+Chain lengths differ by one flop at most, within the 2% limit. A flop that is the first stage of a synchronizer never ends a chain (the slice has none).
+Every cell with five or more signal pins, the scan flop included, keeps one free site on each side.
+
+Port budget
+-----------
+
+Every slice port is a flop on both sides, so a boundary path is a flop and a wire in each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 9.708
+   * - setup uncertainty
+     - 0.292
+   * - skew allowed within core_clk, top to slice
+     - 0.700
+   * - left for the two sides
+     - 8.716
+   * - each side's share
+     - 4.358
+   * - input and output delay outside the slice (share plus skew)
+     - 5.058
+   * - minimum input and output delay
+     - 0
+
+The delays count from the mean clock arrival of the slice's registers. Hold across the boundary is judged by flat timing over both levels.
+Ports are driven by sg13g2_buf_4 and loaded with 20 fF.
+The functional SDC holds ``scan_en`` and ``test_mode`` low, and the shift SDC holds them high at 40 ns with 16 ns outside on every port.
+The flow's SDC leaves both free, with no delay outside, so that shift paths get hold repair. Both are static in functional use and have 24 ns in shift.
+
+Flow
+----
+
+The flow is OpenROAD-flow-scripts with the project's hooks, run from the top Makefile into ``build/rmu_slice``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make slice-synth``, ``slice-floorplan``, ``slice-place``, ``slice-cts``, ``slice-route``, ``slice-final``
+     - each stage's database; a stage runs again when its own scripts or an earlier stage change
+   * - ``make slice-ci``
+     - the slice through global placement, then the CI gate and the floorplan check
+   * - ``make slice-gate``, ``slice-floorplan-check``, ``slice-manufacturability``, ``slice-timing``, ``slice-ir``
+     - one check on ``CHECK_STAGE`` (default ``3_place``)
+
+The CI gate fails on an unconstrained endpoint, an SDC query that matches nothing, an illegal macro or an unconnected supply.
+The floorplan check holds the design and the settings to this note: utilization, keep-outs, pin edges, macro orientation, reserved-track blockages, routing layers and the scan chains.

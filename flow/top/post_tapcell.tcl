@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/top/stages.tcl
+source $::env(FLOW_DIR)/top/south_anchors.tcl

@@ -1,0 +1,81 @@
+# The collector, the output FIFO and the acc_clk reset synchronizer are set out in
+# the south strip, around the m_axis pins, and their flops stay fixed through global
+# placement. The global placer starts every cell at the die centre, which lies in the
+# slice row and nearer the north strip, and without these anchors it left the FIFO's
+# read side and a third of its words in the north strip, 1.2 mm from their pins.
+# SOUTH_ANCHORS gives the flops by name pattern. They are set out by bit, so that the
+# 16 words of one FIFO bit, its write data and its m_axis flop sit together, in every
+# south row at half density, around the stage flops already there.
+set block [ord::get_db_block]
+set rows [$block getRows]
+set site [[lindex $rows 0] getSite]
+set site_width [$site getWidth]
+set die [$block getDieArea]
+set slice_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "rmu_slice" ? [[$inst getBBox] yMin] : [continue]}
+}]]
+
+proc bit_index {name} {
+  return [expr {[regexp {\[(\d+)\][^\[]*$} $name -> bit] ? $bit : -1}]
+}
+
+# ANCHOR FLOPS
+set anchors {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} continue
+  foreach pattern $::env(SOUTH_ANCHORS) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend anchors [list [bit_index [$inst getName]] [$inst getName] $inst]
+      break
+    }
+  }
+}
+if {![llength $anchors]} {
+  utl::error FLW 972 "SOUTH_ANCHORS matches no flop"
+}
+set anchors [lsort -integer -index 0 [lsort -dictionary -index 1 $anchors]]
+
+# SLOTS
+set south_rows [lsort -integer -index 1 [lmap row $rows {
+  lassign [$row getOrigin] x y
+  expr {$y < $slice_bottom ? [list $row $y [$row getOrient]] : [continue]}
+}]]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    lappend taken [$inst getBBox]
+  }
+}
+proc slot_free {taken x1 y1 x2 y2} {
+  foreach box $taken {
+    if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set master [[lindex $anchors 0 2] getMaster]
+set flop_width [$master getWidth]
+set height [$master getHeight]
+set column [expr {2 * (($flop_width + 2 * $site_width + $site_width - 1) / $site_width * $site_width)}]
+set columns [expr {([llength $anchors] + [llength $south_rows] - 1) / [llength $south_rows]}]
+set row_start [lindex [[lindex $south_rows 0 0] getOrigin] 0]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set x [expr {$row_start + ($middle - $columns * $column / 2 - $row_start) / $site_width * $site_width}]
+
+set index 0
+while {$index < [llength $anchors]} {
+  foreach row $south_rows {
+    if {$index >= [llength $anchors]} break
+    lassign $row - y orient
+    if {![slot_free $taken $x $y [expr {$x + $column}] [expr {$y + $height}]]} continue
+    set inst [lindex $anchors $index 2]
+    $inst setOrient $orient
+    $inst setLocation [expr {$x + $site_width}] $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  incr x $column
+}
+utl::info FLW 973 "[llength $anchors] flops anchored in the south strip"
