@@ -17,6 +17,7 @@ FLOORPLAN_SCRIPTS = $(addprefix $(COMMON)/,settings.mk tracks.tcl routing_layers
 	reserved_tracks.tcl)
 PLACE_SCRIPTS = $(addprefix $(COMMON)/,post_global_place.tcl scan_stitch.tcl post_resize.tcl repair.tcl padding.tcl)
 CTS_SCRIPTS = $(addprefix $(COMMON)/,pre_cts.tcl sram_clocks.tcl post_cts.tcl repair.tcl padding.tcl)
+ROUTE_SCRIPTS = $(addprefix $(COMMON)/,pre_global_route.tcl routing_layers.tcl padding.tcl)
 
 # CHECKS
 # Each check runs in OpenROAD with the level's ORFS settings on CHECK_STAGE's
@@ -70,7 +71,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CTS_SCRIPTS)
 	$$($(1)_ORFS) clean_cts
 	$$($(1)_ORFS) cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $$(ROUTE_SCRIPTS)
 	$$($(1)_ORFS) clean_route
 	$$($(1)_ORFS) route
 
@@ -87,7 +88,12 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 # One corner a session: with several corners loaded, every view gets the slow
 # corner's clock-to-output.
 $(1)-views: $$($(1)_RESULTS)/6_final.odb
-	for corner in slow typ fast; do $$($(1)_ORFS) do-generate_abstract CORNERS=$$$$corner || exit 1; done
+	mkdir -p $$($(1)_WORK)/out
+	for corner in slow typ fast; do \
+	  $$($(1)_ORFS) do-generate_abstract CORNERS=$$$$corner || exit 1; \
+	  cp $$($(1)_RESULTS)/$$($(1)_DESIGN)_$$$$corner.lib $$($(1)_WORK)/out/ || exit 1; \
+	done
+	cp $$($(1)_RESULTS)/$$($(1)_DESIGN).lef $$($(1)_WORK)/out/
 
 $(1)-clean:
 	rm -rf $$($(1)_WORK)

@@ -324,9 +324,19 @@ module rmu_tb;
     return value;
   endfunction
 
+  logic drive_seeded = 1'b0;
+
   always @(posedge core_clk) begin
     int packet;
     logic [32:0] next_word;
+    process self;
+
+    // Each process draws from its own generator, so each is seeded from +seed.
+    if (!drive_seeded) begin
+      self = process::self();
+      self.srandom(seed + 101);
+      drive_seeded = 1'b1;
+    end
 
     // A core reset in mid-packet leaves a tail that the receiver counts as one malformed packet.
     if (core_resets != drive_epoch) begin
@@ -570,7 +580,17 @@ module rmu_tb;
     end
   endfunction
 
+  logic sink_seeded = 1'b0;
+
   always @(posedge acc_clk) begin
+    process self;
+
+    if (!sink_seeded) begin
+      self = process::self();
+      self.srandom(seed + 202);
+      sink_seeded = 1'b1;
+    end
+
     if (!acc_rst_n) begin
       if (m_axis_tvalid)
         fail("m_axis_tvalid is high while acc_rst_n is low");
@@ -656,6 +676,12 @@ module rmu_tb;
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Waits until the open m_axis packet has passed the given word, or gives up after limit acc_clk cycles.
+  task automatic wait_open_packet(int words, int limit);
+    for (int i = 0; i < limit && packet_fill < words; i++)
+      @(posedge acc_clk);
   endtask
 
   task automatic wait_delivered(int target);
@@ -882,7 +908,7 @@ module rmu_tb;
     queue_tiles(6);
     for (int round = 0; round < 2; round++) begin
       wait_delivered(delivered_total + 1);
-      wait_acc(50 + $urandom_range(1500));
+      wait_open_packet(1 + $urandom_range(250), 20000);
       align_acc(random_fraction());
       mark = send_count;
       fork
@@ -933,6 +959,8 @@ module rmu_tb;
   task automatic run_reset_sweep();
     int mark;
     int kind;
+    int entry;
+    int discarded;
     real fraction;
 
     queue_tiles(4);
@@ -941,6 +969,9 @@ module rmu_tb;
       kind = round % 3;
       fraction = (real'(round / 3) + random_fraction()) / 3.0;
       mark = send_count;
+      wait_open_packet(1 + $urandom_range(250), 10000);
+      entry = log_count;
+      discarded = discarded_total;
       if (kind == 1)
         align_core(fraction);
       else
@@ -956,11 +987,16 @@ module rmu_tb;
         end
         begin
           #1.0;
-          queue_tiles(2);
+          queue_tiles(3);
         end
       join
-      wait_any_delivered(mark, 2);
-      wait_core($urandom_range(2000));
+      wait_any_delivered(mark, 3);
+
+      // The tile whose packet an acc_clk reset cut is reported in the next header, with at most one more.
+      if (kind == 1 && discarded_total > discarded
+          && (log_header[entry][30:24] == 0 || log_header[entry][30:24] > 2))
+        fail($sformatf("header %08h after an acc_clk reset that cut a packet reports %0d dropped tiles",
+                       log_header[entry], log_header[entry][30:24]));
     end
     queue_tiles(2);
     wait_settled();

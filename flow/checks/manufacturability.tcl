@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/reserved.tcl
 source $::env(FLOW_DIR)/checks/wires.tcl
 read_db $::env(CHECK_ODB)
+load_patches
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]

@@ -31,11 +31,46 @@ proc wire_shapes {net} {
           [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] 1]
       }
       set layer [$decoder getLayer]
-    } elseif {$op == $odb::dbWireDecoder_RECT} {
-      lassign [$decoder getRect] dx1 dy1 dx2 dy2
-      lassign $previous x y
-      lappend shapes [list [$layer getName] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] 0]
     }
   }
+  if {[info exists ::patches] && [dict exists $::patches [$net getName]]} {
+    lappend shapes {*}[dict get $::patches [$net getName]]
+  }
   return $shapes
+}
+
+# The router's patches (RECT in a wire) can't be decoded from Tcl, so they are read
+# from a DEF of the same database.
+proc load_patches {} {
+  set ::patches {}
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} return
+  set def [file tempfile path .def]
+  close $def
+  write_def $path
+  set stream [open $path]
+  set in_nets 0
+  set net ""
+  set point {\(\s*(-?\d+)\s+(-?\d+)[^)]*\)}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets && [regexp {^\s*-\s+(\S+)} $line -> name]} {
+      set net $name
+    } elseif {$in_nets && [regexp "(?:ROUTED|NEW|FIXED|COVER)\\s+(\\S+)\\s+$point\\s+RECT\\s+\\(\\s*(-?\\d+)\\s+(-?\\d+)\\s+(-?\\d+)\\s+(-?\\d+)" \
+        $line -> layer x y dx1 dy1 dx2 dy2]} {
+      dict lappend ::patches $net [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] 0]
+    }
+  }
+  close $stream
+  file delete $path
+  puts "router patches read from DEF: [llength [concat {*}[dict values $::patches]]]"
 }

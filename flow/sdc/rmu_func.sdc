@@ -10,9 +10,8 @@ set_clock_uncertainty -setup 0.362 [get_clocks acc_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks acc_clk]
 
 # TEST PINS
-# Functional sign-off holds scan_en and test_mode low. The flow leaves both free and
-# untimed (flow.sdc sets scan_free), so that shift paths get hold repair. Timed on
-# core_clk, they would start paths into the acc_clk flops that exist in no mode.
+# Functional sign-off holds scan_en and test_mode low. The flow leaves both free
+# (flow.sdc sets scan_free), so that shift paths get hold repair.
 if {![info exists scan_free] || !$scan_free} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

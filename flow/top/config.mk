@@ -24,13 +24,26 @@ export ADDITIONAL_TYP_LIBS += $(SLICE_VIEWS)/rmu_slice_typ.lib
 export ADDITIONAL_GDS += $(SLICE_VIEWS)/final.gds
 
 # FLOORPLAN
-# Sizes are derived in the top floorplan note. Row and stripe phases against the
-# reserved Metal5 tracks are set by the scripts from the die origin.
-export DIE_AREA = 0 0 4770 1363
-export CORE_AREA = 9.6 3.78 4731.84 1360.8
-export RESERVED_ORIGIN_Y = 0
-export SLICE_ORIGIN = 20.16 56.7
+# The outline follows the slice's abstract and is derived in the top floorplan note:
+# the slice row between a south strip of 56.7 um and a north strip of 383.3 um, a die
+# 3.5 times as wide as it is tall, and a core that ends as far east of the last slice
+# as it starts west of the first. Row and stripe phases against the reserved Metal5
+# tracks are set by the scripts from the die origin.
+SOUTH_STRIP = 56.7
+NORTH_STRIP = 383.3
 export SLICE_CHANNEL = 20.16
+export SLICE_ORIGIN = $(SLICE_CHANNEL) $(SOUTH_STRIP)
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/rmu_slice.lef 2>/dev/null)
+ifeq ($(words $(SLICE_SIZE)),2)
+TOP_OUTLINE := $(shell echo $(SLICE_SIZE) | awk -v south=$(SOUTH_STRIP) -v north=$(NORTH_STRIP) -v channel=$(SLICE_CHANNEL) '{ \
+  height = south + $$2 + north; \
+  printf "%.2f %.2f %.2f %.2f", 3.5 * height, height, 4 * ($$1 + channel) + channel - 9.6, height - 2.2 }')
+else
+$(error No SIZE in $(SLICE_VIEWS)/rmu_slice.lef, so the top outline cannot be derived)
+endif
+export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA = 9.6 3.78 $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
+export RESERVED_ORIGIN_Y = 0
 export SRAM_GAP = 1500
 export PIN_LAYER = Metal4
 export PIN_PITCH = 1.92
@@ -44,6 +57,7 @@ export MACRO_PIN_BAND = 20
 export MACRO_PIN_DENSITY = 40
 export STAGE_ROWS = 5
 export SOUTH_ANCHORS = u_fifo.* u_collector.* u_acc_reset_sync.*
+export SOUTH_BY_BIT = u_fifo.u_memory.*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

@@ -1,4 +1,4 @@
-# The flow's constraints: functional, with scan_en and test_mode timed as inputs.
+# The flow's constraints: functional, with scan_en and test_mode free of case analysis.
 set scan_free 1
 
 # An exception loses every flop that is replaced after it has been read, and the
@@ -7,3 +7,13 @@ set scan_free 1
 # swap.
 set crossings_deferred [llength [get_cells -quiet -filter "ref_name == sg13g2_dfrbpq_1" *]]
 source $::env(FLOW_DIR)/sdc/rmu_func.sdc
+
+# TEST PINS
+# Both pins are static in every mode, and sign-off holds them by case analysis. The
+# flow times them on core_clk, so that their trees are built, and bounds their paths
+# into the acc_clk flops like a crossing.
+set test_pins [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 3.9 $test_pins
+set_input_delay {*}$core_outside -min 0.0 $test_pins
+set_max_delay 9.708 -ignore_clock_latency -from $test_pins -to [get_clocks acc_clk]
+set_false_path -hold -from $test_pins -to [get_clocks acc_clk] ;# static pins

@@ -3,9 +3,10 @@
 # placement. The global placer starts every cell at the die centre, which lies in the
 # slice row and nearer the north strip, and without these anchors it left the FIFO's
 # read side and a third of its words in the north strip, 1.2 mm from their pins.
-# SOUTH_ANCHORS gives the flops by name pattern. They are set out by bit, so that the
-# 16 words of one FIFO bit, its write data and its m_axis flop sit together, in every
-# south row at half density, around the stage flops already there.
+# SOUTH_ANCHORS gives the flops by name pattern, in every south row at half density
+# and around the stage flops already there. The FIFO words (SOUTH_BY_BIT) are set out
+# by bit, so that the 16 words of one bit and their read multiplexer sit together.
+# The other anchors sit in the middle, next to the m_axis pins.
 set block [ord::get_db_block]
 set rows [$block getRows]
 set site [[lindex $rows 0] getSite]
@@ -15,25 +16,42 @@ set slice_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "rmu_slice" ? [[$inst getBBox] yMin] : [continue]}
 }]]
 
+# The index of a flop's last bus bit; odb keeps the brackets escaped.
 proc bit_index {name} {
-  return [expr {[regexp {\[(\d+)\][^\[]*$} $name -> bit] ? $bit : -1}]
+  return [expr {[regexp {\\?\[(\d+)\\?\][^\[]*$} $name -> bit] ? $bit : -1}]
 }
 
 # ANCHOR FLOPS
-set anchors {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} continue
-  foreach pattern $::env(SOUTH_ANCHORS) {
-    if {[string match $pattern [$inst getName]]} {
-      lappend anchors [list [bit_index [$inst getName]] [$inst getName] $inst]
-      break
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
     }
   }
+  return 0
 }
-if {![llength $anchors]} {
-  utl::error FLW 972 "SOUTH_ANCHORS matches no flop"
+
+set by_bit {}
+set middle_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst findITerm SCD] eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} continue
+  if {![matches $name $::env(SOUTH_ANCHORS)]} continue
+  if {[matches $name $::env(SOUTH_BY_BIT)]} {
+    lappend by_bit [list [bit_index $name] $name $inst]
+  } else {
+    lappend middle_flops [list 0 $name $inst]
+  }
 }
-set anchors [lsort -integer -index 0 [lsort -dictionary -index 1 $anchors]]
+if {![llength $by_bit] || ![llength $middle_flops]} {
+  utl::error FLW 972 "SOUTH_ANCHORS or SOUTH_BY_BIT matches no flop"
+}
+
+# Low bits to the west, high bits to the east, the rest between them.
+set by_bit [lsort -integer -index 0 [lsort -dictionary -index 1 $by_bit]]
+set middle_flops [lsort -dictionary -index 1 $middle_flops]
+set half [expr {[llength $by_bit] / 2}]
+set anchors [concat [lrange $by_bit 0 [expr {$half - 1}]] $middle_flops [lrange $by_bit $half end]]
 
 # SLOTS
 set south_rows [lsort -integer -index 1 [lmap row $rows {

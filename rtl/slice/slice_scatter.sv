@@ -44,7 +44,7 @@ module slice_scatter (
   logic [POINTER_BITS-1:0] write_pointer [2];
   logic [POINTER_BITS-1:0] read_pointer [2];
   logic [ROOM_BITS-1:0]    queue_fill [2];
-  logic [ROOM_BITS-1:0]    room [2];
+  logic [ROOM_BITS-1:0]    held [2];
   logic [1:0]              drain;
 
   // STEP EDGES
@@ -79,7 +79,7 @@ module slice_scatter (
   // Room itself is charged with the exact split, so only the check is conservative.
   assign step_edges = {1'b0, step_edge_valid[0]} + {1'b0, step_edge_valid[1]};
   assign popped_all = pop_count[9];
-  assign step       = enable && head_valid && !popped_all && room[0] >= ROOM_BITS'(step_edges) && room[1] >= ROOM_BITS'(step_edges);
+  assign step       = enable && head_valid && !popped_all && held[0] <= ROOM_FULL - ROOM_BITS'(step_edges) && held[1] <= ROOM_FULL - ROOM_BITS'(step_edges);
   assign pop        = step && last_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,14 +141,16 @@ module slice_scatter (
       drain[q] = queue_fill[q] != '0;
   end
 
-  // Room is the depth less the entries held and the edges admitted but not yet pushed.
+  // Each queue counts its entries and the edges admitted but not yet pushed, and room is the depth
+  // less that count. The count resets to zero because the front clock is stopped in reset, so a
+  // reset held from power-up with no falling edge never loads a nonzero value in simulation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 2; q++) begin
         write_pointer[q] <= '0;
         read_pointer[q]  <= '0;
         queue_fill[q]    <= '0;
-        room[q]          <= ROOM_FULL;
+        held[q]          <= '0;
       end
     end else begin
       for (int q = 0; q < 2; q++) begin
@@ -156,7 +158,7 @@ module slice_scatter (
         if (drain[q])
           read_pointer[q] <= read_pointer[q] + 1'b1;
         queue_fill[q] <= queue_fill[q] + ROOM_BITS'(push_count[q]) - ROOM_BITS'(drain[q]);
-        room[q]       <= room[q] - (step ? ROOM_BITS'(step_count[q]) : '0) + ROOM_BITS'(drain[q]);
+        held[q]       <= held[q] + (step ? ROOM_BITS'(step_count[q]) : '0) - ROOM_BITS'(drain[q]);
       end
     end
   end

@@ -1,4 +1,4 @@
-// Grants one access a cycle on one node bank: table writes first, then lanes oldest slot first.
+// Grants one access a cycle on a node bank, table writes first and then lanes from the oldest slot.
 module uf_bank_arbiter
   import uf_pkg::*;
 #(

@@ -11,7 +11,9 @@ module uf_commit
   input  logic [15:0]       head_word,
   input  logic [8:0]        head_first,
   input  logic [9:0]        min_size,
-  input  commit_broadcast_t commit_broadcast,
+  input  logic              broadcast_valid,
+  input  logic [8:0]        broadcast_loser,
+  input  logic [8:0]        broadcast_winner,
   input  logic              table_room,
   input  logic              label_ready,
   output logic              retire,
@@ -49,7 +51,8 @@ module uf_commit
   logic       labelled;
   logic       label_write;
   logic       a_wins;
-  node_word_t win;
+  logic [8:0] win;
+  logic [3:0] win_rank;
   node_word_t lose;
   logic [3:0] new_rank;
   logic [9:0] new_size;
@@ -59,9 +62,9 @@ module uf_commit
   assign same = a.parent == b.parent;
 
   // The lanes take the broadcast of the previous commit only at the end of this cycle.
-  assign broadcast_hit = commit_broadcast.valid
-                         && ((a.parent == commit_broadcast.loser) || (a.parent == commit_broadcast.winner)
-                             || (head_pair && ((b.parent == commit_broadcast.loser) || (b.parent == commit_broadcast.winner))));
+  assign broadcast_hit = broadcast_valid
+                         && ((a.parent == broadcast_loser) || (a.parent == broadcast_winner)
+                             || (head_pair && ((b.parent == broadcast_loser) || (b.parent == broadcast_winner))));
 
   // MERGE RULES
   // A pending threshold holds its lower bound 8w, so a pass on it is exact and only a fail must wait.
@@ -104,24 +107,25 @@ module uf_commit
 
   // UNION BY RANK
   assign a_wins = (a.rank > b.rank) || ((a.rank == b.rank) && (a.parent < b.parent));
-  assign win = a_wins ? a : b;
+  assign win = a_wins ? a.parent : b.parent;
+  assign win_rank = a_wins ? a.rank : b.rank;
   assign lose = a_wins ? b : a;
-  assign new_rank = ((a.rank == b.rank) && (win.rank != 4'd15)) ? win.rank + 4'd1 : win.rank;
+  assign new_rank = ((a.rank == b.rank) && (win_rank != 4'd15)) ? win_rank + 4'd1 : win_rank;
   assign new_size = a.size + b.size;
 
   // TABLE WRITES
   always_comb begin
     loser_valid = merge || label_write;
     winner_valid = merge;
-    winner_node = win.parent;
-    winner_word = {(phase == PHASE_UNION) ? scaled_weight : 9'd0, new_size, new_rank, win.parent};
+    winner_node = win;
+    winner_word = {(phase == PHASE_UNION) ? scaled_weight : 9'd0, new_size, new_rank, win};
     winner_pending = phase == PHASE_UNION;
     if (label_write) begin
       loser_node = a.parent;
       loser_word = {head_first, 10'd0, a.rank, a.parent};
     end else begin
       loser_node = lose.parent;
-      loser_word = {lose.thr, lose.size, lose.rank, win.parent};
+      loser_word = {lose.thr, lose.size, lose.rank, win};
     end
   end
 
@@ -135,7 +139,7 @@ module uf_commit
       next_broadcast.word = loser_word;
     end else begin
       next_broadcast.loser = lose.parent;
-      next_broadcast.winner = win.parent;
+      next_broadcast.winner = win;
       next_broadcast.word = winner_word;
     end
   end

@@ -1,4 +1,4 @@
-// Union-find engine of the segmentation slice: union pass, flatten sweep, absorb pass and readout.
+// Union-find engine of the segmentation slice, from the union pass to the label readout.
 module uf_engine
   import uf_pkg::*;
 #(
@@ -42,6 +42,7 @@ module uf_engine
   logic       sort_seen;
   logic       drained;
   logic       readout_done;
+  logic       any_marked;
 
   // WORK ITEMS AND SLOTS
   logic                  item_valid;
@@ -68,6 +69,9 @@ module uf_engine
   logic [UF_SLOTS-1:0][8:0]           slot_first;
   logic [UF_SLOTS-1:0]                slot_pair;
   logic [UF_SLOTS-1:0][1:0]           slot_grant;
+  logic [UF_SLOTS-1:0]                slot_allocate;
+  logic [UF_SLOTS-1:0]                slot_retire;
+  logic                               head_ready;
 
   logic [LANES-1:0]      lane_request;
   logic [LANES-1:0]      lane_write;
@@ -130,6 +134,7 @@ module uf_engine
   logic              label_push;
   logic [8:0]        label;
   logic              label_ready;
+  logic              readout_start;
 
   // THRESHOLD
   logic                   threshold_busy;
@@ -229,6 +234,7 @@ module uf_engine
     .phase_start      (phase_start),
     .edge_count       (edge_count),
     .split            (split),
+    .any_marked       (any_marked),
     .sort_enable      (sort_enable),
     .sort_write       (sort_write),
     .sort_address0    (sort_address0),
@@ -272,18 +278,21 @@ module uf_engine
 
   // SLOTS
   for (genvar s = 0; s < UF_SLOTS; s++) begin : g_slot
+    assign slot_allocate[s] = allocate && (tail == HEAD_WIDTH'(s));
+    assign slot_retire[s] = retire && (head == HEAD_WIDTH'(s));
+
     uf_slot u_slot (
       .clk                 (clk),
       .rst_n               (rst_n),
       .scan_en             (scan_en),
-      .allocate            (allocate && (tail == HEAD_WIDTH'(s))),
+      .allocate            (slot_allocate[s]),
       .item_word           (item_word),
       .item_weight         (item_weight),
       .item_first          (item_first),
       .item_second         (item_second),
       .item_pair           (item_pair),
       .compress_enable     (compress_enable),
-      .retire              (retire && (head == HEAD_WIDTH'(s))),
+      .retire              (slot_retire[s]),
       .bank_at_root        (bank_at_root),
       .bank_found          (bank_found),
       .bank_parent         (bank_parent),
@@ -427,9 +436,11 @@ module uf_engine
   );
 
   // COMMIT
+  assign head_ready = slot_ready[head] && !phase_start;
+
   uf_commit u_commit (
     .phase            (phase),
-    .head_ready       (slot_ready[head] && !phase_start),
+    .head_ready       (head_ready),
     .head_root        (slot_root[head]),
     .head_pending     (slot_pending[head]),
     .head_pair        (slot_pair[head]),
@@ -437,7 +448,9 @@ module uf_engine
     .head_word        (slot_word[head]),
     .head_first       (slot_first[head]),
     .min_size         (min_size),
-    .commit_broadcast (commit_broadcast),
+    .broadcast_valid  (commit_broadcast.valid),
+    .broadcast_loser  (commit_broadcast.loser),
+    .broadcast_winner (commit_broadcast.winner),
     .table_room       (table_room),
     .label_ready      (label_ready),
     .retire           (retire),
@@ -493,6 +506,16 @@ module uf_engine
   );
 
   // MARKS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      any_marked <= 1'b0;
+    end else if (phase_start && (phase == PHASE_FLATTEN)) begin
+      any_marked <= 1'b0;
+    end else if (mark_shift && mark_in) begin
+      any_marked <= 1'b1;
+    end
+  end
+
   uf_marks u_marks (
     .clk           (clk),
     .scan_en       (scan_en),
@@ -505,10 +528,12 @@ module uf_engine
   );
 
   // READOUT
+  assign readout_start = phase_start && (phase == PHASE_READOUT);
+
   uf_readout u_readout (
     .clk         (clk),
     .rst_n       (rst_n),
-    .start       (phase_start && (phase == PHASE_READOUT)),
+    .start       (readout_start),
     .tile_id     (tile_id),
     .label_push  (label_push),
     .label       (label),

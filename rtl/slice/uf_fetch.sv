@@ -8,6 +8,7 @@ module uf_fetch
   input  logic        phase_start,
   input  logic [10:0] edge_count,
   input  logic [10:0] split,
+  input  logic        any_marked,
   output logic [1:0]  sort_enable,
   output logic [1:0]  sort_write,
   output logic [9:0]  sort_address0,
@@ -70,10 +71,8 @@ module uf_fetch
   logic [2:0]  in_flight;
   logic [16:0] head_entry;
 
-  function automatic logic [8:0] other_end(input logic [15:0] word);
-    logic [8:0] index;
-    index = word[10:2];
-    case (word[1:0])
+  function automatic logic [8:0] other_end(input logic [8:0] index, input logic [1:0] direction);
+    case (direction)
       2'd0: other_end = index + 9'd1;
       2'd1: other_end = index + 9'd32;
       2'd2: other_end = index + 9'd33;
@@ -83,7 +82,8 @@ module uf_fetch
 
   assign sorted_phase = (phase == PHASE_UNION) || (phase == PHASE_ABSORB);
   assign node_phase = (phase == PHASE_FLATTEN) || (phase == PHASE_READOUT);
-  assign limit = (phase == PHASE_UNION) ? edge_count : reject_count;
+  // With no pixel marked the absorb pass has nothing to do.
+  assign limit = (phase == PHASE_UNION) ? edge_count : (any_marked ? reject_count : 11'd0);
 
   // ISSUE
   assign in_flight = 3'(stage1_valid) + 3'(stage2_valid) + 3'(stage3_valid);
@@ -174,7 +174,7 @@ module uf_fetch
   // ABSORB FILTER
   assign captured = stage3_bank ? data1 : data0;
   assign mark_first = captured[10:2];
-  assign mark_second = other_end(captured);
+  assign mark_second = other_end(captured[10:2], captured[1:0]);
   assign keep = (phase != PHASE_ABSORB) || first_marked || second_marked;
   assign push = stage3_valid && keep;
 
@@ -232,7 +232,7 @@ module uf_fetch
       item_word = head_entry[15:0];
       item_weight = head_entry[16:11];
       item_first = head_entry[10:2];
-      item_second = other_end(head_entry[15:0]);
+      item_second = other_end(head_entry[10:2], head_entry[1:0]);
       item_pair = 1'b1;
     end
   end

@@ -1,4 +1,4 @@
-// One find lane: walks parent links from a start node to its root.
+// One find lane, which walks parent links from a start node to its root.
 module uf_lane
   import uf_pkg::*;
 (

@@ -35,12 +35,15 @@ module uf_slot
 );
 
   logic       slot_clk;
+  logic       clock_enable;
   logic [1:0] found;
   logic [1:0] compress;
 
+  assign clock_enable = busy || allocate;
+
   rmu_clock_gate u_gate (
     .clk       (clk),
-    .enable    (busy || allocate),
+    .enable    (clock_enable),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)
   );

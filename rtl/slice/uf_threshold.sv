@@ -23,6 +23,7 @@ module uf_threshold
 
   logic [2:0] valid;
   logic       pipe_clk;
+  logic       clock_enable;
 
   logic [8:0]             node [3];
   logic [9:0]             size [3];
@@ -32,14 +33,16 @@ module uf_threshold
   logic [12:0]            recip_stage;
   logic [18:0]            product_low;
   logic [17:0]            product_high;
-  logic [24:0]            product;
+  logic [15:0]            quotient;
   logic [16:0]            sum;
 
   assign busy = valid != 3'd0;
 
+  assign clock_enable = start || busy;
+
   rmu_clock_gate u_gate (
     .clk       (clk),
-    .enable    (start || busy),
+    .enable    (clock_enable),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
@@ -83,8 +86,8 @@ module uf_threshold
   end
 
   // STAGE 3: SUM AND SATURATION
-  assign product = 25'(product_low) + {product_high, 7'd0};
-  assign sum = 17'(product[24:9]) + {8'd0, weight[2], 3'd0};
+  assign quotient = 16'((25'(product_low) + {product_high, 7'd0}) >> 9);
+  assign sum = 17'(quotient) + {8'd0, weight[2], 3'd0};
 
   assign result_valid = valid[2];
   assign result_node = node[2];
