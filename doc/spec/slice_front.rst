@@ -106,7 +106,8 @@ Write queue sizing
 ~~~~~~~~~~~~~~~~~~
 
 Each bank has an 8-entry queue of 26 bits (address and sort word).
-A per-bank room counter holds the depth less the entries held and the edges admitted but not yet pushed.
+A per-bank counter holds the entries held and the edges admitted but not yet pushed, and room is the depth less that count.
+The counter resets to zero, because the front clock is stopped in reset and a reset held low from power-up has no falling edge in a two-state simulation.
 A step goes ahead only when both rooms can take all of its valid edges, because the bank split needs the 64-way offset read and the step decision already gates every bucket.
 Room is then charged with the exact split, so only the check is conservative.
 

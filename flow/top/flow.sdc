@@ -10,10 +10,9 @@ source $::env(FLOW_DIR)/sdc/rmu_func.sdc
 
 # TEST PINS
 # Both pins are static in every mode, and sign-off holds them by case analysis. The
-# flow times them on core_clk, so that their trees are built, and bounds their paths
-# into the acc_clk flops like a crossing.
+# flow times them on core_clk with no share outside, so that their trees are built,
+# and bounds their paths into the acc_clk flops like a crossing.
 set test_pins [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max 3.9 $test_pins
-set_input_delay {*}$core_outside -min 0.0 $test_pins
+set_input_delay {*}$core_outside 0.0 $test_pins
 set_max_delay 9.708 -ignore_clock_latency -from $test_pins -to [get_clocks acc_clk]
 set_false_path -hold -from $test_pins -to [get_clocks acc_clk] ;# static pins

@@ -3,10 +3,11 @@
 # placement. The global placer starts every cell at the die centre, which lies in the
 # slice row and nearer the north strip, and without these anchors it left the FIFO's
 # read side and a third of its words in the north strip, 1.2 mm from their pins.
-# SOUTH_ANCHORS gives the flops by name pattern, in every south row at half density
-# and around the stage flops already there. The FIFO words (SOUTH_BY_BIT) are set out
-# by bit, so that the 16 words of one bit and their read multiplexer sit together.
-# The other anchors sit in the middle, next to the m_axis pins.
+# SOUTH_ANCHORS gives the flops by name pattern. They fill every south row at two
+# thirds of full density, around the stage flops already there. The FIFO words
+# (SOUTH_BY_BIT) are set out by bit, so that the 16 words of one bit and their read
+# multiplexer sit together, and the other anchors sit in the middle, next to the
+# m_axis pins.
 set block [ord::get_db_block]
 set rows [$block getRows]
 set site [[lindex $rows 0] getSite]
@@ -76,7 +77,7 @@ proc slot_free {taken x1 y1 x2 y2} {
 set master [[lindex $anchors 0 2] getMaster]
 set flop_width [$master getWidth]
 set height [$master getHeight]
-set column [expr {2 * (($flop_width + 2 * $site_width + $site_width - 1) / $site_width * $site_width)}]
+set column [expr {3 * (($flop_width + 2 * $site_width + $site_width - 1) / $site_width * $site_width) / 2 / $site_width * $site_width}]
 set columns [expr {([llength $anchors] + [llength $south_rows] - 1) / [llength $south_rows]}]
 set row_start [lindex [[lindex $south_rows 0 0] getOrigin] 0]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]

@@ -18,17 +18,36 @@ def segment_apron(apron, config):
     return model.segment(apron, config)
 
 
-def segment_weights(weight_of, config):
+def segment_weights(weight_of, config, head=()):
     # The engine sees only weights, so the model's union and absorb passes are run on a chosen edge list
-    # by standing in for its edge builder for one call.
+    # by standing in for its edge builder for one call. Edge IDs in head lead the sorted list in that order,
+    # which the front's counting sort never gives but the engine must handle all the same.
     layout = model.tile_edges([(0, 0, 0)] * model.PIXELS)
     edges = [model.Edge(edge.index, edge.direction, edge.other, weight_of(edge)) for edge in layout]
     builder = model.tile_edges
+    sorter = model.sort_edges
     model.tile_edges = lambda smoothed: edges
+    if head:
+        model.sort_edges = lambda unsorted: lead_with(sorter(unsorted), head)
     try:
         return model.segment(scenes.uniform_tile(0), config)
     finally:
         model.tile_edges = builder
+        model.sort_edges = sorter
+
+
+def lead_with(ordered, head):
+    leading = [next(edge for edge in ordered if edge.edge_id == edge_id) for edge_id in head]
+    rest = [edge for edge in ordered if edge.edge_id not in head]
+    if any(edge.weight < leading[-1].weight for edge in rest):
+        raise ValueError("the listed edges must carry the lowest weights")
+    return leading + rest
+
+
+def segment_listed(listed, config):
+    weights = dict(listed)
+    return segment_weights(lambda edge: weights.get(edge.edge_id, 63), config,
+                           head=[edge_id for edge_id, _ in listed])
 
 
 # CASE FILE
@@ -97,6 +116,17 @@ def main():
 
     everything = model.Config(k=256, min_size=1023)
     write_case("absorb_all", segment_apron(scenes.scene_tile(rng, clutter=4), everything), everything, 0x010A)
+
+    # Directed tests of the union-find engine note, edges as (edge ID, weight) in sorted order.
+    bare = model.Config(k=0, min_size=1)
+    write_case("forwarding", segment_listed([(1, 0), (7, 0), (0, 0)], bare), bare, 0x0201)
+    write_case("broadcast", segment_listed([(0, 0), (5, 0), (2, 0)], bare), bare, 0x0202)
+    write_case("loser_chain", segment_listed([(4 * x, 0) for x in range(31)], bare), bare, 0x0203)
+    race = model.Config(k=4095, min_size=1)
+    write_case("threshold_race", segment_listed([(0, 0), (1, 1), (2, 1), (4, 1), (5, 1)], race), race, 0x0204)
+    write_case("label_race", segment_listed([(5, 0), (0, 0)], bare), bare, 0x0205)
+    over = model.Config(k=256, min_size=513)
+    write_case("absorb_513", segment_apron(scenes.scene_tile(rng, clutter=2), over), over, 0x0206)
     return 0
 
 

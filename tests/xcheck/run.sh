@@ -28,4 +28,7 @@ if [ ! -f "$build/xcheck.vvp" ]; then
 fi
 
 timeout 900 vvp -n "$build/xcheck.vvp" | tee "$build/xcheck.log"
-tail -n 1 "$build/xcheck.log" | grep -q '^XCHECK PASS'
+
+# The verdict is the last line the bench prints, ahead of the simulator's own finish note.
+verdict=$(grep -E '^XCHECK (PASS|FAIL)' "$build/xcheck.log" | tail -n 1)
+[ "$verdict" = "XCHECK PASS" ] && ! grep -q '^ERROR' "$build/xcheck.log"
