@@ -112,6 +112,36 @@ The slice's own budget is set by bank accesses, since each single-port bank serv
 
 The workload figure ``tile_cycles`` is measured at the ports: 4 x (core_clk cycles between the 5th and the last tile completion on m_axis) / (tiles between), with s_axis never starved and m_axis never stalled.
 
+Sizing of UF_SLOTS
+~~~~~~~~~~~~~~~~~~
+
+UF_SLOTS is the smallest number of union-find slots that meets the tile budget, because every slot costs about 1,000 cells and the slice is already twice the planned 15,000 cells at any value.
+We measured ``tile_cycles`` with the top testbench's workload run (24 tiles, ``signoff run signoff/rmu.toml --only bench``) on the committed RTL with only the default of UF_SLOTS changed, and took the engine's cell counts from a Yosys mapping of the engine alone (typical library, before scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - UF_SLOTS
+     - tile_cycles (workload run)
+     - engine cells
+   * - 4
+     - about 9,400 (engine cycles plus the front, from the engine test)
+     - 13,892
+   * - 5
+     - 8,060
+     - not mapped
+   * - 6
+     - 7,525
+     - not mapped
+   * - 8
+     - 7,135
+     - 18,008
+   * - 16
+     - not run
+     - 26,094
+
+UF_SLOTS = 5 is the default. It meets the 8,500-cycle budget with 5% to spare and is the value nearest 15,000 slice cells among those that meet it.
+
 Floorplan geometry
 ------------------
 

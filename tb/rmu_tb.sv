@@ -34,8 +34,8 @@ module rmu_tb;
   // DUT
   logic        core_clk = 1'b0;
   logic        acc_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        acc_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        acc_rst_n = 1'b1;
   logic [31:0] s_axis_tdata = '0;
   logic        s_axis_tvalid = 1'b0;
   logic        s_axis_tready;
@@ -201,20 +201,22 @@ module rmu_tb;
 
   // RESET HISTORY
   // The power-up reset counts as the first core reset, with both domains in reset.
-  int      core_resets = 1;
+  int      core_resets = 0;
   realtime core_reset_at = 0.0;
   logic    core_reset_overlap = 1'b1;
   int      acc_resets = 0;
   realtime acc_reset_at = 0.0;
   int      epoch_acc_resets [EpochMax];
 
+  // At power-up a reset net may start low and never fall, so its flops clear only on their first clock edge.
+  // The outputs are judged from the second edge of the power-up reset on.
   always @(negedge core_rst_n) begin
     core_reset_at = $realtime;
     core_reset_overlap = !acc_rst_n;
     if (core_resets < EpochMax - 1)
       core_resets = core_resets + 1;
     #0.01;
-    if (s_axis_tready)
+    if (s_axis_tready && core_resets > 1)
       fail("s_axis_tready is high after core_rst_n fell");
   end
 
@@ -223,17 +225,20 @@ module rmu_tb;
     acc_resets = acc_resets + 1;
     epoch_acc_resets[core_resets] = epoch_acc_resets[core_resets] + 1;
     #0.01;
-    if (m_axis_tvalid)
+    if (m_axis_tvalid && acc_resets > 1)
       fail("m_axis_tvalid is high after acc_rst_n fell");
   end
 
   // s_axis_tready stays low in reset and for the two edges in which the synchronizer holds the domain.
   int core_release_edges = 2;
+  int core_reset_edges = 0;
+  int acc_reset_edges = 0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      if (s_axis_tready)
+      if (s_axis_tready && (core_resets > 1 || core_reset_edges > 0))
         fail("s_axis_tready is high while core_rst_n is low");
+      core_reset_edges++;
       core_release_edges = 0;
     end else if (core_release_edges < 2) begin
       if (s_axis_tready)
@@ -592,8 +597,9 @@ module rmu_tb;
     end
 
     if (!acc_rst_n) begin
-      if (m_axis_tvalid)
+      if (m_axis_tvalid && (acc_resets > 1 || acc_reset_edges > 0))
         fail("m_axis_tvalid is high while acc_rst_n is low");
+      acc_reset_edges++;
       acc_release_edges = 0;
 
       // The accelerator shares this reset and forgets an open packet.
@@ -789,9 +795,12 @@ module rmu_tb;
   endtask
 
   // RUNS
+  // Both resets fall after time zero, so asynchronous resets act even on a netlist started at random values.
   task automatic power_up();
-    core_rst_n = 1'b0;
+    #0.2;
     acc_rst_n = 1'b0;
+    #0.1;
+    core_rst_n = 1'b0;
     #(150.0 + 20.0 * random_fraction());
     acc_rst_n = 1'b1;
     #(30.0 * random_fraction());
@@ -1078,7 +1087,7 @@ module rmu_tb;
              tiles_queued, delivered_total, cut_total, discarded_total);
     $display("summary: lost %0d to core resets, %0d to acc resets; headers report %0d dropped, %0d with bit 31",
              lost_core, lost_acc, dropped_reported, bit31_headers);
-    $display("summary: %0d core resets, %0d acc resets (power-up included in core), %0d core cycles", core_resets,
+    $display("summary: %0d core resets, %0d acc resets (power-up included), %0d core cycles", core_resets,
              acc_resets, core_cycles);
   endtask
 
@@ -1112,8 +1121,8 @@ module rmu_tb;
         default: case_name = test_name;
       endcase
     unused = $urandom(seed);
-    core_phase = 0.5 + random_fraction() * core_period;
-    acc_phase = 0.5 + random_fraction() * acc_period;
+    core_phase = 1.0 + random_fraction() * core_period;
+    acc_phase = 1.0 + random_fraction() * acc_period;
     $display("run %s, case %s, seed %0d, core_clk %0.3f ns, acc_clk %0.3f ns", test_name, case_name, seed,
              core_period, acc_period);
 

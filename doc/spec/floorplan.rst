@@ -136,7 +136,9 @@ Clock
 -----
 
 ``core_clk`` enters at the middle of the north edge. The tree is built by the flow with clusters of at most 8 sinks, because the Liberty fanout limit of 8 binds clock nets too.
-Clock nets route on Metal4 and Metal5 only, set for the global router with ``set_routing_layers -clock Metal4-Metal5``, and the detailed router follows its guides.
+Clock nets route on Metal4 and Metal5 only. The global router gets ``set_routing_layers -clock Metal4-Metal5`` at the floorplan and again in the routing session.
+Its guides still reach down to Metal1 over the whole routing tile of each pin, and the detailed router then runs pin access on Metal2 and Metal3 across that tile.
+After global routing, the guides below Metal4 of every clock net above the leaf buffers are therefore cut back to the cells that the net connects.
 The manufacturability check judges the routed clock nets above the leaf buffers: a net that drives a buffer, an inverter, a clock gate or a partition may have segments below Metal4 only inside the cells it connects.
 
 The tree builder would give the SRAMs a macro tree of their own and clock them early. Their clock pins are therefore taken off before the tree is built and then joined to the nearest leaf net below the same clock net that has fewer than eight sinks, so each SRAM is clocked with its capture flops.
@@ -200,6 +202,8 @@ The flow is OpenROAD-flow-scripts with the project's hooks, run from the top Mak
      - the slice through global placement, then the CI gate and the floorplan check
    * - ``make slice-gate``, ``slice-floorplan-check``, ``slice-manufacturability``, ``slice-timing``, ``slice-ir``
      - one check on ``CHECK_STAGE`` (default ``3_place``)
+   * - ``make slice-views``
+     - the abstract and one Liberty view for each of slow, typical and fast, each written in a session of its own, in ``build/rmu_slice/out``
 
 The CI gate fails on an unconstrained endpoint, an SDC query that matches nothing, an illegal macro or an unconnected supply.
 The floorplan check holds the design and the settings to this note: utilization, keep-outs, pin edges, macro orientation, reserved-track blockages, routing layers and the scan chains.

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/reserved.tcl
 source $::env(FLOW_DIR)/checks/wires.tcl
+source $::env(FLOW_DIR)/common/clock_nets.tcl
 read_db $::env(CHECK_ODB)
 load_patches
 set block [ord::get_db_block]
@@ -7,13 +8,15 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set failures 0
 
-proc fail {message} {
+proc fail {rule message} {
   global failures
   incr failures
-  if {$failures <= 20} {
+  dict incr ::by_rule $rule
+  if {$failures <= 20 || $rule ne "clock"} {
     puts "FAIL $message"
   }
 }
+set by_rule {clock 0 padding 0 reserved 0}
 
 proc signal_pins {master} {
   set count 0
@@ -26,44 +29,11 @@ proc signal_pins {master} {
 }
 
 # CLOCK LAYERS
-# A clock net is above the leaf buffers when it drives a buffer, an inverter, a clock
-# gate or a partition. Its segments off Metal4 and Metal5 must lie inside the cells
-# that it connects (pin access).
-set clock_nets {}
-set pending {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "CLOCK" || [string match *clk [$bterm getName]]} {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
-      lappend pending [$bterm getNet]
-    }
-  }
-}
-set seen {}
-set upper 0
+# Segments of a clock net above the leaf buffers that run below Metal4 must lie
+# inside the cells that the net connects (pin access).
+set upper [clock_nets_above_leaves]
 set routed 0
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  if {[dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  set tree_loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    set name [$master getName]
-    if {[string match *buf* $name] || [string match *inv* $name] || [string match *gcp* $name] || \
-        ([$master isBlock] && ![string match RM_IHPSG13* $name])} {
-      lappend tree_loads $iterm
-    }
-  }
-  if {![llength $tree_loads]} continue
-  incr upper
-  foreach iterm $tree_loads {
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
+foreach net $upper {
   set shapes [wire_shapes $net]
   if {[llength $shapes]} {
     incr routed
@@ -80,11 +50,11 @@ while {[llength $pending]} {
       }
     }
     if {!$inside} {
-      fail "clock net [$net getName] has a $layer segment at ([expr {double($x1) / $dbu}], [expr {double($y1) / $dbu}])"
+      fail clock "clock net [$net getName] has a $layer segment at ([expr {double($x1) / $dbu}], [expr {double($y1) / $dbu}])"
     }
   }
 }
-puts "clock: $upper nets above the leaf buffers, $routed of them routed"
+puts "clock: [llength $upper] nets above the leaf buffers, $routed of them routed"
 
 # PIN-ACCESS PADDING
 set site [[lindex [$block getRows] 0] getSite]
@@ -104,10 +74,10 @@ dict for {y cells} $rows {
     if {!$pin_dense} continue
     incr dense
     if {$i > 0 && [lindex $cells $i-1 1] > $x1 - $site_width} {
-      fail "$name has [lindex $cells $i-1 3] within one site to the west"
+      fail padding "$name has [lindex $cells $i-1 3] within one site to the west"
     }
     if {$i < [llength $cells] - 1 && [lindex $cells $i+1 0] < $x2 + $site_width} {
-      fail "$name has [lindex $cells $i+1 3] within one site to the east"
+      fail padding "$name has [lindex $cells $i+1 3] within one site to the east"
     }
   }
 }
@@ -135,7 +105,7 @@ foreach net [$block getNets] {
         if {$layer ne "Metal5"} continue
         incr metal5_shapes
         if {![metal5_clear $reserved $x1 $y1 $x2 $y2]} {
-          fail "supply [$net getName] has Metal5 at y [expr {double($y1) / $dbu}] to [expr {double($y2) / $dbu}] near a reserved track"
+          fail reserved "supply [$net getName] has Metal5 at y [expr {double($y1) / $dbu}] to [expr {double($y2) / $dbu}] near a reserved track"
         }
       }
     }
@@ -145,7 +115,7 @@ foreach net [$block getNets] {
     if {$layer ne "Metal5"} continue
     incr metal5_shapes
     if {![metal5_clear $reserved $x1 $y1 $x2 $y2]} {
-      fail "net [$net getName] has Metal5 at y [expr {double($y1) / $dbu}] to [expr {double($y2) / $dbu}] near a reserved track"
+      fail reserved "net [$net getName] has Metal5 at y [expr {double($y1) / $dbu}] to [expr {double($y2) / $dbu}] near a reserved track"
     }
   }
 }
@@ -155,7 +125,7 @@ foreach bterm [$block getBTerms] {
       if {[[$box getTechLayer] getName] ne "Metal5"} continue
       incr metal5_shapes
       if {![metal5_clear $reserved [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        fail "pin [$bterm getName] lies on a reserved track"
+        fail reserved "pin [$bterm getName] lies on a reserved track"
       }
     }
   }
@@ -163,7 +133,7 @@ foreach bterm [$block getBTerms] {
 puts "reserved tracks: [llength $reserved] tracks, $metal5_shapes Metal5 shapes checked"
 
 if {$failures} {
-  puts "MANUFACTURABILITY FAIL: $failures violations"
+  puts "MANUFACTURABILITY FAIL: $failures violations ([join [lmap {rule count} $by_rule {string cat "$rule $count"}] {, }])"
   exit 1
 }
 puts "MANUFACTURABILITY PASS"

@@ -1,4 +1,4 @@
 source $::env(FLOW_DIR)/common/padding.tcl
 
-# The clock layers are not kept in the database, so they are set again here.
+# ORFS reads FASTROUTE_TCL only at the floorplan, so the layers are set again here.
 source $::env(FLOW_DIR)/common/routing_layers.tcl

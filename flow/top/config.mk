@@ -57,7 +57,7 @@ export MACRO_PIN_BAND = 20
 export MACRO_PIN_DENSITY = 40
 export STAGE_ROWS = 5
 export SOUTH_ANCHORS = u_fifo.* u_collector.* u_acc_reset_sync.*
-export SOUTH_BY_BIT = u_fifo.u_memory.*
+export SOUTH_BY_BIT = u_fifo.u_memory.* u_fifo.u_read.m_axis_tdata* u_collector.write_data*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

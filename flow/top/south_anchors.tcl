@@ -4,10 +4,11 @@
 # slice row and nearer the north strip, and without these anchors it left the FIFO's
 # read side and a third of its words in the north strip, 1.2 mm from their pins.
 # SOUTH_ANCHORS gives the flops by name pattern. They fill every south row at two
-# thirds of full density, around the stage flops already there. The FIFO words
-# (SOUTH_BY_BIT) are set out by bit, so that the 16 words of one bit and their read
-# multiplexer sit together, and the other anchors sit in the middle, next to the
-# m_axis pins.
+# thirds of full density, around the stage flops already there. The FIFO words, the
+# collector's write data and the m_axis data register (SOUTH_BY_BIT) are set out by
+# bit, so that the 16 words of one bit sit with their write data, their read
+# multiplexer and its capture flop. The other anchors sit in the middle, next to
+# the m_axis pins.
 set block [ord::get_db_block]
 set rows [$block getRows]
 set site [[lindex $rows 0] getSite]

@@ -1,6 +1,6 @@
 // Segmentation slice: tile front, sort banks and the union-find engine.
 module rmu_slice #(
-  parameter int UF_SLOTS = 8
+  parameter int UF_SLOTS = 5
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

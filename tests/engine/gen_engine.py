@@ -117,7 +117,7 @@ def main():
     everything = model.Config(k=256, min_size=1023)
     write_case("absorb_all", segment_apron(scenes.scene_tile(rng, clutter=4), everything), everything, 0x010A)
 
-    # Directed tests of the union-find engine note, edges as (edge ID, weight) in sorted order.
+    # Directed tests, edges given as (edge ID, weight) in sorted order.
     bare = model.Config(k=0, min_size=1)
     write_case("forwarding", segment_listed([(1, 0), (7, 0), (0, 0)], bare), bare, 0x0201)
     write_case("broadcast", segment_listed([(0, 0), (5, 0), (2, 0)], bare), bare, 0x0202)

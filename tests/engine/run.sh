@@ -54,25 +54,30 @@ runs=0
 for slots in 4 8 16; do
   objects=$build/slots$slots
   verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j 4 --top-module uf_engine_tb -GUF_SLOTS=$slots \
+    --x-assign unique --x-initial unique \
     -Mdir "$objects" -o engine_tb "${sources[@]}" > "$objects.build.log" 2>&1 || {
     echo "UF_SLOTS=$slots: build failed, see $objects.build.log"
     grep -m 10 '%Error' "$objects.build.log" || true
-    runs=$((runs + ${#cases[@]}))
-    failures=$((failures + ${#cases[@]}))
+    runs=$((runs + 2 * ${#cases[@]}))
+    failures=$((failures + 2 * ${#cases[@]}))
     continue
   }
 
+  # Every case runs from all-zero state and from random state, memories included.
   for case in "${cases[@]}"; do
-    runs=$((runs + 1))
-    log=$objects/$(basename "$case" .hex).log
-    timeout 120 "$objects/engine_tb" +case="$case" +seed=$slots > "$log" 2>&1 || true
-    if tail -n 5 "$log" | grep -q '^ENGINE PASS'; then
-      grep 'sort_done to done' "$log" | tail -n 1
-    else
-      echo "FAIL $case UF_SLOTS=$slots, see $log"
-      grep -m 12 -E 'ERROR|ENGINE FAIL' "$log" || tail -n 5 "$log"
-      failures=$((failures + 1))
-    fi
+    for start in 0 2; do
+      runs=$((runs + 1))
+      log=$objects/$(basename "$case" .hex).start$start.log
+      timeout 120 "$objects/engine_tb" +case="$case" +seed=$slots \
+        +verilator+rand+reset+$start +verilator+seed+$((slots + runs)) > "$log" 2>&1 || true
+      if tail -n 5 "$log" | grep -q '^ENGINE PASS'; then
+        [ $start -eq 0 ] && grep 'sort_done to done' "$log" | tail -n 1
+      else
+        echo "FAIL $case UF_SLOTS=$slots, start $([ $start -eq 0 ] && echo zero || echo random), see $log"
+        grep -m 12 -E 'ERROR|ENGINE FAIL' "$log" || tail -n 5 "$log"
+        failures=$((failures + 1))
+      fi
+    done
   done
 done
 

@@ -23,7 +23,7 @@ module uf_engine_tb;
 
   // DUT
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        tile_start = 1'b0;
   logic [11:0] k = '0;
   logic [9:0]  min_size = '0;
@@ -243,6 +243,9 @@ module uf_engine_tb;
     $fclose(handle);
     $readmemh(case_path, case_words);
 
+    // The reset falls after time zero, so it acts even on flops that start at random values.
+    #1.0;
+    rst_n = 1'b0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);

@@ -1,0 +1,195 @@
+Top floorplan
+=============
+
+The top (``rmu``) holds the four hardened slices in one row, the input side in a north strip along the ISP's edge and the output side in a south strip along the accelerator's edge.
+Every signal between the top and a slice passes one register stage, which sits at the slice's pins.
+Signals route on Metal1 to Metal5, the grid uses TopMetal1 and TopMetal2, and one Metal5 track in five is kept free for the ISP's memory bus, as in the slice.
+
+Outline
+-------
+
+The outline follows the slice's abstract, so a new slice size moves the top with it.
+For a slice of w x h um the top is built as follows.
+
+- The slices sit at x = 20.16 + (w + 20.16) i, y = 56.7 um, west to east in name order. The 20.16 um channel is 42 Metal2 tracks, so the slice pins stay on the top's tracks.
+- The south strip is 56.7 um (three periods of 18.9 um, so the slice row keeps the phase of rows and reserved tracks) and the north strip 383.3 um. The die is 56.7 + h + 383.3 um tall and 3.5 times as wide.
+- The core starts at x = 9.6 um and ends as far east of the last slice. Rows start at y = 2.31 um, half a track past a reserved track.
+
+.. list-table:: Outline for the current abstract (1,160.16 x 924 um) and for the slice of the slice floorplan note
+   :header-rows: 1
+
+   * - item
+     - current abstract (um)
+     - 1,465.92 x 1,266.30 slice (um)
+   * - die
+     - 4,774 x 1,364
+     - 5,972.05 x 1,706.30
+   * - slice row
+     - y 56.7 to 980.7
+     - y 56.7 to 1,323.0
+   * - core
+     - x 9.60 to 4,731.84
+     - x 9.60 to 5,954.88
+   * - south strip rows
+     - 13 rows, y 2.31 to 51.45
+     - the same
+   * - north strip rows
+     - from y 985.11
+     - from y 1,325.31
+
+Rows stop 10.56 um short of a slice across (which removes them from the channels and from the margins beside the slice row) and 2 um above and below it.
+
+Macros and pins
+---------------
+
+The two tile SRAMs (RM_IHPSG13_1P_1024x32) are found by master and placed R0, pins facing south, flush with the north core edge, either side of a 1,500 um gap around the middle of the die where the s_axis pins are.
+The input side after the scan swap is about 320,000 um2 of cells, which at the placement density of 0.6 needs about 1,450 um of the north strip's 367 um of rows.
+With the current abstract, 1,500 um also keeps the register stages of the two inner slices clear of the SRAMs' pin bands. A wider slice moves those stages, and the gap is then chosen again.
+Rows stop 10 um short of each SRAM, and in front of its pins a 20 um band is held to 40% density for the hold buffers that the SRAM inputs need.
+A 43 um band between the slice row and the SRAMs carries the dispatch lanes east and west.
+
+Pins are on Metal4 at a 1.92 um pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north, middle
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``s_axis_*``, with ``core_clk`` at the centre
+   * - south, middle
+     - ``acc_rst_n``, ``m_axis_*``, ``scan_out[3:0]``, with ``acc_clk`` at the centre
+   * - north, above each slice
+     - the ``scan_in`` ports of its chains, straight above the slice's own ``scan_in`` pins
+   * - south, below each slice
+     - the ``scan_out`` ports of its chains, straight below the slice's own ``scan_out`` pins
+
+Placement
+---------
+
+Each register stage is placed by script in front of the slice pins that it serves, five rows deep and in pin order: the flops of a north-edge pin above the slice, those of a south-edge pin below it.
+The stage flops are found by connection (a flop alone on a net with a slice pin), not by name.
+Left to the global placer, a stage flop could go anywhere along its two-millimetre route, since its wire length is the same everywhere on it.
+
+The global placer starts every cell at the die centre, which lies in the slice row nearer the north strip.
+In our first runs it left the FIFO's read side and a third of its words in the north strip, 1.2 mm from their pins, and the acc_clk paths missed by 2 ns.
+The flops of the collector, the output FIFO and the acc_clk reset synchronizer are therefore set out in the south strip before global placement, at two thirds of full density.
+The FIFO words, the collector's write data and the m_axis data register go by bit, from bit 0 in the west to bit 32 in the east, so that the 16 words of one bit sit with their write data, their read multiplexer and its capture flop.
+The other flops of these units sit in the middle, next to the m_axis pins.
+Stage flops and these anchors are fixed only for global placement, and the resizer and the legalizer may move them afterwards.
+
+Every cell with five or more signal pins keeps one free site on each side (pin-access rule).
+
+Scan
+----
+
+The top's own 4,408 flops form chains 0 to 3, 1,102 flops each.
+The core_clk flops are split into bands from west to east and each band is walked from north to south in strips of four rows.
+The 101 acc_clk flops form the tail of chain 3 behind a lockup latch (``scan_lockup``, sg13g2_dllrq_1).
+The latch is clocked by the last core_clk flop's clock on ``GATE_N``, so it opens while that clock is low, and its ``RESET_B`` is tied high.
+No chain ends on the first stage of a synchronizer.
+Chains 4 to 19 are the slices' chains, wired port to port in the RTL.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - Metal1
+     - rails on every row boundary in the strips
+     - 0.44
+     - 3.78
+   * - TopMetal1
+     - vertical straps in the strips, 16 pairs a slice pitch, the first 10 um inside each slice outline, so none falls in a channel
+     - 2.2
+     - 73.77 for the current abstract, VDD and VSS half a pitch apart
+   * - TopMetal1
+     - one VDD and one VSS strap in the middle of each channel, over the full height
+     - 2.2
+     - one pair a channel, 6.6 apart
+   * - TopMetal2
+     - horizontal stripes over the whole die, centred midway between two reserved tracks; the supply pins
+     - 4.0
+     - 25.2, VDD and VSS 12.6 apart
+
+The slices' supply pins are their TopMetal1 straps, which TopMetal2 joins by TopVia2.
+The tile SRAMs' Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are joined from TopMetal2 by stacks of one cut row per layer. With the stripe centre midway between two reserved tracks, the stack's Metal5 pad (0.62 um high) keeps 0.22 um to both.
+The topmost VDD stripe runs off the top of the SRAMs' pins, and its 72 short stacks there are removed, because pdngen centres them off the midline.
+
+The slices' TopMetal1 pins end inside their outlines, so without the channel straps the grid falls into three pieces per net (south strip, slice row, north strip). Each channel pair joins the three.
+
+Rails meet the TopMetal1 straps as in the slice: stacks of single cuts, of which those on the two rail phases that come too close to a reserved track are removed, and each of those rails is joined to the rail of its net two rows away by a Metal2 jumper.
+The reserved-track blockages are added after pdngen.
+
+The top grid's share of the static drop is 1.0% of the supply. It has not been computed yet, because it needs the workload's power.
+
+Clock
+-----
+
+``core_clk`` enters at the middle of the north edge and ``acc_clk`` at the middle of the south edge.
+The plan for core_clk is a trunk east and west on Metal5 in the band between the slice row and the SRAMs, which drops on Metal4 to each slice's clock pin at the middle of its north edge, with the top's own tree below it.
+Clock nets above the leaf buffers route on Metal4 and Metal5 only.
+The slice's insertion delay comes from its Liberty view (``max_clock_tree_path``), and the top's own flops must be clocked that much later than the slice pins, so that skew within core_clk stays within 0.7 ns over the top and the slices.
+
+The tree has not been built yet. The early slice views come from a slice database without a clock tree, so their clock pin (3.1 pF, 2.8 to 12.7 ns of insertion) is no basis for balancing.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - s_axis inputs to the first flop, last flop to ``s_axis_tready``
+     - 9.708 - 0.292 - 3.9 = 5.516 ns
+   * - ``m_axis_tready`` to the first flop, m_axis register to the outputs
+     - 12.048 - 0.362 - 5.4 = 6.286 ns
+   * - top stage flop to slice pin, slice pin to top stage flop
+     - 9.708 - 0.292 - 5.058 = 4.358 ns, the slice's own budget being 5.058 ns outside
+   * - FIFO crossings, both directions, and the lockup latch into the acc_clk tail
+     - ``set_max_delay`` 9.708 ns, no hold check
+   * - ``core_rst_n``, ``acc_rst_n`` to the reset synchronizers
+     - ``set_max_delay`` 9.708 ns, no hold check
+   * - scan ports in func
+     - 3.9 ns outside on core_clk, ``scan_out[3]`` 5.4 ns on acc_clk
+   * - every port in shift
+     - 16 ns outside on the clock of the flops behind it, 40 ns period
+
+The crossings bounded by ``set_max_delay`` are the Gray pointers into their synchronizers, the ``hold``, ``core_active``, ``flushed`` and ``stop_request`` flags into theirs, and the FIFO words into the m_axis register and the header counts.
+In the netlist the flush flags are named after the module outputs that they drive (``flushed`` and ``stop_request``, which are ``state_flushed`` and ``state_wait`` in the RTL).
+
+``core_rst_n`` reaches the slices straight from the top's reset synchronizer, not through a stage, so its route of up to 2.4 mm uses the top's half of the slice budget.
+
+Flow
+----
+
+The top runs OpenROAD-flow-scripts into ``build/rmu`` with four threads (``flow/top/top.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``top-synth``
+     - ``build/rmu/out/synth.v``
+   * - ``top-floorplan``, ``top-place``, ``top-cts``, ``top-route``
+     - each stage's database in ``build/rmu/results``
+   * - ``top-final``
+     - ``build/rmu/out/final.odb`` and ``final.gds``
+   * - ``top-slice-early-views``
+     - slice views from an early slice database, one corner a session, in ``build/rmu/slice_early/out``
+
+The slice's views are read from ``build/rmu_slice/out`` unless ``SLICE_VIEWS`` names another folder.
+The flow's SDC is the functional one with ``scan_en`` and ``test_mode`` free and timed on core_clk with no share outside. It reads the crossing exceptions only after the scan swap, because an exception loses every flop that is replaced after it has been read.
+
+Status at placement
+-------------------
+
+The top was run through global and detailed placement with early slice views.
+Those were written from the slice flow's placed database of a port-compatible stand-in of the slice, so every figure that involves a slice pin is an estimate.
