@@ -69,10 +69,12 @@
       "+test=malformed",
       "+test=patterns",
       "+test=extremes",
-      "+test=stalls +seed=3",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +case=patterns",
       "+test=core_reset +seed=5",
       "+test=acc_reset +seed=7",
-      "+test=both_resets +seed=11",
+      "+test=both_reset +seed=11",
+      "+test=reset_sweep +seed=3",
       "+test=phantom +seed=13"
     ]
   },

@@ -86,9 +86,10 @@ module rmu_slice #(
   assign scan_out = 4'b0000;
 
   // FRONT CLOCK
+  // Open during reset, so the gated flops take their reset from any start state.
   rmu_clock_gate u_front_clock_gate (
     .clk       (core_clk),
-    .enable    (front_enable),
+    .enable    (front_enable | ~core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (front_clk)
   );

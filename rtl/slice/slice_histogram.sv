@@ -22,9 +22,10 @@ module slice_histogram (
   logic [5:0]  prefix_step;
   logic [10:0] running_sum;
 
+  // Open during reset, so the gated flops take their reset from any start state.
   rmu_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (clear | beat_valid | prefix_enable),
+    .enable    (clear | beat_valid | prefix_enable | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (histogram_clk)
   );

@@ -41,9 +41,10 @@ module uf_slot
 
   assign clock_enable = busy || allocate;
 
+  // Open during reset, so the gated flops take their reset from any start state.
   rmu_clock_gate u_gate (
     .clk       (clk),
-    .enable    (clock_enable),
+    .enable    (clock_enable | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)
   );

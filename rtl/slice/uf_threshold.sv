@@ -40,9 +40,10 @@ module uf_threshold
 
   assign clock_enable = start || busy;
 
+  // Open during reset, so the gated flops take their reset from any start state.
   rmu_clock_gate u_gate (
     .clk       (clk),
-    .enable    (clock_enable),
+    .enable    (clock_enable | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );

@@ -140,9 +140,10 @@ module front_dispatcher (
     logic        lane_clk;
     logic [31:0] lane_data;
 
+    // Open during reset, so the gated flops take their reset from any start state.
     rmu_clock_gate u_lane_gate (
       .clk       (clk),
-      .enable    (lane_load[slice]),
+      .enable    (lane_load[slice] | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (lane_clk)
     );

@@ -212,23 +212,26 @@ module front_preprocessor (
                   slot_smooth.read, slot_smooth.shift, slot_smooth.beat.valid,
                   tag_distance.valid};
 
+  // Open during reset, so the gated flops take their reset from any start state.
   rmu_clock_gate u_datapath_gate (
     .clk       (clk),
-    .enable    (advance & busy),
+    .enable    (advance & busy | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (datapath_clk)
   );
 
+  // Open during reset, so the gated flops take their reset from any start state.
   rmu_clock_gate u_line_gate (
     .clk       (clk),
-    .enable    (advance & slot_scaled.read),
+    .enable    (advance & slot_scaled.read | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (line_clk)
   );
 
+  // Open during reset, so the gated flops take their reset from any start state.
   rmu_clock_gate u_row_gate (
     .clk       (clk),
-    .enable    (advance & slot_smooth.shift),
+    .enable    (advance & slot_smooth.shift | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (row_clk)
   );

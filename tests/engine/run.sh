@@ -51,7 +51,7 @@ sources=(
 
 failures=0
 runs=0
-for slots in 4 8 16; do
+for slots in 4 5 8 16; do
   objects=$build/slots$slots
   verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j 4 --top-module uf_engine_tb -GUF_SLOTS=$slots \
     --x-assign unique --x-initial unique \
