@@ -17,25 +17,25 @@ The first floorplan estimate (1,160 x 923 um) assumed 0.30 mm2 of standard cells
      - um2
      - source
    * - standard cells after the scan swap
-     - 562,400
-     - floorplan stage, ABC buffers removed, 4,201 flops as sg13g2_sdfrbpq_1
+     - 569,800
+     - floorplan stage, ABC buffers removed, 4,218 flops as sg13g2_sdfrbpq_1
    * - clock tree and repair, 20% of the cells
-     - 112,500
+     - 114,000
      - as seen on IHP blocks of this kind
    * - four SRAMs
      - 258,300
      - 2 x 236.80 x 336.46 and 2 x 416.64 x 118.78
    * - total
-     - 933,200
+     - 942,100
      -
    * - core at 52% utilization
-     - 1,794,600
+     - 1,811,700
      - utilization counts cells and macros over the core, fill excluded
 
 We keep the top's outline at 3.5:1 and its strips as planned (south strip 56.7 um, north strip 383.3 um, 20 um between slices, 20 um west and 50 um east margin).
 A slice of width w and height h then gives a top of 4w + 110 by h + 440 um, so w = 0.875 h + 357.5.
 We take h as a multiple of 18.9 um, so that the north strip also starts on the common grid of rows and reserved tracks.
-The smallest such slice whose core holds 1,794,600 um2 is:
+The smallest such slice whose core holds 1,811,700 um2 is:
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +43,13 @@ The smallest such slice whose core holds 1,794,600 um2 is:
    * - item
      - value (um)
    * - die
-     - 1,465.92 x 1,266.30
+     - 1,482.24 x 1,285.20
    * - core
-     - x 9.60 to 1,456.32, y 10.71 to 1,250.55 (328 rows)
+     - x 9.60 to 1,472.64, y 10.71 to 1,269.45 (333 rows, 1,841,600 um2)
    * - top die that follows
-     - 5,974 x 1,706 (3.50:1), slice origins at x = 20 + 1,485.92 i, y = 56.7
+     - 6,039 x 1,725 (3.50:1), slice origins at x = 20 + 1,502.24 i, y = 56.7
 
-The slice's cells are about twice the planned 15,000, and the histogram alone is about 30% of the logic.
+The slice has 35,100 cells without the ABC buffers, more than twice the planned 15,000, and the histogram alone is about 30% of the logic.
 A smaller RTL shrinks the slice by the same rule, and the top must follow the slice size.
 
 Macros and pins
@@ -128,7 +128,7 @@ The stacks on the other two rails are removed after pdngen, and each of those ra
 The script stops if a rail has no such neighbour within four rows.
 
 The SRAM straps connect to the SRAM pins by Via4 and to the TopMetal1 straps by TopVia1.
-The reserved-track blockages are added after pdngen, because pdngen drops every rail stack that comes near a blockage.
+The reserved-track blockages are added after pdngen, because with the blockages in place pdngen built no rail stack at all.
 
 The slice's share of the static drop is 2.0% of the supply. It is estimated on the placed design with the straps fed over the TopMetal1 pins.
 

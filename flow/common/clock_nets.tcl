@@ -1,5 +1,6 @@
 # Clock nets above the leaf buffers: from each clock input, every net that drives a
-# buffer, an inverter, a clock gate or a partition. SRAM clock pins and flops are leaves.
+# buffer, an inverter, a clock gate or a partition. SRAM clock pins and flops are
+# leaves, and so are the tree builder's dummy loads, whose outputs drive nothing.
 proc clock_nets_above_leaves {} {
   set block [ord::get_db_block]
   set pending {}
@@ -22,7 +23,15 @@ proc clock_nets_above_leaves {} {
       set name [$master getName]
       if {[string match *buf* $name] || [string match *inv* $name] || [string match *gcp* $name] \
           || ([$master isBlock] && ![string match RM_IHPSG13* $name])} {
-        lappend tree_loads $iterm
+        set driven 0
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+            set driven 1
+          }
+        }
+        if {$driven || [$master isBlock]} {
+          lappend tree_loads $iterm
+        }
       }
     }
     if {![llength $tree_loads]} continue

@@ -8,30 +8,39 @@ global_connect
 # CLOCK GUIDES
 # The global router keeps clock nets above the leaf buffers on Metal4 and Metal5, but
 # its pin tiles reach down to Metal1, and the detailed router then runs pin access
-# on Metal2 and Metal3 across the whole tile. The lower guides are cut back to the
-# cells that the net connects.
+# on Metal2 and Metal3 across the whole tile. Below Metal4 these nets keep guides over
+# their own cells only, with Metal1 to Metal4 stacked on each cell, and every tile
+# that had lower guides keeps a Metal4 guide, so that pins in one tile join on Metal4.
 source $::env(FLOW_DIR)/common/clock_nets.tcl
-set trimmed 0
-foreach net [clock_nets_above_leaves] {
-  set cells [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+set tech [ord::get_db_tech]
+set stack [lmap name {Metal1 Metal2 Metal3 Metal4} {$tech findLayer $name}]
+set metal5 [$tech findLayer Metal5]
+set nets [clock_nets_above_leaves]
+foreach net $nets {
+  set metal4_tiles {}
   foreach guide [$net getGuides] {
-    set layer [$guide getLayer]
-    if {[$layer getRoutingLevel] >= 4} continue
     set box [$guide getBox]
-    set via_layer [$guide getViaLayer]
-    set to_term [$guide isConnectedToTerm]
-    odb::dbGuide_destroy $guide
-    foreach cell $cells {
-      set x1 [expr {max([$box xMin], [$cell xMin])}]
-      set y1 [expr {max([$box yMin], [$cell yMin])}]
-      set x2 [expr {min([$box xMax], [$cell xMax])}]
-      set y2 [expr {min([$box yMax], [$cell yMax])}]
-      if {$x1 < $x2 && $y1 < $y2} {
-        set kept [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0]
-        $kept setIsConnectedToTerm $to_term
-      }
+    if {[$guide getLayer] eq [lindex $stack 3]} {
+      dict set metal4_tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
     }
-    incr trimmed
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] >= 4} continue
+    set box [$guide getBox]
+    set tile [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbGuide_destroy $guide
+    if {![dict exists $metal4_tiles $tile]} {
+      odb::dbGuide_create $net [lindex $stack 3] $metal5 [odb::new_Rect {*}$tile] 0
+      dict set metal4_tiles $tile 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getBBox]
+    foreach layer $stack above [concat [lrange $stack 1 end] [list $metal5]] {
+      set guide [odb::dbGuide_create $net $layer $above \
+        [odb::new_Rect [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] 0]
+      $guide setIsConnectedToTerm 1
+    }
   }
 }
-utl::info FLW 980 "Cut back $trimmed lower-layer guides of clock nets above the leaf buffers"
+utl::info FLW 980 "Lower-layer guides of [llength $nets] clock nets above the leaf buffers cut back to their cells"

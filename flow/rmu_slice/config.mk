@@ -15,8 +15,8 @@ export MACRO_NAMES = RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm
 # FLOORPLAN
 # Sizes are derived in the floorplan specification. The core's lower edge sits
 # half a Metal5 track off the reserved pattern once row_offset.tcl has run.
-export DIE_AREA = 0 0 1465.92 1266.3
-export CORE_AREA = 9.6 11.34 1456.32 1251.18
+export DIE_AREA = 0 0 1482.24 1285.2
+export CORE_AREA = 9.6 11.34 1472.64 1270.08
 export RESERVED_ORIGIN_Y = 56.7
 export PIN_LAYER = Metal4
 export PIN_PITCH = 1.92

@@ -60,8 +60,7 @@ export SOUTH_ANCHORS = u_fifo.* u_collector.* u_acc_reset_sync.*
 export SOUTH_BY_BIT = u_fifo.u_memory.* u_fifo.u_read.m_axis_tdata* u_collector.write_data*
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
-export SCAN_SYNC_FIRST = *.meta*
+export PLACE_DENSITY = 0.70
 export SCAN_LOCKUP = sg13g2_dllrq_1
 
 include $(PROJECT_ROOT)/flow/common/settings.mk
@@ -76,3 +75,10 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/top/post_tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/top/post_pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/top/post_resize.tcl
+# The first stage of every synchronizer is named meta. On a bus its index follows an
+# escaped bracket in the database, which the common pattern misses.
+export SCAN_SYNC_FIRST = *.meta*
+# Wires of a millimetre and more are buffered to 60% of Liberty's 2.5 ns slew limit,
+# since each stage at the limit costs about 2 ns.
+export SLEW_MARGIN = 40

@@ -1,14 +1,13 @@
 # The collector, the output FIFO and the acc_clk reset synchronizer are set out in
-# the south strip, around the m_axis pins, and their flops and clock gates stay fixed
-# through global placement. The global placer starts every cell at the die centre, which lies in the
+# the south strip, around the m_axis pins, and their flops stay fixed through global
+# placement. The global placer starts every cell at the die centre, which lies in the
 # slice row and nearer the north strip, and without these anchors it left the FIFO's
 # read side and a third of its words in the north strip, 1.2 mm from their pins.
-# SOUTH_ANCHORS gives the flops by name pattern. They fill every south row at two
-# thirds of full density, around the stage flops already there. The FIFO words, the
-# collector's write data and the m_axis data register (SOUTH_BY_BIT) are set out by
-# bit, so that the 16 words of one bit sit with their write data, their read
-# multiplexer and its capture flop. The other anchors, the word clock gates among
-# them, sit in the middle, next to the m_axis pins.
+# SOUTH_ANCHORS gives the flops by name pattern. They fill every south row, around
+# the stage flops already there. The FIFO words, the collector's write data and the
+# m_axis data register (SOUTH_BY_BIT) are set out by bit, so that the 16 words of one
+# bit sit with their write data, their read multiplexer and its capture flop. The
+# other anchors sit in the middle, next to the m_axis pins.
 set block [ord::get_db_block]
 set rows [$block getRows]
 set site [[lindex $rows 0] getSite]
@@ -37,8 +36,7 @@ set by_bit {}
 set middle_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst findITerm SCD] eq "NULL" && [$inst findITerm GCLK] eq "NULL"} continue
-  if {[$inst getPlacementStatus] eq "FIRM"} continue
+  if {[$inst findITerm SCD] eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} continue
   if {![matches $name $::env(SOUTH_ANCHORS)]} continue
   if {[matches $name $::env(SOUTH_BY_BIT)]} {
     lappend by_bit [list [bit_index $name] $name $inst]
@@ -78,7 +76,12 @@ proc slot_free {taken x1 y1 x2 y2} {
 
 set flop_width [tcl::mathfunc::max {*}[lmap anchor $anchors {[[lindex $anchor 2] getMaster] getWidth}]]
 set height [$site getHeight]
-set column [expr {3 * (($flop_width + 2 * $site_width + $site_width - 1) / $site_width * $site_width) / 2 / $site_width * $site_width}]
+
+# The flops cover 40% of the rows that they span. With the FIFO's logic, which is
+# about two thirds of their area, the span stays under the placement density, or the
+# placer moves that logic out of the strip and across the slice row.
+set pitch [expr {($flop_width + 2 * $site_width + $site_width - 1) / $site_width * $site_width}]
+set column [expr {5 * $pitch / 2 / $site_width * $site_width}]
 set columns [expr {([llength $anchors] + [llength $south_rows] - 1) / [llength $south_rows]}]
 set row_start [lindex [[lindex $south_rows 0 0] getOrigin] 0]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -98,4 +101,4 @@ while {$index < [llength $anchors]} {
   }
   incr x $column
 }
-utl::info FLW 973 "[llength $anchors] cells anchored in the south strip"
+utl::info FLW 973 "[llength $anchors] flops anchored in the south strip"

@@ -5,6 +5,16 @@ TOP_OUT := $(TOP_WORK)/out
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=4 $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
 
+# STAGE INPUTS
+# Synthesis follows the RTL, the SDCs and the slice's views. Every floorplan and
+# placement script of the top reruns the flow from the floorplan.
+TOP_SLICE_VIEWS = $(if $(SLICE_VIEWS),$(SLICE_VIEWS),$(TOP_ROOT)/build/rmu_slice/out)
+TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell jq -r '.files[]' $(TOP_ROOT)/design.json))
+TOP_SYNTH_INPUTS = $(TOP_ROOT)/design.json $(TOP_RTL) $(wildcard $(TOP_ROOT)/flow/sdc/rmu_*.sdc) \
+  $(TOP_ROOT)/flow/top/flow.sdc $(addprefix $(TOP_SLICE_VIEWS)/,rmu_slice.lef rmu_slice_slow.lib rmu_slice_fast.lib rmu_slice_typ.lib)
+TOP_SCRIPTS = $(TOP_ROOT)/flow/top/config.mk $(wildcard $(TOP_ROOT)/flow/top/*.tcl) \
+  $(TOP_ROOT)/flow/common/settings.mk $(wildcard $(TOP_ROOT)/flow/common/*.tcl)
+
 # SLICE VIEWS
 # Until the slice has been through its flow, the top is placed with views written
 # from an early slice database that already has the final outline and pins. Give
@@ -34,24 +44,37 @@ top-slice-early-views:
 # Each stage leaves its databases in build/rmu/results; the hand-off files go to
 # build/rmu/out.
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
-top-synth:
+top-synth: $(TOP_OUT)/synth.v
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_OUT)/final.odb
+
+$(TOP_OUT)/synth.v: $(TOP_SYNTH_INPUTS)
+	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	mkdir -p $(TOP_OUT)
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/synth.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-top-floorplan: top-synth
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_OUT)/synth.v $(TOP_SCRIPTS)
+	$(TOP_ORFS) clean_floorplan
 	$(TOP_ORFS) floorplan
 
-top-place: top-floorplan
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) place
 
-top-cts: top-place
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) clean_cts
 	$(TOP_ORFS) cts
 
-top-route: top-cts
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) route
 
-top-final: top-route
+$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
