@@ -125,3 +125,7 @@ $(1)-ci: $$($(1)_RESULTS)/3_3_place_gp.odb
 endef
 
 $(eval $(call LEVEL,slice))
+
+# TOP LEVEL, CI AND TESTS
+include flow/top/top.mk
+include tests/ci.mk

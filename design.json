@@ -78,8 +78,8 @@
       "+test=workload",
       "+test=config",
       "+test=malformed",
-      "+test=patterns",
-      "+test=extremes",
+      "+test=patterns +case=patterns,buckets +copies=4",
+      "+test=extremes +case=extremes,dots +copies=4",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +case=patterns",
       "+test=core_reset +seed=5",

@@ -13,6 +13,7 @@ module rmu_tb;
   localparam int TilePacketWords = 613;
   localparam int ConfigPacketWords = 3;
   localparam int ErrorPrintMax = 40;
+  localparam int TileCycleBudget = 8500;
   localparam logic [31:0] Filler = 32'hFFFF_FFFF;
 
   localparam int KindTile = 0;
@@ -23,6 +24,7 @@ module rmu_tb;
   string test_name = "workload";
   string case_name = "";
   int unsigned seed = 1;
+  int copies = 1;
   real core_period = 9.708;
   real acc_period = 12.048;
   real core_phase = 0.0;
@@ -44,6 +46,7 @@ module rmu_tb;
   logic        m_axis_tvalid;
   logic        m_axis_tready = 1'b0;
   logic        m_axis_tlast;
+  logic        test_mode = 1'b0;
   logic [19:0] scan_out;
 
   rmu dut (
@@ -59,7 +62,7 @@ module rmu_tb;
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tlast  (m_axis_tlast),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (20'd0),
     .scan_out      (scan_out)
@@ -114,8 +117,8 @@ module rmu_tb;
   int case_malformed = 0;
   int case_configs = 0;
 
-  function automatic string case_file(string suffix);
-    return {"tests/cases/", case_name, suffix};
+  function automatic string case_file(string name, string suffix);
+    return {"tests/cases/", name, suffix};
   endfunction
 
   function automatic logic file_present(string path);
@@ -127,34 +130,48 @@ module rmu_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_case();
+  // A case is appended to the ones already loaded, and its packets follow theirs on s_axis.
+  task automatic load_case(string name);
+    int first_word;
+    int words;
+    int first_tile;
+    int tiles;
+    int malformed;
+    int configs;
     int start;
     int kind;
     logic [31:0] header;
     logic pixels_clean;
 
-    if (!file_present(case_file(".in.hex")) || !file_present(case_file(".exp.hex"))
-        || !file_present(case_file(".meta.hex"))) begin
-      fail($sformatf("case %s is missing in tests/cases", case_name));
+    if (!file_present(case_file(name, ".in.hex")) || !file_present(case_file(name, ".exp.hex"))
+        || !file_present(case_file(name, ".meta.hex"))) begin
+      fail($sformatf("case %s is missing in tests/cases", name));
       return;
     end
-    $readmemh(case_file(".meta.hex"), meta_words);
-    input_count = int'(meta_words[0]);
-    if (input_count <= 0 || input_count > InputMax) begin
-      fail($sformatf("case %s: %0d input words do not fit", case_name, input_count));
+    $readmemh(case_file(name, ".meta.hex"), meta_words);
+    first_word = input_count;
+    first_tile = case_tiles;
+    words = int'(meta_words[0]);
+    if (words <= 0 || first_word + words > InputMax) begin
+      fail($sformatf("case %s: %0d input words do not fit", name, words));
       return;
     end
-    if (int'(meta_words[1]) * TileWords > ExpectMax) begin
-      fail($sformatf("case %s: %0d tiles do not fit", case_name, meta_words[1]));
+    if ((first_tile + int'(meta_words[1])) * TileWords > ExpectMax) begin
+      fail($sformatf("case %s: %0d tiles do not fit", name, meta_words[1]));
       return;
     end
-    $readmemh(case_file(".in.hex"), input_words, 0, input_count - 1);
+    $readmemh(case_file(name, ".in.hex"), input_words, first_word, first_word + words - 1);
     if (meta_words[1] != 0)
-      $readmemh(case_file(".exp.hex"), expect_words, 0, int'(meta_words[1]) * TileWords - 1);
+      $readmemh(case_file(name, ".exp.hex"), expect_words, first_tile * TileWords,
+                (first_tile + int'(meta_words[1])) * TileWords - 1);
+    input_count = first_word + words;
 
     // Packets end at tlast and are classed as the receiver rules class them.
-    start = 0;
-    for (int i = 0; i < input_count; i++) begin
+    tiles = 0;
+    malformed = 0;
+    configs = 0;
+    start = first_word;
+    for (int i = first_word; i < input_count; i++) begin
       if (!input_words[i][32] && i != input_count - 1)
         continue;
       if (packet_count == PacketMax) begin
@@ -178,25 +195,40 @@ module rmu_tb;
       packet_tile[packet_count] = (kind == KindTile) ? case_tiles : -1;
       if (kind == KindTile) begin
         if (expect_words[case_tiles * TileWords][15:0] != header[15:0])
-          fail($sformatf("case %s: expected tile %0d has ID %04h, input has %04h", case_name, case_tiles,
+          fail($sformatf("case %s: expected tile %0d has ID %04h, input has %04h", name, tiles,
                          expect_words[case_tiles * TileWords][15:0], header[15:0]));
         case_tiles++;
+        tiles++;
       end
-      if (kind == KindConfig)
+      if (kind == KindConfig) begin
         case_configs++;
-      if (kind == KindMalformed)
+        configs++;
+      end
+      if (kind == KindMalformed) begin
         case_malformed++;
+        malformed++;
+      end
       packet_count++;
       start = i + 1;
     end
 
-    if (case_tiles != int'(meta_words[1]) || case_malformed != int'(meta_words[2])
-        || case_configs != int'(meta_words[3]))
+    if (tiles != int'(meta_words[1]) || malformed != int'(meta_words[2]) || configs != int'(meta_words[3]))
       fail($sformatf("case %s: parsed %0d tiles, %0d malformed, %0d configurations; meta says %0d, %0d, %0d",
-                     case_name, case_tiles, case_malformed, case_configs, meta_words[1], meta_words[2],
-                     meta_words[3]));
-    $display("case %s: %0d words, %0d packets, %0d tiles, %0d malformed, %0d configurations", case_name,
-             input_count, packet_count, case_tiles, case_malformed, case_configs);
+                     name, tiles, malformed, configs, meta_words[1], meta_words[2], meta_words[3]));
+    $display("case %s: %0d words, %0d tiles, %0d malformed, %0d configurations", name, words, tiles,
+             malformed, configs);
+  endtask
+
+  // +case takes a list of cases separated by commas.
+  task automatic load_cases();
+    int start;
+    start = 0;
+    for (int i = 0; i <= case_name.len(); i++)
+      if (i == case_name.len() || case_name[i] == ",") begin
+        if (i > start)
+          load_case(case_name.substr(start, i - 1));
+        start = i + 1;
+      end
   endtask
 
   // RESET HISTORY
@@ -230,6 +262,7 @@ module rmu_tb;
   end
 
   // s_axis_tready stays low in reset and for the two edges in which the synchronizer holds the domain.
+  // In test mode the synchronizer is bypassed.
   int core_release_edges = 2;
   int core_reset_edges = 0;
   int acc_reset_edges = 0;
@@ -241,7 +274,10 @@ module rmu_tb;
       core_reset_edges++;
       core_release_edges = 0;
     end else if (core_release_edges < 2) begin
-      if (s_axis_tready)
+      // Test mode takes the domain out of reset at once, and both tile buffers are free after a reset.
+      if (test_mode && core_release_edges == 1 && !s_axis_tready)
+        fail("s_axis_tready is low on edge 2 after core_rst_n rose in test mode");
+      if (!test_mode && s_axis_tready)
         fail($sformatf("s_axis_tready is high on edge %0d after core_rst_n rose", core_release_edges + 1));
       core_release_edges++;
     end
@@ -277,9 +313,17 @@ module rmu_tb;
     send_count = send_count + 1;
   endtask
 
+  // With +copies, each tile is followed by copies under fresh IDs. A slice holds one tile at a time, so
+  // four copies in a row take a tile through every slice.
   task automatic queue_case();
-    for (int p = 0; p < packet_count; p++)
+    for (int p = 0; p < packet_count; p++) begin
       queue_packet(p, 1'b0, 16'h0);
+      if (packet_kind[p] == KindTile)
+        for (int copy = 1; copy < copies; copy++) begin
+          queue_packet(p, 1'b1, 16'(rename_next));
+          rename_next++;
+        end
+    end
   endtask
 
   // Ordinary tiles are sent again under fresh IDs, so every sending is matched on its own.
@@ -762,11 +806,12 @@ module rmu_tb;
   endfunction
 
   // Waits until every tile that must arrive has arrived. A tile that an acc_clk reset may have dropped
-  // is waited for over a long quiet period, because it may still wait in a slice.
+  // is waited for over a long quiet period, because it may still wait in a slice. A tile with wrong
+  // labels never counts as arrived, so the wait ends at the first error rather than at the watchdog.
   task automatic wait_settled();
     int quiet;
     wait (drive_item == send_count);
-    while (open_tiles() > 0)
+    while (open_tiles() > 0 && errors == 0)
       @(posedge acc_clk);
     quiet = doubtful_tiles() > 0 ? 12000 : 400;
     for (int i = 0; i < quiet; i++) begin
@@ -815,6 +860,7 @@ module rmu_tb;
   task automatic run_workload();
     longint span;
     longint tiles_between;
+    longint tile_cycles;
     queue_case();
     wait_settled();
     if (completions < 6) begin
@@ -825,7 +871,11 @@ module rmu_tb;
     tiles_between = longint'(completions) - 5;
     $display("workload: %0d tiles, completion 5 at core cycle %0d, completion %0d at core cycle %0d", completions,
              completion_cycles[4], completions, completion_cycles[completions - 1]);
-    $display("FIGURE tile_cycles %0d", (4 * span + tiles_between / 2) / tiles_between);
+    tile_cycles = (4 * span + tiles_between / 2) / tiles_between;
+    $display("FIGURE tile_cycles %0d", tile_cycles);
+    if (tile_cycles > TileCycleBudget)
+      fail($sformatf("workload: %0d cycles a tile and slice, above the budget of %0d", tile_cycles,
+                     TileCycleBudget));
   endtask
 
   task automatic run_stalls();
@@ -1038,6 +1088,43 @@ module rmu_tb;
                  $sformatf("first packet after reset kind %0d with no tile in flight", kind));
     end
     wait_settled();
+    run_test_mode();
+  endtask
+
+  // Test mode bypasses the reset synchronizers. It changes only while both resets are low. Tiles wait
+  // on s_axis through the reset, so the first is taken on the second core_clk edge after release.
+  task automatic test_mode_reset(logic value);
+    wait_acc(300);
+    align_core(random_fraction());
+    acc_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    #(50.0);
+    test_mode = value;
+    queue_tiles(2);
+    #(50.0 + 20.0 * random_fraction());
+    acc_rst_n = 1'b1;
+    #(20.0 * random_fraction());
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic run_test_mode();
+    int mark;
+    int first;
+
+    mark = log_count;
+    first = send_count;
+    test_mode_reset(1'b1);
+    wait_core(2);
+    #(0.1);
+    if (!send_accepted[first])
+      fail("the first tile after a reset in test mode was not taken on the second core_clk edge");
+    expect_log(mark, -1, -1, -1, 0, 0, "first packet in test mode");
+    wait_settled();
+
+    mark = log_count;
+    test_mode_reset(1'b0);
+    expect_log(mark, -1, -1, -1, 0, 0, "first packet after test mode");
+    wait_settled();
   endtask
 
   // FINAL ACCOUNTING
@@ -1113,6 +1200,7 @@ module rmu_tb;
     end
     unused = $value$plusargs("test=%s", test_name);
     unused = $value$plusargs("seed=%d", seed);
+    unused = $value$plusargs("copies=%d", copies);
     unused = $value$plusargs("period_ns=%f", core_period);
     if (!$value$plusargs("case=%s", case_name))
       case (test_name)
@@ -1126,7 +1214,7 @@ module rmu_tb;
     $display("run %s, case %s, seed %0d, core_clk %0.3f ns, acc_clk %0.3f ns", test_name, case_name, seed,
              core_period, acc_period);
 
-    load_case();
+    load_cases();
     if (case_tiles == 0)
       fail($sformatf("case %s has no tile", case_name));
     if (errors > 0) begin
@@ -1139,6 +1227,7 @@ module rmu_tb;
       "reset_sweep": watchdog_us = 2500.0;
       default: watchdog_us = 1500.0;
     endcase
+    watchdog_us += 30.0 * real'(case_tiles * (copies - 1));
     setup_done = 1'b1;
     power_up();
 

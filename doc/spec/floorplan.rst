@@ -130,7 +130,8 @@ The script stops if a rail has no such neighbour within four rows.
 The SRAM straps connect to the SRAM pins by Via4 and to the TopMetal1 straps by TopVia1.
 The reserved-track blockages are added after pdngen, because with the blockages in place pdngen built no rail stack at all.
 
-The slice's share of the static drop is 2.0% of the supply. It is estimated on the placed design with the straps fed over the TopMetal1 pins.
+The slice's share of the static drop is 2.0% of the supply. It is estimated on the placed design with the straps fed over the TopMetal1 pins, an activity of 0.2 and the slow corner, so the figure is an estimate until the workload gives the activity.
+On the first placement of the slice RTL the worst drop was 0.44% on VDD and 1.09% on VSS, both grids connected by check_power_grid.
 
 Clock
 -----
@@ -139,7 +140,7 @@ Clock
 Clock nets route on Metal4 and Metal5 only. The global router gets ``set_routing_layers -clock Metal4-Metal5`` at the floorplan and again in the routing session.
 Its guides still reach down to Metal1 over the whole routing tile of each pin, and the detailed router then runs pin access on Metal2 and Metal3 across that tile.
 After global routing, the guides below Metal4 of every clock net above the leaf buffers are therefore cut back to the cells that the net connects.
-The manufacturability check judges the routed clock nets above the leaf buffers: a net that drives a buffer, an inverter, a clock gate or a partition may have segments below Metal4 only inside the cells it connects.
+The manufacturability check judges the routed clock nets above the leaf buffers. A net that drives a buffer, an inverter, a clock gate or a partition may have segments below Metal4 only inside the cells it connects.
 
 The tree builder would give the SRAMs a macro tree of their own and clock them early. Their clock pins are therefore taken off before the tree is built and then joined to the nearest leaf net below the same clock net that has fewer than eight sinks, so each SRAM is clocked with its capture flops.
 
@@ -197,7 +198,7 @@ The flow is OpenROAD-flow-scripts with the project's hooks, run from the top Mak
    * - target
      - result
    * - ``make slice-synth``, ``slice-floorplan``, ``slice-place``, ``slice-cts``, ``slice-route``, ``slice-final``
-     - each stage's database; a stage runs again when its own scripts or an earlier stage change
+     - each stage's database, run again when its own scripts or an earlier stage change
    * - ``make slice-ci``
      - the slice through global placement, then the CI gate and the floorplan check
    * - ``make slice-gate``, ``slice-floorplan-check``, ``slice-manufacturability``, ``slice-timing``, ``slice-ir``
@@ -207,3 +208,11 @@ The flow is OpenROAD-flow-scripts with the project's hooks, run from the top Mak
 
 The CI gate fails on an unconstrained endpoint, an SDC query that matches nothing, an illegal macro or an unconnected supply.
 The floorplan check holds the design and the settings to this note: utilization, keep-outs, pin edges, macro orientation, reserved-track blockages, routing layers and the scan chains.
+
+Status
+------
+
+On the slice RTL we have run synthesis, the floorplan and placement through detailed placement, with the CI gate, the floorplan check, the manufacturability check and the drop estimate passing on the placed design.
+Placed setup at the slow corner misses the 5% limit (0.485 ns), and the failing paths are listed for the RTL by ``make slice-timing``.
+The clock tree, routing and the views have not yet been run on the slice RTL.
+The clock-layer rule is not yet met after routing, because the detailed router still leaves its guides for short Metal2 and Metal3 jogs between neighbouring cells of a clock net.

@@ -43,7 +43,7 @@ Macros and pins
 ---------------
 
 The two tile SRAMs (RM_IHPSG13_1P_1024x32) are found by master and placed R0, pins facing south, flush with the north core edge, either side of a 1,500 um gap around the middle of the die where the s_axis pins are.
-The input side after the scan swap is about 320,000 um2 of cells, which at the placement density of 0.7 needs about 1,250 um of the north strip's 367 um of rows, and the gap leaves room for its repair buffers.
+The input side after the scan swap is about 320,000 um2 of cells, which at the placement density of 0.6 needs about 1,450 um of the north strip's 367 um of rows.
 With the current abstract, 1,500 um also keeps the register stages of the two inner slices clear of the SRAMs' pin bands. A wider slice moves those stages, and the gap is then chosen again.
 Rows stop 10 um short of each SRAM, and in front of its pins a 20 um band is held to 40% density for the hold buffers that the SRAM inputs need.
 A 43 um band between the slice row and the SRAMs carries the dispatch lanes east and west.
@@ -74,14 +74,16 @@ Left to the global placer, a stage flop could go anywhere along its two-millimet
 The global placer starts every cell at the die centre, which lies in the slice row nearer the north strip.
 In our first runs it left the FIFO's read side and a third of its words in the north strip, 1.2 mm from their pins, and the acc_clk paths missed by 2 ns.
 The flops of the collector, the output FIFO and the acc_clk reset synchronizer are therefore set out in the south strip before global placement.
-They cover 40% of the rows that they span, so that with the FIFO's logic (about two thirds of their area) the span stays under the placement density of 0.7. Set out denser, they left no room for that logic, and the placer moved it across the slice row into the north strip.
+They cover two thirds of the rows that they span, about 1.7 mm of the strip.
+This is a compromise: the placer then moves a few of the FIFO's gates across the slice row, for want of room beside the flops, while a span of 2.7 mm at 40% (with a placement density of 0.7) made the select lines and the read multiplexers longer than that gained, and the worst acc_clk slack went from -0.82 to -2.16 ns.
 The FIFO words, the collector's write data and the m_axis data register go by bit, from bit 0 in the west to bit 32 in the east, so that the 16 words of one bit sit with their write data, their read multiplexer and its capture flop.
 The other flops of these units sit in the middle, next to the m_axis pins.
 Stage flops and these anchors are fixed only for global placement, and the resizer and the legalizer may move them afterwards.
 
 Every cell with five or more signal pins keeps one free site on each side (pin-access rule).
-Design repair buffers wires to 60% of Liberty's 2.5 ns slew limit, because on the top's millimetre-long wires a stage at the limit costs about 2 ns.
-After timing repair, strings of four or more rebuffer cells are removed as at the slice, and design and timing repair then run again, since the removal also takes the buffers off long wires.
+Design repair buffers wires to 60% of Liberty's 2.5 ns slew limit, because a stage at the limit costs about 2 ns on the top's millimetre-long wires.
+After the first timing repair, strings of four or more rebuffer cells are removed as at the slice. That and the repair's own buffer removal can leave long wires unbuffered, so design repair runs again, and the last timing repair keeps its buffers.
+Without that, slews of 3.4 ns were left on the FIFO's read multiplexers and the worst slack was -4.5 ns.
 
 Scan
 ----

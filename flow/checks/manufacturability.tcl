@@ -30,7 +30,33 @@ proc signal_pins {master} {
 
 # CLOCK LAYERS
 # Segments of a clock net above the leaf buffers that run below Metal4 must lie
-# inside the cells that the net connects (pin access).
+# inside the cells that the net connects (pin access). A segment is judged by its
+# centre line, so that its end extension may reach over a cell edge.
+proc covered_by_cells {boxes x1 y1 x2 y2} {
+  set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+  if {$horizontal} {
+    set half [expr {($y2 - $y1) / 2}]
+    lassign [list [expr {$y1 + $half}] [expr {$x1 + $half}] [expr {$x2 - $half}]] across from to
+  } else {
+    set half [expr {($x2 - $x1) / 2}]
+    lassign [list [expr {$x1 + $half}] [expr {$y1 + $half}] [expr {$y2 - $half}]] across from to
+  }
+  set spans {}
+  foreach box $boxes {
+    if {$horizontal && [$box yMin] <= $across && $across <= [$box yMax]} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    } elseif {!$horizontal && [$box xMin] <= $across && $across <= [$box xMax]} {
+      lappend spans [list [$box yMin] [$box yMax]]
+    }
+  }
+  set reach $from
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[lindex $span 0] > $reach} break
+    set reach [expr {max($reach, [lindex $span 1])}]
+  }
+  return [expr {$reach >= $to}]
+}
+
 set upper [clock_nets_above_leaves]
 set routed 0
 foreach net $upper {
@@ -42,14 +68,7 @@ foreach net $upper {
   foreach shape $shapes {
     lassign $shape layer x1 y1 x2 y2 via
     if {$via || $layer in {Metal4 Metal5}} continue
-    set inside 0
-    foreach box $boxes {
-      if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
+    if {![covered_by_cells $boxes $x1 $y1 $x2 $y2]} {
       fail clock "clock net [$net getName] has a $layer segment at ([expr {double($x1) / $dbu}], [expr {double($y1) / $dbu}])"
     }
   }

@@ -1,3 +1,4 @@
+# EDGE PLANS
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]

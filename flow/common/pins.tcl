@@ -1,3 +1,4 @@
+# PIN PLAN
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -37,6 +38,7 @@ foreach edge {north south} {
   }
 }
 
+# EVERY PORT PLACED
 set unplaced [lmap bterm [$block getBTerms] {
   expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}
 }]

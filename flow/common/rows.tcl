@@ -1,8 +1,8 @@
-# Rows stop MACRO_HALO um short of every macro, which keeps cells off its edges.
-# In front of the pins a band of MACRO_PIN_BAND um is held to MACRO_PIN_DENSITY
-# percent, to leave room for the hold buffers that the SRAM inputs need.
+# MACRO KEEP-OUTS
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
+# PIN BANDS
+# Held below full density to leave room for the hold buffers that SRAM inputs need.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]

@@ -13,8 +13,7 @@ export CLOCK_PERIOD_PS = 9708
 export MACRO_NAMES = RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # FLOORPLAN
-# Sizes are derived in the floorplan specification. The core's lower edge sits
-# half a Metal5 track off the reserved pattern once row_offset.tcl has run.
+# row_offset.tcl moves the rows 0.63 um down, half a Metal5 track off the reserved pattern.
 export DIE_AREA = 0 0 1482.24 1285.2
 export CORE_AREA = 9.6 11.34 1472.64 1270.08
 export RESERVED_ORIGIN_Y = 56.7

@@ -60,7 +60,7 @@ export SOUTH_ANCHORS = u_fifo.* u_collector.* u_acc_reset_sync.*
 export SOUTH_BY_BIT = u_fifo.u_memory.* u_fifo.u_read.m_axis_tdata* u_collector.write_data*
 
 # PLACEMENT
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.60
 export SCAN_LOCKUP = sg13g2_dllrq_1
 
 include $(PROJECT_ROOT)/flow/common/settings.mk

@@ -77,11 +77,11 @@ proc slot_free {taken x1 y1 x2 y2} {
 set flop_width [tcl::mathfunc::max {*}[lmap anchor $anchors {[[lindex $anchor 2] getMaster] getWidth}]]
 set height [$site getHeight]
 
-# The flops cover 40% of the rows that they span. With the FIFO's logic, which is
-# about two thirds of their area, the span stays under the placement density, or the
-# placer moves that logic out of the strip and across the slice row.
+# The flops cover two thirds of the rows that they span. Spread wider, the FIFO's
+# select lines and read multiplexers grow longer than the logic that the placer then
+# keeps beside them gains.
 set pitch [expr {($flop_width + 2 * $site_width + $site_width - 1) / $site_width * $site_width}]
-set column [expr {5 * $pitch / 2 / $site_width * $site_width}]
+set column [expr {3 * $pitch / 2 / $site_width * $site_width}]
 set columns [expr {([llength $anchors] + [llength $south_rows] - 1) / [llength $south_rows]}]
 set row_start [lindex [[lindex $south_rows 0 0] getOrigin] 0]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
