@@ -18,42 +18,42 @@ A state names the commit or run that showed it. "Open" means that the test exist
      - A configuration packet between two buffered tiles changed the gains in the middle of a tile's pass 1, so pass 1 and pass 2 of that tile saw different weights and the scatter overran its bucket offsets.
      - serious
      - One configuration set per tile buffer, loaded from the shadow set by that tile's header and read by both passes and the dispatcher.
-     - Bench run ``config``; open.
+     - Bench run ``config``; passes at bd5460b.
    * - R2
      - Two slots on edges of one node: the second slot's read of node 0 was issued a cycle before the first slot's commit wrote it, returned the old root word, and the second slot rewrote node 0 as a root, splitting a region.
      - serious
      - Writes issued within the read latency are held with address and word and forwarded to every returning read.
-     - Murphi pipeline model and the engine-level test at UF_SLOTS 4, 8 and 16; open.
+     - Murphi model ``union.m`` (no error, 3.1 million states) and the engine-level test at UF_SLOTS 4, 5, 8 and 16 (case ``engine_r2``); both pass at bd5460b.
    * - R3
      - On a uniform tile, two readout finds read root r before the first label write landed, and every pixel after pixel 0 got label 1.
      - serious
      - Readout finds retire in raster order; a find whose root matches an older in-flight find takes that find's label.
-     - Bench run ``patterns`` (uniform, two-region, random); open.
+     - Murphi model ``readout.m`` (no error) and bench run ``patterns`` (uniform, two-region, random); pass at bd5460b.
    * - R4
      - The absorb pass over all 1,906 edges and the reads of non-root nodes were left out of the budget; counted per bank access the tile took about 9,000 cycles.
      - serious
      - The cycle model counts bank accesses; a flatten sweep marks pixels of small regions; the union pass writes rejected edges back to the sort banks and the absorb pass walks only those with a marked endpoint.
-     - Cycle model table in the specification, then ``FIGURE tile_cycles`` of the workload run; open.
+     - Cycle model table in the specification; workload run gives tile_cycles 8,060 at UF_SLOTS = 5 (bd5460b), within 8,500.
    * - R5
      - Four edges of one pixel at offsets of one parity all went to one sort bank, and pass 1 is 612 beats with the apron, so pass 2 took about 1,330 cycles and the shared dispatcher neared the 2,125 cycles a tile that four slices need.
      - serious
      - A write queue per sort bank returning beat credits; pass 1 budgeted at 612 cycles.
-     - Cycle model; bench run ``patterns`` (same-parity tile); open.
+     - Cycle model (pass 2 about 1,001 cycles); bench run ``patterns`` (same-parity tile) passes at bd5460b.
    * - R6
      - A core_clk reset dropped m_axis_tvalid in the middle of a packet, so the accelerator took the next header as a label word.
      - serious
      - The acc_clk side holds its word, completes the packet with filler labels and tlast, then empties the FIFO; the next header carries bit 31.
-     - Bench run ``core_reset`` (tready low mid-packet); open.
+     - Bench run ``core_reset`` (tready low mid-packet) passes at bd5460b.
    * - R7
      - A configuration packet with tlast on its first payload word updated k and kept the rest; one extra word shifted every field; both were counted as malformed and still used.
      - serious
      - A staging register, copied to the shadow set only on tlast at exactly the last word.
-     - Bench run ``config`` (short and long configuration packets); open.
+     - Bench run ``config`` (short and long configuration packets) passes at bd5460b.
    * - R8
      - An acc_clk reset emptied a FIFO that held a complete tile while the collector was idle; the tile was lost and not counted.
      - serious
      - A tile is delivered only when m_axis accepts its tlast; every tlast discarded by the flush is counted as dropped.
-     - Bench run ``acc_reset`` (complete tile waiting in the FIFO); open.
+     - Bench run ``acc_reset`` (complete tile waiting in the FIFO) passes at bd5460b.
    * - R9
      - With rows of nine Metal5 tracks and a reserved period of five, three rails in five could not reach TopMetal1 without a via pad on a reserved track.
      - serious
@@ -73,19 +73,19 @@ A state names the commit or run that showed it. "Open" means that the test exist
      - A core_clk reset alone cleared the FIFO write pointer to 0 while the read pointer was 5. The pointer's synchronizer could settle one acc_clk cycle before the reset request's, so the read side saw a non-empty FIFO, sent a stale word and padded it into a tile that never existed.
      - serious
      - The FIFO pointers are reset only by both resets together. A reset of one side empties the FIFO by setting the read pointer to the synchronized write pointer after the write side has stopped, so no pointer jumps.
-     - Bench run ``phantom``; open.
+     - Bench run ``phantom`` passes at bd5460b.
    * - S2
      - An acc_clk reset while the collector had written 100 of 257 words: the collector went on with word 101, which the accelerator took as the header of a short packet, and the tile was not counted. A tile whose tlast waited in the m_axis register was not counted either.
      - serious
      - The collector discards the open tile through its last word and counts it as dropped. A FIFO word is read only when m_axis accepts it, so a word in the m_axis register is still in the FIFO and its tlast is counted by the flush.
-     - Bench run ``acc_reset`` (mid-tile, and tlast waiting in the m_axis register); open.
+     - Bench run ``acc_reset`` (mid-tile, and tlast waiting in the m_axis register) passes at bd5460b.
    * - S3
      - A sort word of 16 bits cannot hold an 11-bit edge ID and a 6-bit weight. With the plan's overlap of the next tile's pass 1 with the union pass, the bucket ends that held the weights were overwritten and the union pass merged with wrong weights.
      - serious
      - Weight bits 4:0 are stored in the five spare bits of the sort word, and bit 5 follows from the position against the start of bucket 32, kept in its own register. A slice also takes a new tile only after its readout, so no histogram register is shared between tiles.
-     - Engine-level test and bench run ``workload``; open.
+     - Engine-level test and bench run ``workload``; pass at bd5460b.
    * - S4
      - After a core_clk reset in mid-tile, the tail of the tile could parse as a configuration packet whose length and tlast matched, and set wrong parameters without an error count.
      - medium
      - Packet types are nonzero codes in bits 31:24 (0xA5 tile, 0xC3 configuration), and pixel words must carry zero there, so a pixel is never a header.
-     - Bench run ``malformed`` and ``core_reset``; open.
+     - Bench runs ``malformed`` and ``core_reset``; pass at bd5460b.
