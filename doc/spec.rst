@@ -204,3 +204,7 @@ Unit notes
 .. include:: spec/model.rst
 
 .. include:: spec/cycle_model.rst
+
+.. include:: spec/floorplan.rst
+
+.. include:: spec/top_floorplan.rst

@@ -21,6 +21,22 @@ lef = "build/rmu_slice/out/rmu_slice.lef"
 gds = "build/rmu_slice/out/final.gds"
 lib = { slow = "build/rmu_slice/out/rmu_slice_slow.lib", typical = "build/rmu_slice/out/rmu_slice_typ.lib", fast = "build/rmu_slice/out/rmu_slice_fast.lib" }
 
+# SCAN PORTS IN FUNC
+# The chains shift only in shift mode. In func the scan ports keep the budget of the
+# core_clk stream, because their flops sit beside the stream's own registers.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the core_clk and acc_clk flops of scan chain 3"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

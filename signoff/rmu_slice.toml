@@ -39,3 +39,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and their ports are stitched by the flow after placement"
+
+# The bench runs the slice inside the whole top, whose tile buffers need their model.
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"

@@ -90,7 +90,7 @@ Scan
 
 The top's own 4,408 flops form chains 0 to 3, 1,102 flops each.
 The core_clk flops are split into bands from west to east and each band is walked from north to south in strips of four rows.
-The 101 acc_clk flops form the tail of chain 3 behind a lockup latch (``scan_lockup``, sg13g2_dllrq_1).
+The 105 acc_clk flops form the tail of chain 3 behind a lockup latch (``scan_lockup``, sg13g2_dllrq_1).
 The latch is clocked by the last core_clk flop's clock on ``GATE_N``, so it opens while that clock is low, and its ``RESET_B`` is tied high.
 No chain ends on the first stage of a synchronizer.
 Chains 4 to 19 are the slices' chains, wired port to port in the RTL.
@@ -198,3 +198,35 @@ Status at placement
 
 The top was run through global and detailed placement with early slice views.
 Those were written from the slice flow's placed database of a port-compatible stand-in of the slice, so every figure that involves a slice pin is an estimate.
+Timing below is at the slow corner with ideal clocks and placement parasitics, read with the functional and shift SDCs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - cells after synthesis
+     - 12,227 standard cells, 4,408 of them flops, with 2 SRAMs and 4 slices
+   * - cells after placement
+     - 17,787, 399,960 um2; south strip rows 40% used, north strip rows 21%
+   * - core_clk, worst setup slack
+     - +0.09 ns
+   * - acc_clk, worst setup slack
+     - -0.84 ns, 30 endpoints below zero, TNS -8.49 ns
+   * - crossings (``set_max_delay``), worst slack
+     - +0.19 ns
+   * - recovery, worst slack
+     - +5.15 ns
+   * - shift, worst setup slack
+     - +12.65 ns
+   * - supply grid, ``check_power_grid``
+     - VDD and VSS connected
+   * - reserved tracks and pin-access padding
+     - no Metal5 shape on a reserved track (13,314 checked), padding held on all 4,741 pin-dense cells
+
+The acc_clk misses are all on the FIFO's read side, from the read pointer to the m_axis data register and the header counts.
+In one acc_clk cycle the pointer passes two incrementers, the 16-to-1 read multiplexer and the 8-bit saturating adders of the header fields, and the select lines reach across the 1.7 mm that the FIFO takes in the 49 um of south-strip rows.
+Placed timing must be within 5% of the period (-0.49 ns) before routing, and this path misses that by 0.35 ns.
+It needs either the header additions moved out of the load cycle in the RTL or more south-strip rows for the FIFO (a strip of four periods, 75.6 um, would give 18 rows), and both are outside this note.
+
+Not yet run: the clock tree, routing, the static drop, and timing with the routed slice's views.
