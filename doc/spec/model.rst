@@ -61,6 +61,12 @@ Scenes are synthetic (``model/scenes.py``): a floor with a gradient, often a wal
    * - ``extremes``
      - 11
      - k of 0 and 4095, ``min_size`` of 0, 1, 512 and 1023, gains of 0, 255 and 16, and two combinations
+   * - ``buckets``
+     - 28
+     - pairs of weights (2j, 2j + 1) for weights 6 to 61, where two region boundaries are crossed only by S edges of one weight and k = 64j merges those and no diagonal; a single S edge missing from the sort changes the labels
+   * - ``dots``
+     - 12
+     - single dots on bands of two colours with k = 8 and ``min_size`` = 2, so small regions are absorbed through edges that start at their own pixel; the grid phases cover about 319 of the 512 pixel positions
    * - ``resets``
      - 8
      - scenes at the reset configuration, so a ``core_clk`` reset in mid-stream cannot change the expected labels

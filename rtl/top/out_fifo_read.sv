@@ -16,8 +16,7 @@ module out_fifo_read (
   output logic         m_axis_tlast
 );
 
-  localparam logic [8:0]  LAST_WORD = 9'd256;
-  localparam logic [31:0] FILLER    = 32'hFFFF_FFFF;
+  localparam logic [31:0] FILLER = 32'hFFFF_FFFF;
 
   function automatic logic [4:0] to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
@@ -32,8 +31,21 @@ module out_fifo_read (
     return result;
   endfunction
 
-  function automatic logic [32:0] word_at(input logic [527:0] array, input logic [3:0] index);
-    return array[33 * index +: 33];
+  function automatic logic [15:0] to_one_hot(input logic [3:0] index);
+    return 16'd1 << index;
+  endfunction
+
+  function automatic logic [15:0] rotate(input logic [15:0] select);
+    return {select[14:0], select[15]};
+  endfunction
+
+  function automatic logic [32:0] word_at(input logic [527:0] array, input logic [15:0] select);
+    logic [32:0] result;
+    result = '0;
+    for (int i = 0; i < 16; i++) begin
+      result = result | (array[33 * i +: 33] & {33{select[i]}});
+    end
+    return result;
   endfunction
 
   function automatic logic [6:0] add_dropped(input logic [6:0] a, input logic [6:0] b);
@@ -55,33 +67,40 @@ module out_fifo_read (
   logic        core_running;
 
   // FIFO HEAD, KEPT THROUGH AN ACC_CLK RESET
-  logic [4:0]  read_count;       // binary copy of the read pointer
+  logic [4:0]  read_count;               // binary copy of the read pointer
+  logic [4:0]  read_count_next;          // read_count + 1
+  logic [4:0]  read_pointer_gray_next;   // Gray code of read_count + 1
+  logic [15:0] head_select;              // one-hot read_count[3:0]
   logic        advance_pending;
   logic        discard_pending;
-  logic        head_is_header;   // the word at the read pointer starts a packet
+  logic        head_is_header;           // the word at the read pointer starts a packet
   logic        header_clear;
   logic        restart_clear;
   logic        restart_flag;
   logic [6:0]  carried_dropped;
   logic [7:0]  carried_malformed;
+  logic [6:0]  carried_dropped_addend;   // counts of the word discarded last cycle
+  logic [7:0]  carried_malformed_addend;
 
   // M_AXIS REGISTER
   logic        from_fifo;
-  logic [8:0]  position;         // word of the packet shown, or shown next
-  logic [8:0]  next_position;
+  logic        header_pending;           // a header is loaded and gets its counts this cycle
+  logic [8:0]  position;                 // word of the packet shown, or shown next
+  logic        position_first;
   logic        accept;
+  logic        register_free;
+  logic        next_is_header;
+  logic        filler_last;
   logic [4:0]  head;
-  logic [4:0]  fetch_index;
+  logic [4:0]  fetch_index;              // FIFO word that the next load takes
+  logic [4:0]  fetch_index_next;
+  logic [15:0] fetch_select;             // one-hot fetch_index[3:0]
   logic [32:0] fetch_word;
-  logic        head_last;
-  logic [6:0]  head_dropped;
-  logic [7:0]  head_malformed;
+  logic [32:0] head_word;
   logic        fetch_ready;
   logic        take;
   logic        load_word;
   logic        load_filler;
-  logic [31:0] header_word;
-  logic [31:0] load_data;
 
   // HANDSHAKE STATE
   logic        state_run;
@@ -136,46 +155,72 @@ module out_fifo_read (
   end
 
   // FIFO HEAD
-  assign head           = read_count + {4'd0, advance_pending};
-  assign head_last      = words[33 * read_count[3:0] + 32];
-  assign head_dropped   = words[33 * read_count[3:0] + 24 +: 7];
-  assign head_malformed = words[33 * read_count[3:0] + 16 +: 8];
-  assign fetch_index    = head + {4'd0, m_axis_tvalid};
-  assign fetch_word     = word_at(words, fetch_index[3:0]);
-  assign fetch_ready    = fetch_index != write_count;
+  assign head        = advance_pending ? read_count_next : read_count;
+  assign head_word   = word_at(words, head_select);
+  assign fetch_word  = word_at(words, fetch_select);
+  assign fetch_ready = fetch_index != write_count;
 
-  // M_AXIS REGISTER
-  assign accept        = m_axis_tvalid & m_axis_tready;
-  assign next_position = accept ? (m_axis_tlast ? 9'd0 : position + 9'd1) : position;
-  assign take          = state_run & core_running;
-  assign load_word     = take & (~m_axis_tvalid | accept) & fetch_ready;
-  assign load_filler   = state_drain & (~m_axis_tvalid | accept) & (next_position != 9'd0);
-
-  assign header_word = {restart_flag,
-                        add_dropped(fetch_word[30:24], carried_dropped),
-                        add_malformed(fetch_word[23:16], carried_malformed),
-                        fetch_word[15:0]};
-  assign load_data   = (next_position == 9'd0) ? header_word : fetch_word[31:0];
-
+  // FETCH POINTER
+  // Outside RUN the m_axis register holds no FIFO word and the head is settled, so the
+  // fetch pointer follows the read count. In RUN it steps with each load.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tdata  <= '0;
-      m_axis_tlast  <= 1'b0;
-      from_fifo     <= 1'b0;
-      position      <= '0;
+      fetch_index      <= '0;
+      fetch_index_next <= 5'd1;
+      fetch_select     <= 16'd1;
+    end else if (!state_run) begin
+      fetch_index      <= read_count;
+      fetch_index_next <= read_count_next;
+      fetch_select     <= head_select;
+    end else if (load_word) begin
+      fetch_index      <= fetch_index_next;
+      fetch_index_next <= fetch_index_next + 5'd1;
+      fetch_select     <= rotate(fetch_select);
+    end
+  end
+
+  // M_AXIS REGISTER
+  assign accept         = m_axis_tvalid & m_axis_tready;
+  assign position_first = position == 9'd0;
+  assign register_free  = (~m_axis_tvalid & ~header_pending) | accept;
+  assign next_is_header = accept ? m_axis_tlast : position_first;
+  assign filler_last    = accept ? (position == 9'd255) : (position == 9'd256);
+  assign take           = state_run & core_running;
+  assign load_word      = take & register_free & fetch_ready;
+  assign load_filler    = state_drain & register_free & ~next_is_header;
+
+  // A header is loaded with tvalid low and shown one cycle later, after the carried
+  // counts have been added in place. This keeps the adders off the FIFO read path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid  <= 1'b0;
+      m_axis_tdata   <= '0;
+      m_axis_tlast   <= 1'b0;
+      from_fifo      <= 1'b0;
+      header_pending <= 1'b0;
+      position       <= '0;
     end else begin
-      position <= next_position;
+      if (accept) begin
+        position <= m_axis_tlast ? 9'd0 : position + 9'd1;
+      end
+
       if (load_word) begin
-        m_axis_tvalid <= 1'b1;
-        m_axis_tdata  <= load_data;
-        m_axis_tlast  <= fetch_word[32];
-        from_fifo     <= 1'b1;
+        m_axis_tvalid      <= ~next_is_header;
+        m_axis_tdata[31]   <= next_is_header ? restart_flag : fetch_word[31];
+        m_axis_tdata[30:0] <= fetch_word[30:0];
+        m_axis_tlast       <= fetch_word[32];
+        from_fifo          <= 1'b1;
+        header_pending     <= next_is_header;
       end else if (load_filler) begin
         m_axis_tvalid <= 1'b1;
         m_axis_tdata  <= FILLER;
-        m_axis_tlast  <= next_position == LAST_WORD;
+        m_axis_tlast  <= filler_last;
         from_fifo     <= 1'b0;
+      end else if (header_pending) begin
+        m_axis_tvalid       <= 1'b1;
+        m_axis_tdata[30:24] <= add_dropped(m_axis_tdata[30:24], carried_dropped);
+        m_axis_tdata[23:16] <= add_malformed(m_axis_tdata[23:16], carried_malformed);
+        header_pending      <= 1'b0;
       end else if (accept) begin
         m_axis_tvalid <= 1'b0;
       end
@@ -183,10 +228,10 @@ module out_fifo_read (
   end
 
   // HANDSHAKE STATE
-  assign drain_done = ~m_axis_tvalid & (position == 9'd0);
+  assign drain_done = ~m_axis_tvalid & ~header_pending & position_first;
   assign settled    = hold_seen & core_running;
   assign walk_step  = state_walk & (head != write_count);
-  assign walk_done  = ~advance_pending & (head == write_count);
+  assign walk_done  = ~advance_pending & (read_count == write_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,26 +264,34 @@ module out_fifo_read (
   // so an acc_clk reset that lands next to a clock edge leaves them either stepped or not.
   always_ff @(posedge clk or negedge pointer_rst_n) begin
     if (!pointer_rst_n) begin
-      advance_pending   <= 1'b0;
-      discard_pending   <= 1'b0;
-      header_clear      <= 1'b0;
-      restart_clear     <= 1'b0;
-      read_pointer_gray <= '0;
-      read_count        <= '0;
-      head_is_header    <= 1'b1;
-      restart_flag      <= 1'b1;
-      carried_dropped   <= '0;
-      carried_malformed <= '0;
+      advance_pending          <= 1'b0;
+      discard_pending          <= 1'b0;
+      header_clear             <= 1'b0;
+      restart_clear            <= 1'b0;
+      read_pointer_gray        <= '0;
+      read_pointer_gray_next   <= to_gray(5'd1);
+      read_count               <= '0;
+      read_count_next          <= 5'd1;
+      head_select              <= 16'd1;
+      head_is_header           <= 1'b1;
+      restart_flag             <= 1'b1;
+      carried_dropped          <= '0;
+      carried_malformed        <= '0;
+      carried_dropped_addend   <= '0;
+      carried_malformed_addend <= '0;
     end else begin
       advance_pending <= (accept & from_fifo) | walk_step;
       discard_pending <= walk_step;
-      header_clear    <= accept & from_fifo & (position == 9'd0);
-      restart_clear   <= accept & from_fifo & (position == 9'd0) & m_axis_tdata[31] & state_run & core_running;
+      header_clear    <= accept & from_fifo & position_first;
+      restart_clear   <= accept & from_fifo & position_first & m_axis_tdata[31] & state_run & core_running;
 
       if (advance_pending) begin
-        read_pointer_gray <= to_gray(read_count + 5'd1);
-        read_count        <= read_count + 5'd1;
-        head_is_header    <= head_last;
+        read_pointer_gray      <= read_pointer_gray_next;
+        read_pointer_gray_next <= to_gray(read_count_next + 5'd1);
+        read_count             <= read_count_next;
+        read_count_next        <= read_count_next + 5'd1;
+        head_select            <= rotate(head_select);
+        head_is_header         <= head_word[32];
       end
 
       if (!core_running) begin
@@ -247,14 +300,25 @@ module out_fifo_read (
         restart_flag <= 1'b0;
       end
 
+      // Walk counts
+      // A discarded word's counts are taken into the addends first and added one cycle later.
+      if (discard_pending & head_is_header) begin
+        carried_dropped_addend   <= head_word[30:24];
+        carried_malformed_addend <= head_word[23:16];
+      end else if (discard_pending & head_word[32]) begin
+        carried_dropped_addend   <= 7'd1;
+        carried_malformed_addend <= '0;
+      end else begin
+        carried_dropped_addend   <= '0;
+        carried_malformed_addend <= '0;
+      end
+
       if (header_clear) begin
         carried_dropped   <= '0;
         carried_malformed <= '0;
-      end else if (discard_pending & head_is_header) begin
-        carried_dropped   <= add_dropped(carried_dropped, head_dropped);
-        carried_malformed <= add_malformed(carried_malformed, head_malformed);
-      end else if (discard_pending & head_last) begin
-        carried_dropped <= add_dropped(carried_dropped, 7'd1);
+      end else begin
+        carried_dropped   <= add_dropped(carried_dropped, carried_dropped_addend);
+        carried_malformed <= add_malformed(carried_malformed, carried_malformed_addend);
       end
     end
   end
