@@ -163,7 +163,8 @@ Read data is used only from a flop, so one step of a find takes three cycles.
      - the write table forwards its word for the node if it holds one, compares the parent with the node and looks the parent up; the lane enters found or requests the parent in the same cycle, which is cycle 0 of the next step
 
 Each bank keeps the node number of its read in a three-stage tag pipeline beside the input and data registers.
-The table compares registered tags in cycle 3, so only the final word select sits on the data path, and the root compare and parent lookup are made once per bank, not once per lane.
+The table compares the tag with its entries in cycle 2, against the entries as that cycle's writes leave them, and registers the match.
+In cycle 3 only the word select, the root compare and the parent lookup sit on the data path, and they are made once per bank, not once per lane.
 A lane that loses arbitration stays in request and asks again the next cycle.
 
 Bank arbitration
@@ -232,7 +233,7 @@ The rules:
 - A commit that writes node n updates the entry of n if there is one. Otherwise it takes a free entry, else a clean one, lowest index first, and never an entry of either node of that commit. It sets ``dirty`` and, for a merge winner in the union pass, ``pending``.
 - A commit needs two entries that are free or clean, whether or not it uses them, to keep the count out of the commit path.
 - An entry that is dirty and not pending requests its bank. The grant clears ``dirty`` and sets ``hold`` for one cycle.
-- A read that returns a root word for a node the table does not hold fills a free entry as a clean root, one fill a cycle, bank 0 first. It is not filled when a commit of the same cycle writes that node, since the commit's word is newer.
+- A read that returns a root word for a node the table does not hold fills the highest free entry as a clean root, one fill a cycle, bank 0 first. It is not filled when a commit of the same cycle writes that node, since the commit's word is newer, or takes that entry, which happens only when no other entry is free.
 - Every read is forwarded in its cycle 3. If the table holds the node, the lane gets the table word instead of the bank word.
 - If the forwarded word is not a root and the table holds its parent as a root, the lane takes that root word and enters found without a read (parent hit).
 - ``tile_start`` empties the table, since init rewrites every node.

@@ -2,13 +2,12 @@
 module uf_bank_arbiter
   import uf_pkg::*;
 #(
-  parameter int SLOTS = 8,
-  parameter int HEAD_WIDTH = 3
+  parameter int SLOTS = 8
 ) (
   input  logic                       table_request,
   input  logic [8:0]                 table_node,
   input  node_word_t                 table_word,
-  input  logic [HEAD_WIDTH-1:0]      head,
+  input  logic [SLOTS-1:0]           older,
   input  logic [2*SLOTS-1:0]         lane_request,
   input  logic [2*SLOTS-1:0]         lane_write,
   input  logic [2*SLOTS-1:0][8:0]    lane_node,
@@ -21,7 +20,7 @@ module uf_bank_arbiter
   output node_word_t                 access_word
 );
 
-  logic [2*SLOTS-1:0] older;
+  logic [2*SLOTS-1:0] older_lane;
   logic [2*SLOTS-1:0] upper;
   logic [2*SLOTS-1:0] pick;
 
@@ -29,11 +28,11 @@ module uf_bank_arbiter
   // Lanes of the head slot and above come first, then the ones that wrapped around.
   always_comb begin
     for (int j = 0; j < 2 * SLOTS; j++) begin
-      older[j] = (j / 2) >= int'(head);
+      older_lane[j] = older[j / 2];
     end
   end
 
-  assign upper = lane_request & older;
+  assign upper = lane_request & older_lane;
   assign pick = (upper != '0) ? (upper & (~upper + 1'b1)) : (lane_request & (~lane_request + 1'b1));
 
   assign table_grant = table_request;

@@ -18,9 +18,11 @@ module uf_commit
   input  logic              label_ready,
   output logic              retire,
   output logic              loser_valid,
+  output logic              loser_side,
   output logic [8:0]        loser_node,
   output node_word_t        loser_word,
   output logic              winner_valid,
+  output logic              winner_side,
   output logic [8:0]        winner_node,
   output node_word_t        winner_word,
   output logic              winner_pending,
@@ -114,9 +116,12 @@ module uf_commit
   assign new_size = a.size + b.size;
 
   // TABLE WRITES
+  // The sides tell the table which head root each write goes to, so it can match both roots early.
   always_comb begin
     loser_valid = merge || label_write;
+    loser_side = !label_write && a_wins;
     winner_valid = merge;
+    winner_side = !a_wins;
     winner_node = win;
     winner_word = {(phase == PHASE_UNION) ? scaled_weight : 9'd0, new_size, new_rank, win};
     winner_pending = phase == PHASE_UNION;

@@ -53,7 +53,8 @@ module uf_engine
   logic                  item_pair;
   logic                  fetch_done;
   logic                  allocate;
-  logic [HEAD_WIDTH-1:0] head;
+  logic [UF_SLOTS-1:0]   head;        // one-hot
+  logic [UF_SLOTS-1:0]   head_older;  // slots at or above the head
   logic [HEAD_WIDTH-1:0] tail;
   logic                  compress_enable;
 
@@ -72,6 +73,13 @@ module uf_engine
   logic [UF_SLOTS-1:0]                slot_allocate;
   logic [UF_SLOTS-1:0]                slot_retire;
   logic                               head_ready;
+  node_word_t [1:0]                   head_root;
+  logic [1:0]                         head_pending;
+  logic                               head_slot_ready;
+  logic                               head_pair;
+  logic [5:0]                         head_weight;
+  logic [15:0]                        head_word;
+  logic [8:0]                         head_first;
 
   logic [LANES-1:0]      lane_request;
   logic [LANES-1:0]      lane_write;
@@ -106,6 +114,7 @@ module uf_engine
   logic [8:0]       init_thr;
 
   // WRITE TABLE
+  logic [1:0][8:0]        commit_node;
   logic [1:0]             table_request;
   logic [1:0][8:0]        table_node;
   node_word_t [1:0]       table_word;
@@ -117,9 +126,11 @@ module uf_engine
   // COMMIT
   logic              retire;
   logic              loser_valid;
+  logic              loser_side;
   logic [8:0]        loser_node;
   node_word_t        loser_word;
   logic              winner_valid;
+  logic              winner_side;
   logic [8:0]        winner_node;
   node_word_t        winner_word;
   logic              winner_pending;
@@ -262,16 +273,20 @@ module uf_engine
   // SLOT ORDER
   assign allocate = item_valid && !slot_busy[tail];
 
+  // The head is kept one-hot, with the age mask of the arbiters beside it, so no head decode
+  // sits in front of the commit or the arbiters.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= '0;
+      head <= UF_SLOTS'(1);
+      head_older <= '1;
       tail <= '0;
     end else begin
       if (allocate) begin
         tail <= (tail == HEAD_WIDTH'(UF_SLOTS - 1)) ? '0 : tail + 1'b1;
       end
       if (retire) begin
-        head <= (head == HEAD_WIDTH'(UF_SLOTS - 1)) ? '0 : head + 1'b1;
+        head <= {head[UF_SLOTS-2:0], head[UF_SLOTS-1]};
+        head_older <= head[UF_SLOTS-1] ? '1 : (head_older & ~head);
       end
     end
   end
@@ -279,7 +294,7 @@ module uf_engine
   // SLOTS
   for (genvar s = 0; s < UF_SLOTS; s++) begin : g_slot
     assign slot_allocate[s] = allocate && (tail == HEAD_WIDTH'(s));
-    assign slot_retire[s] = retire && (head == HEAD_WIDTH'(s));
+    assign slot_retire[s] = retire && head[s];
 
     uf_slot u_slot (
       .clk                 (clk),
@@ -330,13 +345,12 @@ module uf_engine
     end
 
     uf_bank_arbiter #(
-      .SLOTS      (UF_SLOTS),
-      .HEAD_WIDTH (HEAD_WIDTH)
+      .SLOTS (UF_SLOTS)
     ) u_arbiter (
       .table_request (table_request[b]),
       .table_node    (table_node[b]),
       .table_word    (table_word[b]),
-      .head          (head),
+      .older         (head_older),
       .lane_request  (bank_lane_request[b]),
       .lane_write    (lane_write),
       .lane_node     (lane_node),
@@ -399,54 +413,81 @@ module uf_engine
   end
 
   // WRITE TABLE
+  assign commit_node[0] = head_root[0].parent;
+  assign commit_node[1] = head_root[1].parent;
+
   uf_write_table #(
     .ENTRIES     (ENTRIES),
     .ENTRY_WIDTH (ENTRY_WIDTH)
   ) u_table (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .flush           (tile_start),
-    .loser_valid     (loser_valid),
-    .loser_node      (loser_node),
-    .loser_word      (loser_word),
-    .winner_valid    (winner_valid),
-    .winner_node     (winner_node),
-    .winner_word     (winner_word),
-    .winner_pending  (winner_pending),
-    .winner_entry    (winner_entry),
-    .result_valid    (result_valid),
-    .result_entry    (result_entry),
-    .result_node     (result_node),
-    .result_size     (result_size),
-    .result_thr      (result_thr),
-    .write_request   (table_request),
-    .write_node      (table_node),
-    .write_word      (table_word),
-    .write_grant     (table_grant),
-    .lookup_valid    (data_valid),
-    .lookup_node     (data_node),
-    .lookup_word     (data_word),
-    .bank_at_root    (bank_at_root),
-    .bank_found      (bank_found),
-    .bank_parent     (bank_parent),
-    .bank_root_word  (bank_root_word),
-    .bank_pending    (bank_pending),
-    .room            (table_room),
-    .empty           (table_empty)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .flush            (tile_start),
+    .commit_node      (commit_node),
+    .loser_valid      (loser_valid),
+    .loser_side       (loser_side),
+    .loser_node       (loser_node),
+    .loser_word       (loser_word),
+    .winner_valid     (winner_valid),
+    .winner_side      (winner_side),
+    .winner_node      (winner_node),
+    .winner_word      (winner_word),
+    .winner_pending   (winner_pending),
+    .winner_entry     (winner_entry),
+    .result_valid     (result_valid),
+    .result_entry     (result_entry),
+    .result_node      (result_node),
+    .result_size      (result_size),
+    .result_thr       (result_thr),
+    .write_request    (table_request),
+    .write_node       (table_node),
+    .write_word       (table_word),
+    .write_grant      (table_grant),
+    .next_lookup_node (stage2_node),
+    .lookup_valid     (data_valid),
+    .lookup_node      (data_node),
+    .lookup_word      (data_word),
+    .bank_at_root     (bank_at_root),
+    .bank_found       (bank_found),
+    .bank_parent      (bank_parent),
+    .bank_root_word   (bank_root_word),
+    .bank_pending     (bank_pending),
+    .room             (table_room),
+    .empty            (table_empty)
   );
 
   // COMMIT
-  assign head_ready = slot_ready[head] && !phase_start;
+  // HEAD SLOT
+  always_comb begin
+    head_root = '0;
+    head_pending = '0;
+    head_slot_ready = 1'b0;
+    head_pair = 1'b0;
+    head_weight = '0;
+    head_word = '0;
+    head_first = '0;
+    for (int s = 0; s < UF_SLOTS; s++) begin
+      head_root = head_root | ({64{head[s]}} & slot_root[s]);
+      head_pending = head_pending | ({2{head[s]}} & slot_pending[s]);
+      head_slot_ready = head_slot_ready | (head[s] & slot_ready[s]);
+      head_pair = head_pair | (head[s] & slot_pair[s]);
+      head_weight = head_weight | ({6{head[s]}} & slot_weight[s]);
+      head_word = head_word | ({16{head[s]}} & slot_word[s]);
+      head_first = head_first | ({9{head[s]}} & slot_first[s]);
+    end
+  end
+
+  assign head_ready = head_slot_ready && !phase_start;
 
   uf_commit u_commit (
     .phase            (phase),
     .head_ready       (head_ready),
-    .head_root        (slot_root[head]),
-    .head_pending     (slot_pending[head]),
-    .head_pair        (slot_pair[head]),
-    .head_weight      (slot_weight[head]),
-    .head_word        (slot_word[head]),
-    .head_first       (slot_first[head]),
+    .head_root        (head_root),
+    .head_pending     (head_pending),
+    .head_pair        (head_pair),
+    .head_weight      (head_weight),
+    .head_word        (head_word),
+    .head_first       (head_first),
     .min_size         (min_size),
     .broadcast_valid  (commit_broadcast.valid),
     .broadcast_loser  (commit_broadcast.loser),
@@ -455,9 +496,11 @@ module uf_engine
     .label_ready      (label_ready),
     .retire           (retire),
     .loser_valid      (loser_valid),
+    .loser_side       (loser_side),
     .loser_node       (loser_node),
     .loser_word       (loser_word),
     .winner_valid     (winner_valid),
+    .winner_side      (winner_side),
     .winner_node      (winner_node),
     .winner_word      (winner_word),
     .winner_pending   (winner_pending),
@@ -495,7 +538,7 @@ module uf_engine
     .start        (threshold_start),
     .start_node   (winner_node),
     .start_size   (threshold_size),
-    .start_weight (slot_weight[head]),
+    .start_weight (head_weight),
     .start_entry  (winner_entry),
     .busy         (threshold_busy),
     .result_valid (result_valid),
