@@ -212,7 +212,8 @@ The floorplan check holds the design and the settings to this note: utilization,
 Status
 ------
 
-On the slice RTL we have run synthesis, the floorplan and placement through detailed placement, with the CI gate, the floorplan check, the manufacturability check and the drop estimate passing on the placed design.
+On the slice RTL we have run synthesis, the floorplan, placement and the clock tree, with the CI gate, the floorplan check, the manufacturability check and the drop estimate passing on the placed design.
 Placed setup at the slow corner misses the 5% limit (0.485 ns), and the failing paths are listed for the RTL by ``make slice-timing``.
-The clock tree, routing and the views have not yet been run on the slice RTL.
+After the tree, hold is met at both corners and utilization is 48.2%.
+Routing and the views have not yet been run on the slice RTL.
 The clock-layer rule is not yet met after routing, because the detailed router still leaves its guides for short Metal2 and Metal3 jogs between neighbouring cells of a clock net.
