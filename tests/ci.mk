@@ -2,7 +2,7 @@
 # Each signoff run gets its own output folder, since a run empties its folder.
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci test-model test-engine test-xcheck bench-top bench-slice mutants-top early-slice early-top model
+.PHONY: picture ci test-model test-engine test-xcheck bench-top bench-slice mutants-top early-slice early-top model
 
 ci: test-model test-engine test-xcheck bench-top bench-slice mutants-top slice-ci early-slice early-top
 
@@ -32,3 +32,10 @@ early-top: top-synth
 
 model:
 	$(MAKE) -C model/murphi
+
+# RUN PICTURES
+# make picture ODB=build/.../3_place.odb PNG=runs/img/NAME.png
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ODB) PICTURE_PNG=$(PNG).full.png openroad -no_init flow/scripts/picture_run.tcl
+	convert $(PNG).full.png -resize 500x -colors 8 -strip $(PNG)
+	rm -f $(PNG).full.png

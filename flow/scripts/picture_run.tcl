@@ -1,0 +1,1 @@
+gui::show "source [file join [file dirname [info script]] picture.tcl]" false
