@@ -88,10 +88,9 @@ module uf_write_table
   // Both roots of the head are compared with every entry before the merge picks the loser,
   // so the pick only selects between two match vectors.
   always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        commit_match[side][e] = valid[e] && (node[e] == commit_node[side]);
-      end
+    for (int e = 0; e < ENTRIES; e++) begin
+      commit_match[0][e] = valid[e] && (node[e] == commit_node[0]);
+      commit_match[1][e] = valid[e] && (node[e] == commit_node[1]);
     end
   end
 
