@@ -58,17 +58,17 @@ A state names the commit or run that showed it. "Open" means that the test exist
      - With rows of nine Metal5 tracks and a reserved period of five, three rails in five could not reach TopMetal1 without a via pad on a reserved track.
      - serious
      - Rows offset by half a track against the reserved pattern, stacks only on rails that clear, Metal2 or Metal4 jumpers for the others.
-     - check_power_grid and the manufacturability script on each level's placed floorplan; open.
+     - check_power_grid and the manufacturability script pass on the placed slice (run r03) and the manufacturability script on the placed top (run r04); the routed databases are not built yet.
    * - R10
      - A TopMetal2 stack onto a tile SRAM's Metal4 pin needs two TopVia1 rows and a Metal5 pad wider than the 1.42 um between reserved tracks.
      - serious
      - One TopVia1 row; TopMetal2 stripe centres between reserved tracks.
-     - Manufacturability script on the top's routed database; open.
+     - Manufacturability script passes on the placed top (run r04); not yet run on a routed top.
    * - R11
      - A 60 um south strip put the slice row 1.2 um off the reserved pattern.
      - medium
      - South strip of 56.7 um (3 x 18.9 um).
-     - Floorplan check in CI (slice origins on the 18.9 um grid); open.
+     - The top floorplan places the slices at y = 56.7 um (runs r02 and r04); the CI floorplan check covers the slice level only, so this stays open.
    * - S1
      - A core_clk reset alone cleared the FIFO write pointer to 0 while the read pointer was 5. The pointer's synchronizer could settle one acc_clk cycle before the reset request's, so the read side saw a non-empty FIFO, sent a stale word and padded it into a tile that never existed.
      - serious

@@ -25,10 +25,14 @@ mutants-top:
 	signoff run signoff/rmu.toml --only mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu.mutants
 
 early-slice: $(slice_RESULTS)/3_3_place_gp.odb
-	signoff run signoff/rmu_slice.toml --early $(slice_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
+	signoff run signoff/rmu_slice.toml --early $(slice_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu_slice.early
 
-early-top: top-synth
-	signoff run signoff/rmu.toml --early build/rmu/out/synth.v -j $(NUM_CORES)
+# The top's synthesis needs a slice abstract for the outline, so CI writes one
+# from the slice it has just placed globally.
+early-top: $(slice_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory top-slice-early-views SLICE_EARLY_RESULTS=$(abspath $(slice_RESULTS)) SLICE_EARLY_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory top-synth SLICE_VIEWS=$(abspath build/rmu/slice_early/out)
+	signoff run signoff/rmu.toml --early build/rmu/out/synth.v -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu.early
 
 model:
 	$(MAKE) -C model/murphi
@@ -37,5 +41,5 @@ model:
 # make picture ODB=build/.../3_place.odb PNG=runs/img/NAME.png
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ODB) PICTURE_PNG=$(PNG).full.png openroad -no_init flow/scripts/picture_run.tcl
-	convert $(PNG).full.png -resize 500x -colors 8 -strip $(PNG)
+	convert $(PNG).full.png -resize 900x -colors 16 -strip $(PNG)
 	rm -f $(PNG).full.png
