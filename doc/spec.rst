@@ -142,6 +142,45 @@ We measured ``tile_cycles`` with the top testbench's workload run (24 tiles, ``s
 
 UF_SLOTS = 5 is the default. It meets the 8,500-cycle budget with 5% to spare and is the value nearest 15,000 slice cells among those that meet it.
 
+Cell counts at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of each level at full size (ORFS with ABC_AREA and REMOVE_ABC_BUFFERS, slow library, before scan) gave these counts. Buffers and tie cells are counted apart, and the macros are in the logic count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commit, run
+     - all cells
+     - buffers
+     - ties
+     - logic cells
+     - flops
+   * - rmu_slice (UF_SLOTS = 5)
+     - bd5460b, r01
+     - 39,566
+     - 8,447
+     - 2
+     - 31,117
+     - 3,861
+   * - rmu_slice (UF_SLOTS = 5)
+     - 137dc66, r03
+     - 40,573
+     - 8,696
+     - 2
+     - 31,875
+     - 3,884
+   * - rmu (slices as blocks)
+     - a25881f, r02
+     - 12,225
+     - 616
+     - 2
+     - 11,607
+     - 4,408
+
+The top is near its estimate of 11,000 cells. The slice is about twice its estimate of 15,000: the histogram with four increments a cycle and its two offset read ports takes about 6,500 cells, and the union-find engine about 15,000 at five slots, of which the pending-write table is about 5,200.
+
 Floorplan geometry
 ------------------
 
