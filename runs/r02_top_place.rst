@@ -24,7 +24,7 @@ Fix: the stage flops are placed at the slices' pins and the south-strip logic is
    * - figure
      - r02
    * - logic cells (buffers, ties)
-     - 11,601 (616, 2)
+     - 11,607 (616, 2)
    * - placed WNS core_clk / acc_clk, slow
      - +0.09 / -0.837 ns
    * - acc_clk TNS, slow
