@@ -56,3 +56,13 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 2,372.1
      - not run
      - die 6,038 x 1,725, 81%
+   * - r05
+     - rmu
+     - after bb58ae2
+     - detailed placement
+     - -0.306
+     - -0.64
+     - not run
+     - 1,905.5
+     - not run
+     - die 6,038 x 1,725, 80%

@@ -213,7 +213,7 @@ Status
 ------
 
 On the slice RTL we have run synthesis, the floorplan, placement and the clock tree, with the CI gate, the floorplan check, the manufacturability check and the drop estimate passing on the placed design.
-Placed setup at the slow corner misses the 5% limit (0.485 ns), and the failing paths are listed for the RTL by ``make slice-timing``.
-After the tree, hold is met at both corners and utilization is 48.2%.
+Placed setup at the slow corner is -0.20 ns on 35 endpoints, within the 5% limit (0.485 ns). ``make slice-timing`` lists the failing paths for the RTL.
+After the tree, hold is met at both corners. The registers' clock arrivals spread over 0.33 ns at the slow corner, and the SRAM clock pins arrive within that spread.
 Routing and the views have not yet been run on the slice RTL.
 The clock-layer rule is not yet met after routing, because the detailed router still leaves its guides for short Metal2 and Metal3 jogs between neighbouring cells of a clock net.

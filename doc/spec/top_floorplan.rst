@@ -80,10 +80,16 @@ The FIFO words, the collector's write data and the m_axis data register go by bi
 The other flops of these units sit in the middle, next to the m_axis pins.
 Stage flops and these anchors are fixed only for global placement, and the resizer and the legalizer may move them afterwards.
 
+Global placement still ends with a few hundred cells in the slice row, over the slices and in the channels, where there are no rows.
+Left there, they were buffered in place by design repair and then sent by the legalizer to the nearer strip, up to 650 um away and often to the far side of their own logic.
+Each of these cells is therefore moved, before repair, to the strip that holds most of its connections, and the design is legalized at once, so that design repair sees the wires that are kept.
+
 Every cell with five or more signal pins keeps one free site on each side (pin-access rule).
 Design repair buffers wires to 60% of Liberty's 2.5 ns slew limit, because a stage at the limit costs about 2 ns on the top's millimetre-long wires.
 After the first timing repair, strings of four or more rebuffer cells are removed as at the slice. That and the repair's own buffer removal can leave long wires unbuffered, so design repair runs again, and the last timing repair keeps its buffers.
 Without that, slews of 3.4 ns were left on the FIFO's read multiplexers and the worst slack was -4.5 ns.
+Repair still puts buffers along a wire that crosses the slice row, and the legalizer moves them into the strips, which leaves the 1.3 mm between the strips on one driver.
+Design and timing repair therefore run once more after detailed placement, on legal positions, and the cells that they add are legalized.
 
 Scan
 ----

@@ -86,13 +86,20 @@ Read side (``u_fifo/u_read``, acc_clk)
   The m_axis register is loaded from the word at the FIFO head.
   A word counts as read only when m_axis accepts it, so the word in the register is still in the FIFO and the read pointer points at it.
   An accept sets ``advance_pending``, and the read pointer and its binary copy step one cycle later.
-  The head used for the next load is the read count plus ``advance_pending``, so words still go out back to back.
   The read side keeps a packet position (0 for the header, 256 for the word with tlast).
-  When it loads a header it sets bit 31 from the restart flag and adds the carried counts (below) to bits 30:24 and 23:16, both saturating.
+  When it loads a header it sets bit 31 from the restart flag and leaves ``m_axis_tvalid`` low for one cycle, in which it adds the carried counts (below) to bits 30:24 and 23:16 of the register, both saturating.
+  The header therefore costs one extra cycle per packet, and every other word goes out back to back.
 
-A word reaches m_axis about 4 core_clk and 4 acc_clk cycles after its beat arrives at the collector.
+A word reaches m_axis about 4 core_clk and 4 acc_clk cycles after its beat arrives at the collector, and a header one acc_clk cycle later.
 A read is seen by the write side about 3 acc_clk and 3 core_clk cycles after the accept, so the loop from a write to the space its read frees is about 14 core_clk cycles.
 m_axis can take about 12 words in that time, so 16 words keep it busy.
+
+The FIFO sits in the long south strip, so the read path is kept short in logic.
+Every acc_clk path between registers of the read side passes at most one of these, plus a few gates of control: an increment, a 5-bit compare, the 16:1 multiplexer or an 8-bit saturating add.
+
+- The fetch index (the word that the next load takes) is a register with its one-hot copy ``fetch_select``, which drives the 16:1 multiplexer as an AND-OR. Outside RUN it follows the read count. In RUN it steps with each load to a precomputed ``fetch_index_next``.
+- The read count, the read pointer and the one-hot head select ``head_select`` step to precomputed registers (``read_count_next``, ``read_pointer_gray_next``) when ``advance_pending`` is set.
+- The header counts are added in place in the m_axis register, one cycle after the load, and the walk adds a discarded word's counts through two addend registers (below).
 
 Resets
 ------
@@ -183,7 +190,7 @@ Both state machines are one-hot, so every flag comes straight from a flop.
      - words from the FIFO
      - DRAIN when the core_clk domain is seen in reset
    * - DRAIN
-     - holds its word until accepted, then filler up to word 257
+     - completes a header being loaded, holds its word until accepted, then filler up to word 257
      - WAIT when no packet is open
    * - WAIT (acc_clk reset state)
      - idle, ``stop_request`` high
@@ -205,6 +212,8 @@ The walk discards one word a cycle by stepping the read pointer.
 Every discarded word with tlast adds one to the carried dropped count.
 If the discarded word is a header, its malformed and dropped fields are added to the carried counts, so counts already written into a header are not lost with it.
 The read side knows whether the head word is a header from ``head_is_header``, which is the tlast of the word last stepped over and follows the pointer reset only.
+The counts of a discarded word are first taken into ``carried_dropped_addend`` and ``carried_malformed_addend`` as the pointer steps, and are added to the carried counts one cycle later.
+The walk is done only when ``advance_pending`` is low, which is the cycle of the last addition, so FLUSHED always sees the final counts.
 The carried counts go into the next header that is loaded and clear when that header is accepted.
 
 Reset of core_clk alone
@@ -342,7 +351,7 @@ The bound keeps the skew between the Gray pointer bits, and between a pointer an
    * - ``u_fifo/u_write/core_active``
      - ``u_fifo/u_read/u_core_active_sync``, first flop
    * - ``u_fifo/u_memory/gen_word[*].word[32:0]``
-     - ``u_fifo/u_read/m_axis_tdata[*]``, ``m_axis_tlast``, ``head_is_header``, ``carried_dropped[*]``, ``carried_malformed[*]``
+     - ``u_fifo/u_read/m_axis_tdata[*]``, ``m_axis_tlast``, ``head_is_header``, ``carried_dropped_addend[*]``, ``carried_malformed_addend[*]``
    * - ``u_fifo/u_read/read_pointer_gray[4:0]``
      - ``u_fifo/u_write/u_read_pointer_sync``, first flops
    * - ``u_fifo/u_read/state_flushed``
@@ -350,7 +359,8 @@ The bound keeps the skew between the Gray pointer bits, and between a pointer an
    * - ``u_fifo/u_read/state_wait``
      - ``u_fifo/u_write/u_stop_sync``, first flop
 
-The FIFO words are read combinationally in acc_clk.
+The FIFO words are read combinationally in acc_clk, only into these registers.
+The constraint names them by prefix (``carried_dropped*``, ``carried_malformed*``), which also takes in the carried counts, but the words reach the carried counts only through the addends.
 A word is published three core_clk cycles after it is written and then passes two synchronizer flops, so the bound of one core_clk period leaves it stable long before it is loaded.
 
 The reset inputs ``core_rst_n`` and ``acc_rst_n`` reach only the asynchronous clears of ``u_core_reset_sync``, ``u_acc_reset_sync``, ``u_fifo/u_core_pointer_reset`` and ``u_fifo/u_acc_pointer_reset``, through the OR gate for the last two.

@@ -28,6 +28,24 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
+
+# Asynchronous inputs are bounded by set_max_delay instead of an input delay, so the
+# ports named after -from are kept.
+set bounded_inputs {}
+rename ::set_max_delay ::ci_set_max_delay
+proc ::set_max_delay {args} {
+  set from [lsearch -exact $args -from]
+  if {$from >= 0} {
+    foreach object [lindex $args [expr {$from + 1}]] {
+      if {![catch {get_full_name $object} name] && [get_ports -quiet $name] ne ""} {
+        lappend ::bounded_inputs $name
+      }
+    }
+  }
+  # The SDC reader parses each calling frame's command as a list, so no {*} here.
+  set command [linsert $args 0 ci_set_max_delay]
+  return [uplevel 1 $command]
+}
 read_sdc $::env(SDC_FILE)
 record [expr {![llength $unmatched]}] "constraints matching nothing: [llength $unmatched] [lrange $unmatched 0 9]"
 
@@ -41,8 +59,13 @@ set checks {
 }
 foreach {name flags} $checks {
   set errors [sta::check_timing_cmd {*}$flags]
-  set count [tcl::mathop::+ 0 {*}[lmap error $errors {expr {[llength $error] - 1}}]]
-  record [expr {$count == 0}] "$name: $count [lrange [join [lmap error $errors {lrange $error 1 end}]] 0 9]"
+  set objects [join [lmap error $errors {lrange $error 1 end}]]
+  if {$name eq "inputs_without_delay"} {
+    set bounded [lmap object $objects {expr {$object in $bounded_inputs ? $object : [continue]}}]
+    set objects [lmap object $objects {expr {$object in $bounded_inputs ? [continue] : $object}}]
+    puts "inputs bounded by set_max_delay: [llength $bounded] $bounded"
+  }
+  record [expr {[llength $objects] == 0}] "$name: [llength $objects] [lrange $objects 0 9]"
 }
 
 # MACROS

@@ -76,6 +76,7 @@ export PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/top/post_pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/top/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/top/post_detail_place.tcl
 # The first stage of every synchronizer is named meta. On a bus its index follows an
 # escaped bracket in the database, which the common pattern misses.
 export SCAN_SYNC_FIRST = *.meta*

@@ -16,3 +16,8 @@ set test_pins [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside 0.0 $test_pins
 set_max_delay 9.708 -ignore_clock_latency -from $test_pins -to [get_clocks acc_clk]
 set_false_path -hold -from $test_pins -to [get_clocks acc_clk] ;# static pins
+
+# The slice's view puts 5.7 ns of setup on its own scan_en and test_mode pins, which
+# is its internal tree for the pins' whole fanout. Against the macro clock latency
+# that leaves 0.3 ns for a route of up to 2 mm, so these pins get the same bound.
+set_max_delay 9.708 -ignore_clock_latency -from $test_pins -to [get_pins {u_slice*/scan_en u_slice*/test_mode}]

@@ -78,3 +78,27 @@ $(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
+
+# CHECKS
+# Each check runs with the top's settings on CHECK_STAGE's database, and fails on its
+# own exit status or on a missing verdict in its log. Give the same SLICE_VIEWS as the
+# run that wrote the database.
+TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/rmu/base
+TOP_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/rmu/base
+TOP_CHECK = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/checks/$(1).tcl RUN_LOG_NAME_STEM=check_$(1)_$(CHECK_STAGE) \
+  CHECK_ODB=$(TOP_RESULTS)/$(CHECK_STAGE).odb CHECK_REPORT=$(TOP_REPORTS)/check_$(1)_$(CHECK_STAGE).txt
+TOP_VERDICT = grep -q "$(2) PASS" $(TOP_LOGS)/check_$(1)_$(CHECK_STAGE).log || \
+  { echo "$(TOP_LOGS)/check_$(1)_$(CHECK_STAGE).log has no $(2) PASS"; exit 1; }
+
+.PHONY: top-timing top-gate top-manufacturability
+top-timing:
+	$(call TOP_CHECK,placed_timing)
+	$(call TOP_VERDICT,placed_timing,PLACED TIMING)
+
+top-gate:
+	$(call TOP_CHECK,ci_gate)
+	$(call TOP_VERDICT,ci_gate,CI GATE)
+
+top-manufacturability:
+	$(call TOP_CHECK,manufacturability)
+	$(call TOP_VERDICT,manufacturability,MANUFACTURABILITY)

@@ -31,10 +31,6 @@ module out_fifo_read (
     return result;
   endfunction
 
-  function automatic logic [15:0] to_one_hot(input logic [3:0] index);
-    return 16'd1 << index;
-  endfunction
-
   function automatic logic [15:0] rotate(input logic [15:0] select);
     return {select[14:0], select[15]};
   endfunction

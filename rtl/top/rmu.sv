@@ -56,6 +56,7 @@ module rmu (
   logic [4:0]   write_fill;
 
   logic         unused_scan;
+  logic         unused_label_bits;
 
   // RESETS
   rmu_reset_sync u_core_reset_sync (
@@ -221,51 +222,59 @@ module rmu (
 
   rmu_slice_stage #(
     .TO_SLICE_WIDTH   (1),
-    .FROM_SLICE_WIDTH (35)
+    .FROM_SLICE_WIDTH (28)
   ) u_label_stage0 (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .to_slice_in    (label_credit[0]),
     .to_slice_out   (l_credit[0]),
-    .from_slice_in  ({l_request[0], l_valid[0], l_last[0], l_data[31:0]}),
-    .from_slice_out ({label_request[0], label_valid[0], label_last[0], label_data[31:0]})
+    .from_slice_in  ({l_request[0], l_valid[0], l_last[0], l_data[24:0]}),
+    .from_slice_out ({label_request[0], label_valid[0], label_last[0], label_data[24:0]})
   );
 
   rmu_slice_stage #(
     .TO_SLICE_WIDTH   (1),
-    .FROM_SLICE_WIDTH (35)
+    .FROM_SLICE_WIDTH (28)
   ) u_label_stage1 (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .to_slice_in    (label_credit[1]),
     .to_slice_out   (l_credit[1]),
-    .from_slice_in  ({l_request[1], l_valid[1], l_last[1], l_data[63:32]}),
-    .from_slice_out ({label_request[1], label_valid[1], label_last[1], label_data[63:32]})
+    .from_slice_in  ({l_request[1], l_valid[1], l_last[1], l_data[56:32]}),
+    .from_slice_out ({label_request[1], label_valid[1], label_last[1], label_data[56:32]})
   );
 
   rmu_slice_stage #(
     .TO_SLICE_WIDTH   (1),
-    .FROM_SLICE_WIDTH (35)
+    .FROM_SLICE_WIDTH (28)
   ) u_label_stage2 (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .to_slice_in    (label_credit[2]),
     .to_slice_out   (l_credit[2]),
-    .from_slice_in  ({l_request[2], l_valid[2], l_last[2], l_data[95:64]}),
-    .from_slice_out ({label_request[2], label_valid[2], label_last[2], label_data[95:64]})
+    .from_slice_in  ({l_request[2], l_valid[2], l_last[2], l_data[88:64]}),
+    .from_slice_out ({label_request[2], label_valid[2], label_last[2], label_data[88:64]})
   );
 
   rmu_slice_stage #(
     .TO_SLICE_WIDTH   (1),
-    .FROM_SLICE_WIDTH (35)
+    .FROM_SLICE_WIDTH (28)
   ) u_label_stage3 (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .to_slice_in    (label_credit[3]),
     .to_slice_out   (l_credit[3]),
-    .from_slice_in  ({l_request[3], l_valid[3], l_last[3], l_data[127:96]}),
-    .from_slice_out ({label_request[3], label_valid[3], label_last[3], label_data[127:96]})
+    .from_slice_in  ({l_request[3], l_valid[3], l_last[3], l_data[120:96]}),
+    .from_slice_out ({label_request[3], label_valid[3], label_last[3], label_data[120:96]})
   );
+
+  // Label and header bits 31:25 are always zero at the slice (labels are below 512),
+  // and the slice's timing view has no arc for them, so they are not registered.
+  assign label_data[31:25]   = 7'd0;
+  assign label_data[63:57]   = 7'd0;
+  assign label_data[95:89]   = 7'd0;
+  assign label_data[127:121] = 7'd0;
+  assign unused_label_bits   = ^{l_data[127:121], l_data[95:89], l_data[63:57], l_data[31:25]};
 
   // COLLECTOR
   out_collector u_collector (

@@ -4,7 +4,7 @@ Sarpsborg-RMU is the graph-based region-merging unit of a robot vision SoC, buil
 It takes 32 x 16-pixel RGB888 tiles on a 32-bit AXI4-Stream, smooths them, weighs the edges between neighbouring pixels, and segments each tile in one of four identical slices (a hardened partition placed four times) by sorting the edges and merging regions with a union-find engine.
 Labels leave behind a tile header on a second AXI4-Stream, on its own clock, through an asynchronous FIFO.
 
-![placed top, run r04](runs/img/top_placed_r04.png)
+![placed top, run r05](runs/img/top_placed_r05.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and placed; neither has a clock tree, routing or GDS yet. The open items are in `signoff/pending` and below.
 
@@ -17,12 +17,12 @@ The design is **not signed off**. Both levels are synthesized at full size and p
 | RTL coverage, lines and branches | 90% | 99.6% and 98.8% | bd5460b, `--only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 | 7ea578e, open |
 | placed WNS, slice, slow corner | -0.49 ns or better | -0.124 ns | 137dc66, r03 |
-| placed WNS, top, slow corner | -0.49 ns or better | -3.631 ns (acc_clk) | 137dc66, r04, open |
+| placed WNS, top, slow corner | -0.49 ns or better | -0.306 ns (core_clk), +0.15 ns (acc_clk) | r05 |
 | static IR drop, slice, placed grid | 2.0% | 0.52% (flow estimate) | 137dc66, r03 |
 | scan chains, slice | 4, balanced within 2% | 4 x 971 flops | 137dc66, r03 |
-| manufacturability script, placed | no violation | pass at both levels | r03, r04 |
+| manufacturability script, placed | no violation | pass at both levels | r03, r05 |
 | slice cells | about 15,000 planned, 30,000 ceiling | 31,875 logic cells (8,696 buffers and 2 ties apart) | 137dc66, r03 |
-| outline | 3.5:1 | 6,038 x 1,725 um | r04, derived from the slice's size |
+| outline | 3.5:1 | 6,038 x 1,725 um | r05, derived from the slice's size |
 
 The slice is about twice the planned size, so the slice and the die are larger than the plan's first estimate. The derivation is in `doc/spec/floorplan.rst`.
 
