@@ -28,9 +28,9 @@ early-slice: $(slice_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/rmu_slice.toml --early $(slice_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu_slice.early
 
 # The top's synthesis needs a slice abstract for the outline, so CI writes one
-# from the slice it has just placed globally.
+# from the slice's floorplan, the last stage before placement that saves its SDC.
 early-top: $(slice_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory top-slice-early-views SLICE_EARLY_RESULTS=$(abspath $(slice_RESULTS)) SLICE_EARLY_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory top-slice-early-views SLICE_EARLY_RESULTS=$(abspath $(slice_RESULTS)) SLICE_EARLY_STAGE=2_floorplan
 	$(MAKE) --no-print-directory top-synth SLICE_VIEWS=$(abspath build/rmu/slice_early/out)
 	signoff run signoff/rmu.toml --early build/rmu/out/synth.v -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu.early
 
