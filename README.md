@@ -13,9 +13,10 @@ The design is **not signed off**. Both levels are synthesized at full size and p
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | tile_cycles, workload | 8,500 or fewer | 8,007 | 137dc66, `signoff run signoff/rmu.toml --only bench` |
-| bench runs | all pass | 12 of 12 | 137dc66 |
+| bench runs | all pass | 12 of 12 | 0cd8334 |
 | RTL coverage, lines and branches | 90% | 99.6% and 98.8% | bd5460b, `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 | 7ea578e, open |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 | CI run of 0cd8334, open |
+| mutants caught, slice draw | 26 of 30, 14 of 20 in control | 25 of 30 | 0cd8334, open |
 | placed WNS, slice, slow corner | -0.49 ns or better | -0.124 ns | 137dc66, r03 |
 | placed WNS, top, slow corner | -0.49 ns or better | -0.306 ns (core_clk), +0.15 ns (acc_clk) | r05 |
 | static IR drop, slice, placed grid | 2.0% | 0.52% (flow estimate) | 137dc66, r03 |
