@@ -68,7 +68,7 @@ A state names the commit or run that showed it. "Open" means that the test exist
      - A 60 um south strip put the slice row 1.2 um off the reserved pattern.
      - medium
      - South strip of 56.7 um (3 x 18.9 um).
-     - The top floorplan places the slices at y = 56.7 um (runs r02 and r04); the CI floorplan check covers the slice level only, so this stays open.
+     - The CI floorplan check holds the slice's origin in the top (56.7 um) to the 18.9 um grid and its rows to the half-track phase; passes at 0cd8334. The top places the slices at that origin (runs r04 and r05), which no script checks at the top yet.
    * - S1
      - A core_clk reset alone cleared the FIFO write pointer to 0 while the read pointer was 5. The pointer's synchronizer could settle one acc_clk cycle before the reset request's, so the read side saw a non-empty FIFO, sent a stale word and padded it into a tile that never existed.
      - serious
