@@ -140,6 +140,7 @@ Clock
 Clock nets route on Metal4 and Metal5 only. The global router gets ``set_routing_layers -clock Metal4-Metal5`` at the floorplan and again in the routing session.
 Its guides still reach down to Metal1 over the whole routing tile of each pin, and the detailed router then runs pin access on Metal2 and Metal3 across that tile.
 After global routing, the guides below Metal4 of every clock net above the leaf buffers are therefore cut back to the cells that the net connects.
+Where the global router gave such a net Metal4 guides alone, Metal5 guides are added over the same tiles, because its horizontal runs otherwise leave the guides on Metal3.
 The manufacturability check judges the routed clock nets above the leaf buffers. A net that drives a buffer, an inverter, a clock gate or a partition may have segments below Metal4 only inside the cells it connects.
 
 The tree builder would give the SRAMs a macro tree of their own and clock them early. Their clock pins are therefore taken off before the tree is built and then joined to the nearest leaf net below the same clock net that has fewer than eight sinks, so each SRAM is clocked with its capture flops.
@@ -212,8 +213,28 @@ The floorplan check holds the design and the settings to this note: utilization,
 Status
 ------
 
-On the slice RTL we have run synthesis, the floorplan, placement and the clock tree, with the CI gate, the floorplan check, the manufacturability check and the drop estimate passing on the placed design.
-Placed setup at the slow corner is -0.20 ns on 35 endpoints, within the 5% limit (0.485 ns). ``make slice-timing`` lists the failing paths for the RTL.
-After the tree, hold is met at both corners. The registers' clock arrivals spread over 0.33 ns at the slow corner, and the SRAM clock pins arrive within that spread.
-Routing and the views have not yet been run on the slice RTL.
-The clock-layer rule is not yet met after routing, because the detailed router still leaves its guides for short Metal2 and Metal3 jogs between neighbouring cells of a clock net.
+On the slice RTL we have run synthesis, the floorplan, placement, the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - CI gate and floorplan check after global placement
+     - pass
+   * - placed setup at the slow corner (limit -0.485 ns)
+     - -0.20 ns on 35 endpoints, pass
+   * - static drop estimate (limit 2.0%)
+     - 0.37% on VDD, 0.45% on VSS
+   * - worst slack after the tree and 250 hold buffers, estimated parasitics
+     - setup -0.001 ns slow, hold 0.044 ns slow and -0.023 ns fast
+   * - registers' clock arrival spread, slow corner
+     - 0.35 ns, SRAM clock pins within it
+   * - detailed routing
+     - no violation, 48.0% utilization
+   * - manufacturability check on the routed design
+     - reserved tracks and padding clean, 88 clock segments below Metal4 outside their cells (54 of 427 nets, at most 19.9 um)
+
+The clock-layer rule is therefore not met yet. The detailed router still leaves its guides for short Metal2 and Metal3 runs between neighbouring cells of a clock net.
+The abstract and the three Liberty views have been written from the routed design, each corner in a session of its own. They still come from the flow's SDC with its driving cell on every input, which the views count into every arc.
+Timing has not been judged on extracted parasitics.

@@ -215,7 +215,8 @@ proc reaches_port {net port} {
     return 1
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![string match *buf* [[[$iterm getInst] getMaster] getName]]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || !([string match *buf* $master] || [string match *dlygate* $master])} continue
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} {
         return 1

@@ -12,7 +12,7 @@ proc fail {rule message} {
   global failures
   incr failures
   dict incr ::by_rule $rule
-  if {$failures <= 20 || $rule ne "clock"} {
+  if {$failures <= 200 || $rule ne "clock"} {
     puts "FAIL $message"
   }
 }
@@ -69,7 +69,8 @@ foreach net $upper {
     lassign $shape layer x1 y1 x2 y2 via
     if {$via || $layer in {Metal4 Metal5}} continue
     if {![covered_by_cells $boxes $x1 $y1 $x2 $y2]} {
-      fail clock "clock net [$net getName] has a $layer segment at ([expr {double($x1) / $dbu}], [expr {double($y1) / $dbu}])"
+      set length [expr {double(max($x2 - $x1, $y2 - $y1)) / $dbu}]
+      fail clock "clock net [$net getName] has a $length um $layer segment at ([expr {double($x1) / $dbu}], [expr {double($y1) / $dbu}])"
     }
   }
 }

@@ -55,6 +55,19 @@ foreach net $nets {
       dict set metal4_tiles $tile 1
     }
   }
+  # Some nets get Metal4 guides alone, and horizontal runs then leave them on Metal3.
+  set metal5_tiles {}
+  foreach guide [$net getGuides] {
+    if {[$guide getLayer] eq $metal5} {
+      set box [$guide getBox]
+      dict set metal5_tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+  }
+  foreach tile [dict keys $metal4_tiles] {
+    if {![dict exists $metal5_tiles $tile]} {
+      odb::dbGuide_create $net $metal5 $metal5 [odb::new_Rect {*}$tile] 0
+    }
+  }
   foreach iterm [$net getITerms] {
     set cell [[$iterm getInst] getBBox]
     foreach layer $stack above [concat [lrange $stack 1 end] [list $metal5]] {
