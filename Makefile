@@ -1,5 +1,6 @@
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+.DEFAULT_GOAL := ci
 
 # LEVELS
 # Each level has its own config under flow/DESIGN/ and builds into build/DESIGN/.
@@ -23,6 +24,20 @@ ROUTE_SCRIPTS = $(addprefix $(COMMON)/,pre_global_route.tcl routing_layers.tcl p
 # Each check runs in OpenROAD with the level's ORFS settings on CHECK_STAGE's
 # database, and fails on its own exit status or on a missing verdict in its log.
 CHECK_STAGE ?= 3_place
+
+# CONTENT STAMPS
+# A stage depends on a stamp of its inputs, which is rewritten only when their content
+# changes, so that a file with a new date and the same content redoes nothing.
+# $(call stamp,FILE,INPUTS) defines the rule for one stamp.
+define stamp
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+.PHONY: FORCE
+FORCE:
 
 define LEVEL
 $(1)_CONFIG := $(CURDIR)/flow/$$($(1)_DESIGN)/config.mk
@@ -49,51 +64,74 @@ $(1)-route: $$($(1)_RESULTS)/5_route.odb
 $(1)-final: $$($(1)_RESULTS)/6_final.odb
 
 # STAGES
-# A stage restarts when its own scripts change, and ORFS then redoes the stages after it.
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_JSON) $$($(1)_RTL) $$(wildcard flow/$$($(1)_DESIGN)/*.sdc)
+# A stage restarts when the content of its own inputs changes, and ORFS then redoes
+# the stages after it.
+$(1)_STAMPS = $$($(1)_WORK)/stamps
+$(1)_SDC = $$(filter-out %/views.sdc,$$(wildcard flow/$$($(1)_DESIGN)/*.sdc))
+$$(eval $$(call stamp,$$($(1)_STAMPS)/synth,$$($(1)_JSON) $$($(1)_RTL) $$($(1)_SDC)))
+$$(eval $$(call stamp,$$($(1)_STAMPS)/floorplan,$$($(1)_CONFIG) $$(FLOORPLAN_SCRIPTS) flow/$$($(1)_DESIGN)/pdn.tcl))
+$$(eval $$(call stamp,$$($(1)_STAMPS)/place,$$(PLACE_SCRIPTS)))
+$$(eval $$(call stamp,$$($(1)_STAMPS)/cts,$$(CTS_SCRIPTS)))
+$$(eval $$(call stamp,$$($(1)_STAMPS)/route,$$(ROUTE_SCRIPTS)))
+$$(eval $$(call stamp,$$($(1)_STAMPS)/eco,$(COMMON)/eco.tcl $(COMMON)/extract.tcl $(COMMON)/repair.tcl $(COMMON)/padding.tcl))
+$$(eval $$(call stamp,$$($(1)_STAMPS)/views,$(COMMON)/views.tcl $(COMMON)/extract.tcl flow/$$($(1)_DESIGN)/views.sdc \
+	flow/$$($(1)_DESIGN)/func.sdc))
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth
 	@test -f $$($(1)_JSON) || { echo "$$($(1)_JSON) is missing"; exit 1; }
 	$$($(1)_ORFS) clean_synth
 	$$($(1)_ORFS) synth
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_CONFIG) $$(FLOORPLAN_SCRIPTS) \
-		flow/$$($(1)_DESIGN)/pdn.tcl
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_STAMPS)/floorplan
 	$$($(1)_ORFS) clean_floorplan
 	$$($(1)_ORFS) floorplan
 
-$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_SCRIPTS)
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_STAMPS)/place
 	$$($(1)_ORFS) clean_place
 	$$($(1)_ORFS) $$(abspath $$@)
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$($(1)_ORFS) place
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CTS_SCRIPTS)
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/cts
 	$$($(1)_ORFS) clean_cts
 	$$($(1)_ORFS) cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $$(ROUTE_SCRIPTS)
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/route
 	$$($(1)_ORFS) clean_route
 	$$($(1)_ORFS) route
 
+# ECO
+# Repair against parasitics extracted from the routed wires, then route the changed
+# nets again (flow/common/eco.tcl). The result stands in for ORFS's fill stage.
+$$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/eco
+	rm -f $$@
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $$@ || { echo "ECO wrote no $$@"; exit 1; }
+
 # Sign-off reads the synthesized netlist, the final database and the GDS from out/.
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_4_eco.odb
 	$$($(1)_ORFS) clean_finish
-	$$($(1)_ORFS) finish
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_RESULTS)/6_1_fill.sdc
+	$$($(1)_ORFS) do-6_final.sdc do-6_report do-gds
 	mkdir -p $$($(1)_WORK)/out
 	cp $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_WORK)/out/synth.v
 	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_WORK)/out/final.odb
 	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_WORK)/out/final.gds
 
 # VIEWS
-# One corner a session: with several corners loaded, every view gets the slow
-# corner's clock-to-output.
-$(1)-views: $$($(1)_RESULTS)/6_final.odb
+# One corner a session (flow/common/views.tcl), from an SDC without input drivers.
+$(1)-views: $$($(1)_WORK)/out/$$($(1)_DESIGN).lef
+
+$$($(1)_WORK)/out/$$($(1)_DESIGN).lef: $$($(1)_RESULTS)/6_final.odb $$($(1)_STAMPS)/views
 	mkdir -p $$($(1)_WORK)/out
-	for corner in slow typ fast; do \
-	  $$($(1)_ORFS) do-generate_abstract CORNERS=$$$$corner || exit 1; \
-	  cp $$($(1)_RESULTS)/$$($(1)_DESIGN)_$$$$corner.lib $$($(1)_WORK)/out/ || exit 1; \
+	rm -f $$($(1)_WORK)/out/$$($(1)_DESIGN)*.lib $$@
+	for corner in fast typ slow; do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
+	    VIEWS_SDC=$$(CURDIR)/flow/$$($(1)_DESIGN)/views.sdc VIEWS_DIR=$$(abspath $$($(1)_WORK))/out || exit 1; \
+	  grep -q 'cell ("$$($(1)_DESIGN)")' $$($(1)_WORK)/out/$$($(1)_DESIGN)_$$$$corner.lib || { echo "no $$$$corner view"; exit 1; }; \
 	done
-	cp $$($(1)_RESULTS)/$$($(1)_DESIGN).lef $$($(1)_WORK)/out/
 
 $(1)-clean:
 	rm -rf $$($(1)_WORK)
@@ -128,4 +166,6 @@ $(eval $(call LEVEL,slice))
 
 # TOP LEVEL, CI AND TESTS
 include flow/top/top.mk
+include flow/flat/flat.mk
+include tests/scan/scan.mk
 include tests/ci.mk

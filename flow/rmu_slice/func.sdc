@@ -20,7 +20,9 @@ set_timing_derate -late 1.05
 set_max_fanout 8 [current_design]
 
 # DRIVE AND LOAD
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {![info exists views] || !$views} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # BOUNDARY BUDGET

@@ -7,13 +7,15 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT
 
 # STAGE INPUTS
 # Synthesis follows the RTL, the SDCs and the slice's views. Every floorplan and
-# placement script of the top reruns the flow from the floorplan.
+# placement script of the top reruns the flow from the floorplan. Stamps of their
+# content stand in for their dates.
 TOP_SLICE_VIEWS = $(if $(SLICE_VIEWS),$(SLICE_VIEWS),$(TOP_ROOT)/build/rmu_slice/out)
 TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell jq -r '.files[]' $(TOP_ROOT)/design.json))
 TOP_SYNTH_INPUTS = $(TOP_ROOT)/design.json $(TOP_RTL) $(wildcard $(TOP_ROOT)/flow/sdc/rmu_*.sdc) \
   $(TOP_ROOT)/flow/top/flow.sdc $(addprefix $(TOP_SLICE_VIEWS)/,rmu_slice.lef rmu_slice_slow.lib rmu_slice_fast.lib rmu_slice_typ.lib)
 TOP_SCRIPTS = $(TOP_ROOT)/flow/top/config.mk $(wildcard $(TOP_ROOT)/flow/top/*.tcl) \
-  $(TOP_ROOT)/flow/common/settings.mk $(wildcard $(TOP_ROOT)/flow/common/*.tcl)
+  $(TOP_ROOT)/flow/common/settings.mk \
+  $(filter-out %/eco.tcl %/extract.tcl %/views.tcl,$(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 
 # SLICE VIEWS
 # Until the slice has been through its flow, the top is placed with views written
@@ -51,13 +53,17 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_OUT)/final.odb
 
-$(TOP_OUT)/synth.v: $(TOP_SYNTH_INPUTS)
+$(eval $(call stamp,$(TOP_WORK)/stamps/synth,$(TOP_SYNTH_INPUTS)))
+$(eval $(call stamp,$(TOP_WORK)/stamps/floorplan,$(TOP_SCRIPTS)))
+$(eval $(call stamp,$(TOP_WORK)/stamps/eco,$(addprefix $(TOP_ROOT)/flow/common/,eco.tcl extract.tcl repair.tcl padding.tcl)))
+
+$(TOP_OUT)/synth.v: $(TOP_WORK)/stamps/synth
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	mkdir -p $(TOP_OUT)
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_OUT)/synth.v $(TOP_SCRIPTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_OUT)/synth.v $(TOP_WORK)/stamps/floorplan
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_ORFS) floorplan
 
@@ -73,9 +79,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) route
 
-$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/stamps/eco
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@ || { echo "ECO wrote no $@"; exit 1; }
+
+$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_ORFS) clean_finish
-	$(TOP_ORFS) finish
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
 
