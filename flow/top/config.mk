@@ -25,13 +25,13 @@ export ADDITIONAL_GDS += $(SLICE_VIEWS)/final.gds
 
 # FLOORPLAN
 # The outline follows the slice's abstract and is derived in the top floorplan note:
-# the slice row between a south strip of 56.7 um and a north strip of 383.3 um, a die
+# the slice row between a south strip of 113.4 um and a north strip of 383.3 um, a die
 # 3.5 times as wide as it is tall, and a core that ends as far east of the last slice
 # as it starts west of the first. Row and stripe phases against the reserved Metal5
 # tracks are set by the scripts from the die origin.
-SOUTH_STRIP = 56.7
+SOUTH_STRIP = 113.4
 NORTH_STRIP = 383.3
-export SLICE_CHANNEL = 20.16
+export SLICE_CHANNEL = 57.6
 export SLICE_ORIGIN = $(SLICE_CHANNEL) $(SOUTH_STRIP)
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/rmu_slice.lef 2>/dev/null)
 ifeq ($(words $(SLICE_SIZE)),2)
@@ -51,7 +51,7 @@ export PIN_CENTRE_NORTH = core_clk
 export PIN_CENTRE_SOUTH = acc_clk
 export PINS_NORTH = core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] s_axis_*
 export PINS_SOUTH = acc_rst_n m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]
-export SLICE_HALO = 10.56 2
+export SLICE_HALO = 48 2
 export MACRO_HALO = 10
 export MACRO_PIN_BAND = 20
 export MACRO_PIN_DENSITY = 40

@@ -77,11 +77,12 @@ proc slot_free {taken x1 y1 x2 y2} {
 set flop_width [tcl::mathfunc::max {*}[lmap anchor $anchors {[[lindex $anchor 2] getMaster] getWidth}]]
 set height [$site getHeight]
 
-# The flops cover two thirds of the rows that they span. Spread wider, the FIFO's
-# select lines and read multiplexers grow longer than the logic that the placer then
-# keeps beside them gains.
+# The flops cover a third of the rows that they span. At two thirds the logic that
+# the placer keeps beside them filled the middle of the strip to 80%, and the clock
+# tree and the hold buffers then found no room there and were legalized up to
+# 1.4 mm away, into the north strip.
 set pitch [expr {($flop_width + 2 * $site_width + $site_width - 1) / $site_width * $site_width}]
-set column [expr {3 * $pitch / 2 / $site_width * $site_width}]
+set column [expr {3 * $pitch}]
 set columns [expr {([llength $anchors] + [llength $south_rows] - 1) / [llength $south_rows]}]
 set row_start [lindex [[lindex $south_rows 0 0] getOrigin] 0]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
