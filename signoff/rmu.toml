@@ -49,3 +49,18 @@ scheme = "reset"
 from = ["core_rst_n", "acc_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_read.flushed", "u_fifo.u_read.read_pointer_gray", "u_fifo.u_read.stop_request", "u_fifo.u_write.hold", "u_fifo.u_write.write_pointer_gray"]
+reason = "Gray-coded FIFO pointers and the single-bit flush, stop and hold levels of the one-sided reset handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fifo.u_write.core_active"]
+reason = "core_clk activity flag, cleared asynchronously with the core_clk reset and set on the first clock after it; the acc_clk side reads it only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.u_memory.gen_word[*].word"]
+reason = "FIFO words are read only between the read pointer and the synchronized write pointer, so every word is written at least two acc_clk cycles before it is selected"

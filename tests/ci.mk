@@ -43,3 +43,20 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ODB) PICTURE_PNG=$(PNG).full.png openroad -no_init flow/scripts/picture_run.tcl
 	convert $(PNG).full.png -resize 900x -colors 16 -strip $(PNG)
 	rm -f $(PNG).full.png
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command at each level (the slice first, since the
+# top's check of levels reads the slice's run), then the project's own scripts on the
+# routed databases. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory top-final
+	status=0; \
+	signoff run signoff/rmu_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu_slice || status=1; \
+	signoff run signoff/rmu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu || status=1; \
+	$(MAKE) --no-print-directory slice-manufacturability CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory top-manufacturability CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory scan-slice scan-top || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_OUT=$(SIGNOFF_OUT)/rmu_slice FLAT_TOP_OUT=$(SIGNOFF_OUT)/rmu || status=1; \
+	exit $$status

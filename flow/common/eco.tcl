@@ -43,7 +43,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$driver eq "" || [string match *buf* [[[$driver getInst] getMaster] getName]]
       || [string match *tie* [[[$driver getInst] getMaster] getName]]} continue
-  set name [$bterm getName]
+  set name [string map {[ _ ] {}} [$bterm getName]]
   set port_net [odb::dbNet_create $block "${name}_port"]
   set buffer [odb::dbInst_create $block $buffer_master "output_buffer_$name"]
   [$buffer findITerm A] connect $net
@@ -53,16 +53,16 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
-  utl::info FLW 990 "Buffer added at output port $name"
+  utl::info FLW 990 "Buffer added at output port [$bterm getName]"
 }
 
 # REPAIR
-# Existing cells are locked, so that legalization moves only new and resized cells
-# and most routed nets stay as they are.
+# Every wire is routed again below, and on the slice that moved the worst setup slack
+# by 0.38 ns against these parasitics, hence the setup margin.
 repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 if {[remove_rebuffer_strings]} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering
 }
 repair_timing -hold -hold_margin 0.04 -verbose
 foreach buffer [$block getInsts] {
@@ -71,6 +71,8 @@ foreach buffer [$block getInsts] {
   }
 }
 
+# LEGALIZATION
+# Existing cells are locked, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -16,7 +16,7 @@ export MACRO_NAMES = RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm
 # row_offset.tcl moves the rows 0.63 um down, half a Metal5 track off the reserved pattern.
 export DIE_AREA = 0 0 1482.24 1285.2
 export CORE_AREA = 9.6 11.34 1472.64 1270.08
-export RESERVED_ORIGIN_Y = 56.7
+export RESERVED_ORIGIN_Y = 151.2
 export PIN_LAYER = Metal4
 export PIN_PITCH = 1.92
 export PIN_CENTRE = core_clk

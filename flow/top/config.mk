@@ -25,13 +25,13 @@ export ADDITIONAL_GDS += $(SLICE_VIEWS)/final.gds
 
 # FLOORPLAN
 # The outline follows the slice's abstract and is derived in the top floorplan note:
-# the slice row between a south strip of 113.4 um and a north strip of 383.3 um, a die
+# the slice row between a south strip of 151.2 um and a north strip of 402.2 um, a die
 # 3.5 times as wide as it is tall, and a core that ends as far east of the last slice
 # as it starts west of the first. Row and stripe phases against the reserved Metal5
 # tracks are set by the scripts from the die origin.
-SOUTH_STRIP = 113.4
-NORTH_STRIP = 383.3
-export SLICE_CHANNEL = 57.6
+SOUTH_STRIP = 151.2
+NORTH_STRIP = 402.2
+export SLICE_CHANNEL = 93.12
 export SLICE_ORIGIN = $(SLICE_CHANNEL) $(SOUTH_STRIP)
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/rmu_slice.lef 2>/dev/null)
 ifeq ($(words $(SLICE_SIZE)),2)
@@ -44,14 +44,14 @@ endif
 export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
 export CORE_AREA = 9.6 3.78 $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
 export RESERVED_ORIGIN_Y = 0
-export SRAM_GAP = 1500
+export SRAM_GAP = 3000
 export PIN_LAYER = Metal4
 export PIN_PITCH = 1.92
 export PIN_CENTRE_NORTH = core_clk
 export PIN_CENTRE_SOUTH = acc_clk
 export PINS_NORTH = core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] s_axis_*
 export PINS_SOUTH = acc_rst_n m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]
-export SLICE_HALO = 48 2
+export SLICE_HALO = 83.52 2
 export MACRO_HALO = 10
 export MACRO_PIN_BAND = 20
 export MACRO_PIN_DENSITY = 40
@@ -77,6 +77,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/top/post_pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/top/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/top/post_detail_place.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/pre_global_route.tcl
 # The first stage of every synchronizer is named meta. On a bus its index follows an
 # escaped bracket in the database, which the common pattern misses.
 export SCAN_SYNC_FIRST = *.meta*
