@@ -58,17 +58,17 @@ A state names the commit or run that showed it. "Open" means that the test exist
      - With rows of nine Metal5 tracks and a reserved period of five, three rails in five could not reach TopMetal1 without a via pad on a reserved track.
      - serious
      - Rows offset by half a track against the reserved pattern, stacks only on rails that clear, Metal2 or Metal4 jumpers for the others.
-     - check_power_grid and the manufacturability script pass on the placed slice (run r03) and the manufacturability script on the placed top (run r04); the routed databases are not built yet.
+     - check_power_grid and the manufacturability script pass on the placed slice (run r03) and top (run r04). On the routed databases (runs r06 and r08) the sign-off grid and drc checks pass at the slice, and the manufacturability script finds no wire or via on a reserved track at either level.
    * - R10
      - A TopMetal2 stack onto a tile SRAM's Metal4 pin needs two TopVia1 rows and a Metal5 pad wider than the 1.42 um between reserved tracks.
      - serious
      - One TopVia1 row; TopMetal2 stripe centres between reserved tracks.
-     - Manufacturability script passes on the placed top (run r04); not yet run on a routed top.
+     - Manufacturability script passes on the placed top (run r04). On the routed top (run r08) it finds no wire or via on a reserved track, and sign-off's grid check is in that run's report.
    * - R11
      - A 60 um south strip put the slice row 1.2 um off the reserved pattern.
      - medium
-     - South strip of 56.7 um (3 x 18.9 um).
-     - The CI floorplan check holds the slice's origin in the top (56.7 um) to the 18.9 um grid and its rows to the half-track phase; passes at 0cd8334. The top places the slices at that origin (runs r04 and r05), which no script checks at the top yet.
+     - South strip on the 18.9 um grid: 56.7 um (3 x 18.9 um) as planned, 151.2 um (8 x 18.9 um) since run r07, where the FIFO, the collector and their clock tree did not fit in 56.7 um.
+     - The CI floorplan check holds the slice's origin in the top (RESERVED_ORIGIN_Y, 151.2 um) to the 18.9 um grid and its rows to the half-track phase. The top places the slices at that origin (runs r07 and r08), which no script checks at the top yet.
    * - S1
      - A core_clk reset alone cleared the FIFO write pointer to 0 while the read pointer was 5. The pointer's synchronizer could settle one acc_clk cycle before the reset request's, so the read side saw a non-empty FIFO, sent a stale word and padded it into a tile that never existed.
      - serious

@@ -9,6 +9,11 @@ The design is built on IHP SG13G2 and closes at 103 MHz at the slow corner.
 
 What is seen at the ports, the packet formats and every arithmetic rule are in the interface note (doc/interface.rst). This document gives the structure, the budgets and the reasons behind them.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0cd8334, the last commit that changed ``rtl/``, after the first full pass of both levels through layout and sign-off. Coverage on the frozen RTL is 99.4% of lines and 98.8% of branches at the top (``signoff run signoff/rmu.toml --only coverage``) and passes at the slice. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+
 Targets
 -------
 

@@ -11,42 +11,54 @@ Outline
 The outline follows the slice's abstract, so a new slice size moves the top with it.
 For a slice of w x h um the top is built as follows.
 
-- The slices sit at x = 20.16 + (w + 20.16) i, y = 56.7 um, west to east in name order. The 20.16 um channel is 42 Metal2 tracks, so the slice pins stay on the top's tracks.
-- The south strip is 56.7 um (three periods of 18.9 um, so the slice row keeps the phase of rows and reserved tracks) and the north strip 383.3 um. The die is 56.7 + h + 383.3 um tall and 3.5 times as wide.
+- The slices sit at x = 93.12 + (w + 93.12) i, y = 151.2 um, west to east in name order. The 93.12 um channel is 194 Metal2 tracks, so the slice pins stay on the top's tracks.
+- The south strip is 151.2 um (eight periods of 18.9 um, so the slice row keeps the phase of rows and reserved tracks) and the north strip 402.2 um. The die is 151.2 + h + 402.2 um tall and 3.5 times as wide.
 - The core starts at x = 9.6 um and ends as far east of the last slice. Rows start at y = 2.31 um, half a track past a reserved track.
 
-.. list-table:: Outline for the current abstract (1,160.16 x 924 um) and for the slice of the slice floorplan note
+.. list-table:: Outline for the routed slice (1,482.24 x 1,285.20 um)
    :header-rows: 1
 
    * - item
-     - current abstract (um)
-     - 1,465.92 x 1,266.30 slice (um)
+     - value (um)
    * - die
-     - 4,774 x 1,364
-     - 5,972.05 x 1,706.30
+     - 6,435.10 x 1,838.60 (3.50:1)
    * - slice row
-     - y 56.7 to 980.7
-     - y 56.7 to 1,323.0
+     - y 151.2 to 1,436.4
    * - core
-     - x 9.60 to 4,731.84
-     - x 9.60 to 5,954.88
+     - x 9.60 to 6,384.96
    * - south strip rows
-     - 13 rows, y 2.31 to 51.45
-     - the same
-   * - north strip rows
-     - from y 985.11
-     - from y 1,325.31
+     - 39 rows, y 2.31 to 149.73
+   * - north strip
+     - from y 1,438.4, with a band of 63.5 um between the slice row and the tile SRAMs
 
-Rows stop 10.56 um short of a slice across (which removes them from the channels and from the margins beside the slice row) and 2 um above and below it.
+The strips and the channels were set by the global router. With the planned 56.7 um south strip and 20.16 um channels (run r06) the collector, the FIFO and their clock tree did not fit in the south strip, the legalizer moved 1,335 cells up to 1.5 mm into the north strip after the clock tree, and global routing did not converge. Each later step removed one congested region (run r07):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - congestion left after global routing
+   * - south strip 113.4 um, anchors at a third of their rows
+     - band under the tile SRAMs and the middle of the south strip
+   * - south strip 151.2 um
+     - band under the west SRAM, which stood over slice 1's pins
+   * - SRAMs 3,000 um apart, 80.16 um channels
+     - 7 nets straight over the slices (clock tree, repair and scan nets)
+   * - such nets buffered at a channel
+     - 245 overflows in the 44.6 um band under the SRAMs, at the channel entrances
+   * - north strip 402.2 um (band 63.5 um), 93.12 um channels
+     - none
+
+Rows stop 83.52 um short of a slice across (which removes them from the channels and from the margins beside the slice row) and 2 um above and below it.
 
 Macros and pins
 ---------------
 
-The two tile SRAMs (RM_IHPSG13_1P_1024x32) are found by master and placed R0, pins facing south, flush with the north core edge, either side of a 1,500 um gap around the middle of the die where the s_axis pins are.
-The input side after the scan swap is about 320,000 um2 of cells, which at the placement density of 0.6 needs about 1,450 um of the north strip's 367 um of rows.
-With the current abstract, 1,500 um also keeps the register stages of the two inner slices clear of the SRAMs' pin bands. A wider slice moves those stages, and the gap is then chosen again.
+The two tile SRAMs (RM_IHPSG13_1P_1024x32) are found by master and placed R0, pins facing south, flush with the north core edge, either side of a 3,000 um gap around the middle of the die where the s_axis pins are.
+The input side after the scan swap is about 320,000 um2 of cells, which at the placement density of 0.6 needs about 1,450 um of the north strip's rows.
+With a gap of 1,800 um the placer spread the preprocessor's line buffers west of the west SRAM, and their nets crowded the band under it. At 3,000 um the input side stays between the SRAMs, and the register stages of the two inner slices stand clear of the SRAMs' pin bands.
 Rows stop 10 um short of each SRAM, and in front of its pins a 20 um band is held to 40% density for the hold buffers that the SRAM inputs need.
-A 43 um band between the slice row and the SRAMs carries the dispatch lanes east and west.
+A 63.5 um band between the slice row and the SRAMs carries the dispatch lanes east and west.
 
 Pins are on Metal4 at a 1.92 um pitch.
 
@@ -74,8 +86,8 @@ Left to the global placer, a stage flop could go anywhere along its two-millimet
 The global placer starts every cell at the die centre, which lies in the slice row nearer the north strip.
 In our first runs it left the FIFO's read side and a third of its words in the north strip, 1.2 mm from their pins, and the acc_clk paths missed by 2 ns.
 The flops of the collector, the output FIFO and the acc_clk reset synchronizer are therefore set out in the south strip before global placement.
-They cover two thirds of the rows that they span, about 1.7 mm of the strip.
-This is a compromise: the placer then moves a few of the FIFO's gates across the slice row, for want of room beside the flops, while a span of 2.7 mm at 40% (with a placement density of 0.7) made the select lines and the read multiplexers longer than that gained, and the worst acc_clk slack went from -0.82 to -2.16 ns.
+They cover a third of the rows that they span.
+At two thirds the logic that the placer keeps beside them filled the middle of the strip to 80%, and the clock tree and hold buffers then found no room there (run r06).
 The FIFO words, the collector's write data and the m_axis data register go by bit, from bit 0 in the west to bit 32 in the east, so that the 16 words of one bit sit with their write data, their read multiplexer and its capture flop.
 The other flops of these units sit in the middle, next to the m_axis pins.
 Stage flops and these anchors are fixed only for global placement, and the resizer and the legalizer may move them afterwards.
@@ -90,6 +102,10 @@ After the first timing repair, strings of four or more rebuffer cells are remove
 Without that, slews of 3.4 ns were left on the FIFO's read multiplexers and the worst slack was -4.5 ns.
 Repair still puts buffers along a wire that crosses the slice row, and the legalizer moves them into the strips, which leaves the 1.3 mm between the strips on one driver.
 Design and timing repair therefore run once more after detailed placement, on legal positions, and the cells that they add are legalized.
+
+The slices block Metal1 to Metal5, so a net with pins in both strips must pass through a channel or a margin beside the slice row.
+The global router searches only near a net's bounding box, so a net whose pins all lie above and below one slice was routed straight over it.
+Before global routing, each such net therefore gets a buffer for its far-side loads at the near end of the closest channel (``flow/top/pre_global_route.tcl``). In run r07 these were 35 nets: clock tree and repair buffers, hold buffers and scan hops.
 
 Scan
 ----
