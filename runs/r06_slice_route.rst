@@ -42,7 +42,7 @@ Result
      - -0.299, 13 endpoints, TNS -1.167
    * - hold, fast (ns)
      - -0.021, 4 endpoints
-     - +0.029
+     - +0.028
    * - slew and capacitance
      - 7 and 1 pins over
      - none
@@ -55,9 +55,15 @@ Result
    * - router violations, drc, lvs
      - 0, pass, pass
      - 0, pass, pass
-   * - static IR drop
-     - not recorded
-     - see the report (limit 2.0%)
+   * - static IR drop (limit 2.0%)
+     - 0.26%
+     - 0.26%
+   * - power, workload
+     - 27.6 mW
+     - 27.7 mW
+   * - sign-off verdict
+     - FAIL (structure, electrical, slack)
+     - FAIL without the pending list (antenna, slack), mutants open; 25 checks pass
    * - clock segments off Metal4 and Metal5
      - 88 on 54 nets
      - 77 on 47 of 427 nets, longest 27.5 um
@@ -67,5 +73,7 @@ Result
 
 The remaining setup misses are the union-find table's forward match into the node bank's write word, the path that r03 already showed at placement.
 The antenna misses come from the ECO's own rerouting, which repairs antennas on the global routes only.
+
+The full run also passes lock, design, size, structure, equiv, rtl, crossings, placement, routing, grid, lvs, parasitics, electrical, corners, power, ir, drc, gatesim, bench and coverage (99.4% of lines, 99.0% of branches).
 
 Not run: a second ECO round; the strict antenna deck of the kit; fill density (sign-off's drc reports that it did not check density).

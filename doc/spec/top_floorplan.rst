@@ -110,7 +110,7 @@ Before global routing, each such net therefore gets a buffer for its far-side lo
 Scan
 ----
 
-The top's own 4,408 flops form chains 0 to 3, 1,102 flops each.
+The top's own 4,431 flops form chains 0 to 3 of 1,107 or 1,108 flops (run r08).
 The core_clk flops are split into bands from west to east and each band is walked from north to south in strips of four rows.
 The 105 acc_clk flops form the tail of chain 3 behind a lockup latch (``scan_lockup``, sg13g2_dllrq_1).
 The latch is clocked by the last core_clk flop's clock on ``GATE_N``, so it opens while that clock is low, and its ``RESET_B`` is tied high.
@@ -163,7 +163,8 @@ The plan for core_clk is a trunk east and west on Metal5 in the band between the
 Clock nets above the leaf buffers route on Metal4 and Metal5 only.
 The slice's insertion delay comes from its Liberty view (``max_clock_tree_path``), and the top's own flops must be clocked that much later than the slice pins, so that skew within core_clk stays within 0.7 ns over the top and the slices.
 
-The tree has not been built yet. The early slice views come from a slice database without a clock tree, so their clock pin (3.1 pF, 2.8 to 12.7 ns of insertion) is no basis for balancing.
+The tree builder reads that insertion delay and delays the top's register tree to match it (a register tree 20 levels deep in run r08).
+The tile SRAMs' clock pins are taken off before the tree and hung afterwards on the nearest leaf with room. In run r08 that search also found the slices' macro tree, so both SRAMs are clocked 1.4 ns early at the fast corner and the flat skew within core_clk is 3.0 ns at slow, against 0.7 ns. The search must keep to the register tree.
 
 Timing budgets
 --------------
@@ -215,40 +216,7 @@ The top runs OpenROAD-flow-scripts into ``build/rmu`` with four threads (``flow/
 The slice's views are read from ``build/rmu_slice/out`` unless ``SLICE_VIEWS`` names another folder.
 The flow's SDC is the functional one with ``scan_en`` and ``test_mode`` free and timed on core_clk with no share outside. It reads the crossing exceptions only after the scan swap, because an exception loses every flop that is replaced after it has been read.
 
-Status at placement
--------------------
+Status
+------
 
-The top was run through global and detailed placement with early slice views.
-Those were written from the slice flow's placed database of a port-compatible stand-in of the slice, so every figure that involves a slice pin is an estimate.
-Timing below is at the slow corner with ideal clocks and placement parasitics, read with the functional and shift SDCs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - result
-   * - cells after synthesis
-     - 12,227 standard cells, 4,408 of them flops, with 2 SRAMs and 4 slices
-   * - cells after placement
-     - 17,787, 399,960 um2; south strip rows 40% used, north strip rows 21%
-   * - core_clk, worst setup slack
-     - +0.09 ns
-   * - acc_clk, worst setup slack
-     - -0.84 ns, 30 endpoints below zero, TNS -8.49 ns
-   * - crossings (``set_max_delay``), worst slack
-     - +0.19 ns
-   * - recovery, worst slack
-     - +5.15 ns
-   * - shift, worst setup slack
-     - +12.65 ns
-   * - supply grid, ``check_power_grid``
-     - VDD and VSS connected
-   * - reserved tracks and pin-access padding
-     - no Metal5 shape on a reserved track (13,314 checked), padding held on all 4,741 pin-dense cells
-
-The acc_clk misses are all on the FIFO's read side, from the read pointer to the m_axis data register and the header counts.
-In one acc_clk cycle the pointer passes two incrementers, the 16-to-1 read multiplexer and the 8-bit saturating adders of the header fields, and the select lines reach across the 1.7 mm that the FIFO takes in the 49 um of south-strip rows.
-Placed timing must be within 5% of the period (-0.49 ns) before routing, and this path misses that by 0.35 ns.
-It needs either the header additions moved out of the load cycle in the RTL or more south-strip rows for the FIFO (a strip of four periods, 75.6 um, would give 18 rows), and both are outside this note.
-
-Not yet run: the clock tree, routing, the static drop, and timing with the routed slice's views.
+The routed top of run r08 meets setup in func at every corner (+0.228 ns on core_clk, +0.218 ns on acc_clk at slow) and misses hold by 0.010 ns at fast. Its other failures, in shift mode, on the SRAM outputs, the grid's drop and the flat skew, are listed in ``signoff/pending`` and in the run record.

@@ -4,28 +4,46 @@ Sarpsborg-RMU is the graph-based region-merging unit of a robot vision SoC, buil
 It takes 32 x 16-pixel RGB888 tiles on a 32-bit AXI4-Stream, smooths them, weighs the edges between neighbouring pixels, and segments each tile in one of four identical slices (a hardened partition placed four times) by sorting the edges and merging regions with a union-find engine.
 Labels leave behind a tile header on a second AXI4-Stream, on its own clock, through an asynchronous FIFO.
 
-![placed top, run r05](runs/img/top_placed_r05.png)
+![routed top, run r08](runs/img/top_routed_r08.png)
 
-The design is **not signed off**. Both levels are synthesized at full size and placed; neither has a clock tree, routing or GDS yet. The open items are in `signoff/pending` and below.
+The design is **not signed off**. Both levels are routed to GDS and have been through the full `signoff run` (runs r06 and r08); every failure is listed in `signoff/pending` and summarized below.
+
+| level | checks that fail, with figures in `signoff/pending` |
+|---|---|
+| rmu_slice | setup -0.299 ns at slow (13 endpoints), 3 antenna ratios over 200, mutants 25 of 30 |
+| rmu | hold -0.010 ns in func and -2.14 ns in shift, removal in shift, SRAM output capacitance, clock slew on 2 pins, IR drop of the top grid, LVS and levels (the slice is not signed off), mutants |
+| own checks | flat skew 3.02 ns against 0.7 ns, clock segments below Metal4 at both levels |
+
+The manufacturability script, flat timing and the scan shift simulation are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
+
+## RTL freeze
+
+The RTL is frozen at commit 0cd8334, the last commit that changed `rtl/`. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | tile_cycles, workload | 8,500 or fewer | 8,007 | 137dc66, `signoff run signoff/rmu.toml --only bench` |
-| bench runs | all pass | 12 of 12 | 0cd8334 |
-| RTL coverage, lines and branches | 90% | 99.6% and 98.8% | bd5460b, `--only coverage` |
+| bench runs | all pass | 12 of 12 | c9e1d92, r06 full run |
+| RTL coverage, lines and branches, top | 90% | 99.4% and 98.8% | 0d7a575, `--only coverage` |
+| RTL coverage, slice | 90% | pass (`--only coverage` in the full run) | c9e1d92, r06 |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 | CI run of 0cd8334, open |
-| mutants caught, slice draw | 26 of 30, 14 of 20 in control | 25 of 30 | 0cd8334, open |
-| placed WNS, slice, slow corner | -0.49 ns or better | -0.124 ns | 137dc66, r03 |
-| placed WNS, top, slow corner | -0.49 ns or better | -0.306 ns (core_clk), +0.15 ns (acc_clk) | r05 |
-| static IR drop, slice, placed grid | 2.0% | 0.52% (flow estimate) | 137dc66, r03 |
-| scan chains, slice | 4, balanced within 2% | 4 x 971 flops | 137dc66, r03 |
-| manufacturability script, placed | no violation | pass at both levels | r03, r05 |
+| mutants caught, slice draw | 26 of 30, 14 of 20 in control | 25 of 30 | r06 full run, open |
+| slice setup slack, slow, after extraction | 0 | -0.299 ns, 13 endpoints | c9e1d92, r06 |
+| slice hold slack, fast | 0 | +0.028 ns | c9e1d92, r06 |
+| top setup slack, func, slow | 0 | +0.228 ns core_clk, +0.218 ns acc_clk | c9e1d92, r08 |
+| top hold slack, func, fast | 0 | -0.010 ns, 13 endpoints (shift: -2.14 ns) | c9e1d92, r08 |
+| flat skew within core_clk, top and all slices | 0.7 ns | 3.02 ns slow, 1.40 ns fast | c9e1d92, r08, `make flat-timing` |
+| static IR drop, slice | 2.0% | 0.26% | r06 |
+| static IR drop, top grid | 1.0% | 1.82% VSS, 1.16% VDD | r08 |
+| scan chains, slice | 4, balanced within 2% | 4 x 971 flops, shift simulation passes | r06 |
+| scan chains, top | 4, balanced within 2% | 1,107 to 1,108 flops; shift simulation passes on all 20 chains | r08 |
+| manufacturability script, routed | no violation | clock segments below Metal4: 77 (slice), 245 (top); no reserved-track or padding miss | r06, r08 |
 | slice cells | about 15,000 planned, 30,000 ceiling | 31,875 logic cells (8,696 buffers and 2 ties apart) | 137dc66, r03 |
-| outline | 3.5:1 | 6,038 x 1,725 um | r05, derived from the slice's size |
+| outline | 3.5:1 | 6,435 x 1,839 um | r08, derived from the slice's size |
 
-The slice is about twice the planned size, so the slice and the die are larger than the plan's first estimate. The derivation is in `doc/spec/floorplan.rst`.
+The slice is about twice the planned size, so the slice and the die are larger than the plan's first estimate. The derivation is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`.
 
 ## Layout of the repository
 
@@ -34,11 +52,11 @@ The slice is about twice the planned size, so the slice and the die are larger t
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/` the segmentation slice, `top/` the top |
 | `tb/` | the self-checking top testbench |
 | `model/` | Python reference model, slice cycle model, case generator, Murphi models |
-| `tests/` | model tests, engine-level test, four-state check, bench cases (`tests/cases/`, generated by `model/gen_cases.py` and `tests/engine/gen_engine.py`) |
-| `flow/` | constraints by level and mode, OpenROAD-flow-scripts settings and Tcl hooks, the project's own checks |
+| `tests/` | model tests, engine-level test, four-state check, bench cases (`tests/cases/`, generated by `model/gen_cases.py` and `tests/engine/gen_engine.py`), scan shift simulation (`tests/scan/`) |
+| `flow/` | constraints by level and mode, OpenROAD-flow-scripts settings and Tcl hooks, the ECO stage, the project's own checks, flat timing (`flow/flat/`) |
 | `signoff/` | sign-off configurations and the pending list |
 | `doc/` | specification (`spec.rst`), interface, design review |
-| `runs/` | run table (`runs.rst`) and run records |
+| `runs/` | run table (`runs.rst`), run records and `signoff.csv`, the figures that the sign-off command compares against |
 
 ## Tools
 
@@ -51,9 +69,11 @@ The project needs the tools of this machine's `chip` image: Yosys with read_slan
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only lock,design,bench` at both levels, mutants at the top, the slice flow through global placement with its CI gate and floorplan check, and `signoff run --early` on each level |
+| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run` on the slice and then the top, the manufacturability script on both routed databases, the scan shift simulation of every chain at both levels, and flat timing across the levels |
+| `make slice-final`, `make slice-views`, `make top-final` | a level to GDS in `build/`, or the slice's LEF and Liberty views |
+| `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift simulation of a level's routed database, and its check on planted faults |
+| `make flat-timing`, `make flat-timing-bad` | flat timing from both levels' sign-off outputs, and its check on bad inputs |
 | `make model` | the Murphi models of the union-find engine (outside CI) |
-| `make slice-place`, `make top-place` | a level through placement into `build/` |
-| `make slice-timing`, `make slice-manufacturability`, `make slice-ir` | the project's own checks on a placed slice |
 
 `build/` should be a link to a folder under `/var/cache`, made by hand.
-The flow has not reached routing, so `make signoff` and the hand-off views (GDS, LEF, Liberty, SPEF, SDC) are not built yet.
+Every stage depends on a stamp of its inputs' content, so a stage is redone only when the content of its scripts, settings or sources changes.
