@@ -200,16 +200,16 @@ The rows are offset by half a track (0.21 um) against the reserved pattern, so t
      - size (um)
      - contents
    * - die
-     - 4,770 x 1,363 (3.50:1)
+     - 6,435 x 1,839 (3.50:1)
      -
    * - north strip
-     - full width x 383.3
-     - tile SRAMs flush with the north edge either side of the s_axis pins; receiver, preprocessor and dispatcher between them; a 40 um band under the SRAMs carrying the dispatch lanes, with a register stage above each slice
+     - full width x 402.2
+     - tile SRAMs flush with the north edge 3,000 um apart around the s_axis pins; receiver, preprocessor and dispatcher between them; a 63.5 um band under the SRAMs carrying the dispatch lanes, with a register stage above each slice
    * - slice row
-     - 4 x (1,160 x 923), 20 um channels
-     - slice origins at x = 20 + 1,180 i, y = 56.7
+     - 4 x (1,482.24 x 1,285.20), 93.12 um channels
+     - slice origins at x = 93.12 + 1,575.36 i, y = 151.2
    * - south strip
-     - full width x 56.7
+     - full width x 151.2
      - collector, FIFO, acc_clk logic, m_axis pins in the middle of the south edge
 
 Inside a slice the two sort banks sit on the north edge beside the ``t_`` pins, with histogram and scatter under them. The two node banks sit on the south edge, facing north, with the engine between them and the readout beside the ``l_`` pins.

@@ -74,6 +74,8 @@ Result
 The remaining setup misses are the union-find table's forward match into the node bank's write word, the path that r03 already showed at placement.
 The antenna misses come from the ECO's own rerouting, which repairs antennas on the global routes only.
 
+The floorplan check (``make slice-floorplan-check CHECK_STAGE=6_final``) passes on the final database: utilization 48.3% against 52%, macro channels of 30 um or more, four chains of 971 flops. Its new channel item failed as it should on a copy with one node bank moved 15 um off the west core edge (``FAIL macro channels of 30 um or more (4 macros, narrow: u_engine.g_bank\[0\].u_bank.u_macro 15.00 um to the core edge)``).
+
 The full run also passes lock, design, size, structure, equiv, rtl, crossings, placement, routing, grid, lvs, parasitics, electrical, corners, power, ir, drc, gatesim, bench and coverage (99.4% of lines, 99.0% of branches).
 
 Not run: a second ECO round; the strict antenna deck of the kit; fill density (sign-off's drc reports that it did not check density).

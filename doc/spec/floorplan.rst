@@ -32,7 +32,7 @@ The first floorplan estimate (1,160 x 923 um) assumed 0.30 mm2 of standard cells
      - 1,811,700
      - utilization counts cells and macros over the core, fill excluded
 
-We keep the top's outline at 3.5:1 and its strips as planned (south strip 56.7 um, north strip 383.3 um, 20 um between slices, 20 um west and 50 um east margin).
+We first kept the top's outline at 3.5:1 and its strips as planned (south strip 56.7 um, north strip 383.3 um, 20 um between slices, 20 um west and 50 um east margin). Global routing later set the strips at 151.2 and 402.2 um and the channels at 93.12 um (top floorplan note, run r07), which gives a die of 6,435 x 1,839 um for this slice.
 A slice of width w and height h then gives a top of 4w + 110 by h + 440 um, so w = 0.875 h + 357.5.
 We take h as a multiple of 18.9 um, so that the north strip also starts on the common grid of rows and reserved tracks.
 The smallest such slice whose core holds 1,811,700 um2 is:
@@ -88,7 +88,7 @@ Reserved tracks
 ---------------
 
 Metal5 tracks lie every 0.42 um from the die origin, and track k of the top die is reserved where k mod 5 = 0.
-The slice's die origin sits at y = 56.7 um of the top die, 135 tracks up, so the reserved tracks of the slice are those at y = 2.1 m um in its own coordinates.
+The slice's die origin sits at y = 151.2 um of the top die, 360 tracks up, so the reserved tracks of the slice are those at y = 2.1 m um in its own coordinates.
 The floorplan puts a Metal5 routing blockage, as wide as a minimum wire (0.2 um), on every reserved track across the whole die.
 In the abstract these blockages are what the top and the ISP's bus see.
 

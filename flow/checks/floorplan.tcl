@@ -134,6 +134,36 @@ set planned [lmap inst $macros {
 }]
 record [expr {[llength $planned] == [llength $macros]}] "[llength $planned] of [llength $macros] macros placed by the edge plans"
 
+# CHANNELS
+# Every channel between two macros, or between a macro and the core edge that it does
+# not touch (a gap under one row counts as touching), is at least 30 um wide, so that
+# routing and hold buffers fit.
+set channel_min [expr {round(30 * $dbu)}]
+set narrow {}
+set boxes [lmap inst $macros {$inst getBBox}]
+foreach box $boxes name [lmap inst $macros {$inst getName}] {
+  foreach other $boxes {
+    if {$other eq $box} continue
+    if {[$box yMin] < [$other yMax] && [$other yMin] < [$box yMax] && [$other xMin] >= [$box xMax]} {
+      set gap [expr {[$other xMin] - [$box xMax]}]
+    } elseif {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$other yMin] >= [$box yMax]} {
+      set gap [expr {[$other yMin] - [$box yMax]}]
+    } else {
+      continue
+    }
+    if {$gap < $channel_min} {
+      lappend narrow "$name [format %.2f [expr {double($gap) / $dbu}]] um"
+    }
+  }
+  foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
+      [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
+    if {$gap >= $row_height && $gap < $channel_min} {
+      lappend narrow "$name [format %.2f [expr {double($gap) / $dbu}]] um to the core edge"
+    }
+  }
+}
+record [expr {[llength $narrow] == 0}] "macro channels of 30 um or more ([llength $macros] macros[expr {[llength $narrow] ? ", narrow: [join $narrow {, }]" : ""}])"
+
 # PINS
 set pitch [expr {round($::env(PIN_PITCH) * $dbu)}]
 foreach edge {north south} {
