@@ -61,4 +61,6 @@ Causes and next steps
 - Shift hold and removal: in shift both clocks are timed together and test_mode hands the raw resets to the flops, but the two trees were built apart. The acc_clk tree and the core_clk tree meet only in the FIFO, whose synchronizers and pointer resets then see the full difference of their insertion delays.
 - The SRAM output loads and the two clock pins over the slew limit are local repairs for the next ECO round.
 
-Not run: a second ECO round, the kit's strict antenna deck on the top's GDS, density fill.
+The full run's gatesim, rtl, mutants (24 of 30, open) and levels (open) came from a second run of those checks alone (``--only gatesim,rtl,mutants,levels,record``), while the full run's drc check was still working through the kit's deck on the flat top, 95 minutes after it started. That run's drc result and its record row in ``runs/signoff.csv`` are therefore missing from this record.
+
+Not run: a second ECO round, the kit's strict antenna deck on the top's GDS, density fill, and ``make signoff`` end to end (its steps were run one by one).

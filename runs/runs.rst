@@ -1,7 +1,7 @@
 Run table
 =========
 
-Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corners, 4 threads. Figures at placement are the flow's, with ideal clocks and placement parasitics. Overflow is global placement's routing overflow estimate, since no run has reached global routing, and so there is no DRC count yet.
+Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corners, 4 threads. Figures at placement (r01 to r05) are the flow's, with ideal clocks and placement parasitics, and their overflow is global placement's estimate. From r06 on, slack is sign-off's (``signoff run``, extracted, worst over modes and corners), overflow is the global router's, and DRC is sign-off's drc check. ``signoff.csv`` holds the figures of the last recorded full run of each level.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +66,33 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 1,905.5
      - not run
      - die 6,038 x 1,725, 80%
+   * - r06
+     - rmu_slice
+     - c9e1d92
+     - GDS, full sign-off
+     - -0.299
+     - -1.167
+     - +0.028
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 630,301, 48.3%
+   * - r07
+     - rmu
+     - 0d7a575
+     - global routing, five outlines
+     - not judged
+     - not judged
+     - not judged
+     - from two rounds unconverged to 0
+     - not run
+     - die 6,435 x 1,839 in the last step
+   * - r08
+     - rmu
+     - c9e1d92
+     - GDS, full sign-off
+     - +0.218 (func); shift hold -2.14
+     - 0 (func)
+     - -0.010
+     - 0
+     - drc not finished at landing, 0 router violations
+     - die 6,435 x 1,839
