@@ -58,7 +58,7 @@ A state names the commit or run that showed it. "Open" means that the test exist
      - With rows of nine Metal5 tracks and a reserved period of five, three rails in five could not reach TopMetal1 without a via pad on a reserved track.
      - serious
      - Rows offset by half a track against the reserved pattern, stacks only on rails that clear, Metal2 or Metal4 jumpers for the others.
-     - check_power_grid and the manufacturability script pass on the placed slice (run r03) and top (run r04). On the routed databases (runs r06 and r08) the sign-off grid and drc checks pass at the slice, and the manufacturability script finds no wire or via on a reserved track at either level.
+     - check_power_grid and the manufacturability script pass on the placed slice (run r03) and top (run r04). On the routed databases (runs r06 and r08) the sign-off grid and drc checks pass at both levels, and the manufacturability script finds no wire or via on a reserved track at either level.
    * - R10
      - A TopMetal2 stack onto a tile SRAM's Metal4 pin needs two TopVia1 rows and a Metal5 pad wider than the 1.42 um between reserved tracks.
      - serious

@@ -36,7 +36,9 @@ Result
    * - routing, antenna, grid, crossings, equiv, structure
      - pass (antenna not checked on the slices' inputs, whose LEF has no ANTENNAGATEAREA)
    * - lvs
-     - error: the slice's GDS is not signed off
+     - pass, with the slice as a black box that its own run's lvs passed (second full run)
+   * - drc
+     - pass in 2,546 s (second full run), slice and SRAMs as black boxes, density not checked
    * - scan shift simulation
      - 20 chains pass: top chains 1,107, 1,108, 1,108 and 1,108 flops (chain 3 through ``scan_lockup``), slice chains 971 each
    * - clock segments off Metal4 and Metal5
@@ -61,6 +63,15 @@ Causes and next steps
 - Shift hold and removal: in shift both clocks are timed together and test_mode hands the raw resets to the flops, but the two trees were built apart. The acc_clk tree and the core_clk tree meet only in the FIFO, whose synchronizers and pointer resets then see the full difference of their insertion delays.
 - The SRAM output loads and the two clock pins over the slew limit are local repairs for the next ECO round.
 
-The full run's gatesim, rtl, mutants (24 of 30, open) and levels (open) came from a second run of those checks alone (``--only gatesim,rtl,mutants,levels,record``), while the full run's drc check was still working through the kit's deck on the flat top, 95 minutes after it started. That run's drc result and its record row in ``runs/signoff.csv`` are therefore missing from this record.
+The first full run's drc check had not finished after 95 minutes, while other runs shared the machine, and its lvs check stopped with an error because the slice's report folder then held a partial run.
+A second full run of ``signoff run signoff/rmu.toml --record`` on the same databases, with the slice's full r06 report in place, finished every check: 23 pass, drc among them (2,546 s), and lvs fails only on the pending row that the first run had needed, which is now removed.
+Its figures are the rmu rows of ``runs/signoff.csv``, and the remaining failures (electrical, slack, clocks, ir, mutants, levels) are unchanged from the first run.
+
+::
+
+   PASS  drc          3 of 3 items passed, 2546 s
+   FAIL  lvs          11 of 12 items passed, 589 s
+           fail pending/*: nothing fails under the pending row rmu:lvs: remove the row
+   SIGNOFF FAIL rmu (not signed off): 23 passed; failed: lvs; open: mutants, ir, slack, clocks, electrical, levels
 
 Not run: a second ECO round, the kit's strict antenna deck on the top's GDS, density fill, and ``make signoff`` end to end (its steps were run one by one).

@@ -94,5 +94,5 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0 (func)
      - -0.010
      - 0
-     - drc not finished at landing, 0 router violations
+     - 0 (drc pass in the second full run), 0 router violations
      - die 6,435 x 1,839

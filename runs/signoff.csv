@@ -1,4 +1,18 @@
 name,figure,value
+rmu,bench_tile_cycles,8007
+rmu,cell_area_um2,483779
+rmu,core_area_um2,1.16638e+07
+rmu,die_area_um2,1.18316e+07
+rmu,excepted_endpoints,148
+rmu,exceptions,20
+rmu,hold_slack_ns,-2.14231
+rmu,max_delays_ns,9.708
+rmu,period_ns,9.708
+rmu,power_mw,142.438
+rmu,setup_slack_ns,0.218325
+rmu,synth_cells,11844
+rmu,timed_endpoints,20373
+rmu,wire_length_um,1.6179e+06
 rmu_slice,bench_tile_cycles,8007
 rmu_slice,cell_area_um2,630301
 rmu_slice,core_area_um2,1.84159e+06
