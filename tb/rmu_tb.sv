@@ -14,6 +14,7 @@ module rmu_tb;
   localparam int ConfigPacketWords = 3;
   localparam int ErrorPrintMax = 40;
   localparam int TileCycleBudget = 8500;
+  localparam int SaturationPackets = 300;
   localparam logic [31:0] Filler = 32'hFFFF_FFFF;
 
   localparam int KindTile = 0;
@@ -25,6 +26,7 @@ module rmu_tb;
   string case_name = "";
   int unsigned seed = 1;
   int copies = 1;
+  int scene_count = 0;
   real core_period = 9.708;
   real acc_period = 12.048;
   real core_phase = 0.0;
@@ -117,6 +119,15 @@ module rmu_tb;
   int case_malformed = 0;
   int case_configs = 0;
 
+  // Configuration set of each tile, as the receiver rules apply the packets before it
+  localparam int TileMax = ExpectMax / TileWords;
+  int tile_k [TileMax];
+  int tile_min_size [TileMax];
+  int tile_gain [TileMax][3];
+  int shadow_k = 256;
+  int shadow_min_size = 8;
+  int shadow_gain [3] = '{16, 16, 16};
+
   function automatic string case_file(string name, string suffix);
     return {"tests/cases/", name, suffix};
   endfunction
@@ -197,10 +208,12 @@ module rmu_tb;
         if (expect_words[case_tiles * TileWords][15:0] != header[15:0])
           fail($sformatf("case %s: expected tile %0d has ID %04h, input has %04h", name, tiles,
                          expect_words[case_tiles * TileWords][15:0], header[15:0]));
+        keep_settings(case_tiles);
         case_tiles++;
         tiles++;
       end
       if (kind == KindConfig) begin
+        take_settings(input_words[start + 1][31:0], input_words[start + 2][31:0]);
         case_configs++;
         configs++;
       end
@@ -229,6 +242,355 @@ module rmu_tb;
           load_case(case_name.substr(start, i - 1));
         start = i + 1;
       end
+  endtask
+
+  // BENCH MODEL
+  // The segmentation rules of the interface note, written again so that the bench can check tiles that it
+  // makes itself. Every tile of every loaded case is run through it against the reference model's file.
+  localparam int ApronWidth = 34;
+  localparam int ApronPixels = 612;
+  localparam int Pixels = 512;
+  localparam int EdgeSlots = 2048;
+
+  int model_smoothed [Pixels][3];
+  int model_weight [EdgeSlots];
+  logic model_edge [EdgeSlots];
+  int model_order [EdgeSlots];
+  int model_rejected [EdgeSlots];
+  int model_parent [Pixels];
+  int model_size [Pixels];
+  int model_threshold [Pixels];
+  int model_first [Pixels];
+  logic [15:0] model_label [Pixels];
+
+  function automatic void take_settings(logic [31:0] first, logic [31:0] second);
+    shadow_k = int'(first[11:0]);
+    shadow_min_size = int'(first[25:16]);
+    shadow_gain[0] = int'(second[7:0]);
+    shadow_gain[1] = int'(second[15:8]);
+    shadow_gain[2] = int'(second[23:16]);
+  endfunction
+
+  function automatic void keep_settings(int ordinal);
+    tile_k[ordinal] = shadow_k;
+    tile_min_size[ordinal] = shadow_min_size;
+    for (int c = 0; c < 3; c++)
+      tile_gain[ordinal][c] = shadow_gain[c];
+  endfunction
+
+  function automatic int reciprocal(int size);
+    int shift;
+    if (size < 32)
+      return 4096 / size;
+    shift = $clog2(size + 1) - 5;
+    return (4096 / (size >> shift)) >> shift;
+  endfunction
+
+  function automatic int merge_threshold(int weight, int size, int k);
+    int value;
+    value = 8 * weight + ((k * reciprocal(size)) >> 9);
+    return value > 511 ? 511 : value;
+  endfunction
+
+  function automatic int model_find(int node);
+    int root;
+    int next;
+    root = node;
+    while (model_parent[root] != root)
+      root = model_parent[root];
+    while (model_parent[node] != root) begin
+      next = model_parent[node];
+      model_parent[node] = root;
+      node = next;
+    end
+    return root;
+  endfunction
+
+  function automatic int model_join(int first, int second);
+    int swap;
+    if (model_size[first] < model_size[second]) begin
+      swap = first;
+      first = second;
+      second = swap;
+    end
+    model_parent[second] = first;
+    model_size[first] += model_size[second];
+    return first;
+  endfunction
+
+  // Labels of the tile whose pixels follow input word header_word, under the settings of tile ordinal.
+  function automatic void model_segment(int header_word, int ordinal);
+    int scaled [ApronPixels][3];
+    int kernel [3];
+    int sum;
+    int other;
+    int distance;
+    int count [64];
+    int offset [64];
+    int total;
+    int edges;
+    int rejected;
+    int a;
+    int b;
+    int root;
+
+    // gains and smoothing
+    for (int i = 0; i < ApronPixels; i++)
+      for (int c = 0; c < 3; c++) begin
+        sum = (int'(input_words[header_word + 1 + i][23 - 8 * c -: 8]) * tile_gain[ordinal][c]) >> 4;
+        scaled[i][c] = sum > 255 ? 255 : sum;
+      end
+    kernel = '{1, 2, 1};
+    for (int p = 0; p < Pixels; p++)
+      for (int c = 0; c < 3; c++) begin
+        sum = 0;
+        for (int dy = 0; dy < 3; dy++)
+          for (int dx = 0; dx < 3; dx++)
+            sum += kernel[dy] * kernel[dx] * scaled[(p / 32 + dy) * ApronWidth + p % 32 + dx][c];
+        model_smoothed[p][c] = (sum + 8) >> 4;
+      end
+
+    // edges, then a stable counting sort by weight
+    for (int i = 0; i < 64; i++)
+      count[i] = 0;
+    for (int e = 0; e < EdgeSlots; e++) begin
+      model_edge[e] = edge_exists(e);
+      other = other_end(e);
+      if (model_edge[e]) begin
+        distance = 0;
+        for (int c = 0; c < 3; c++)
+          distance += model_smoothed[e >> 2][c] > model_smoothed[other][c]
+                      ? model_smoothed[e >> 2][c] - model_smoothed[other][c]
+                      : model_smoothed[other][c] - model_smoothed[e >> 2][c];
+        model_weight[e] = (distance >> 2) > 63 ? 63 : distance >> 2;
+        count[model_weight[e]]++;
+      end
+    end
+    total = 0;
+    for (int w = 0; w < 64; w++) begin
+      offset[w] = total;
+      total += count[w];
+    end
+    for (int e = 0; e < EdgeSlots; e++)
+      if (model_edge[e]) begin
+        model_order[offset[model_weight[e]]] = e;
+        offset[model_weight[e]]++;
+      end
+    edges = total;
+
+    // union pass
+    for (int p = 0; p < Pixels; p++) begin
+      model_parent[p] = p;
+      model_size[p] = 1;
+      model_threshold[p] = merge_threshold(0, 1, tile_k[ordinal]);
+    end
+    rejected = 0;
+    for (int i = 0; i < edges; i++) begin
+      a = model_find(model_order[i] >> 2);
+      b = model_find(other_end(model_order[i]));
+      if (a == b)
+        continue;
+      if (8 * model_weight[model_order[i]] <= model_threshold[a]
+          && 8 * model_weight[model_order[i]] <= model_threshold[b]) begin
+        root = model_join(a, b);
+        model_threshold[root] = merge_threshold(model_weight[model_order[i]], model_size[root], tile_k[ordinal]);
+      end else begin
+        model_rejected[rejected] = model_order[i];
+        rejected++;
+      end
+    end
+
+    // absorb pass
+    for (int i = 0; i < rejected; i++) begin
+      a = model_find(model_rejected[i] >> 2);
+      b = model_find(other_end(model_rejected[i]));
+      if (a != b && (model_size[a] < tile_min_size[ordinal] || model_size[b] < tile_min_size[ordinal]))
+        root = model_join(a, b);
+    end
+
+    // lowest pixel index of each region
+    for (int p = 0; p < Pixels; p++)
+      model_first[p] = -1;
+    for (int p = 0; p < Pixels; p++) begin
+      root = model_find(p);
+      if (model_first[root] < 0)
+        model_first[root] = p;
+      model_label[p] = 16'(model_first[root]);
+    end
+  endfunction
+
+  function automatic logic edge_exists(int edge_id);
+    int x;
+    int y;
+    x = (edge_id >> 2) % 32;
+    y = (edge_id >> 2) / 32;
+    case (edge_id & 3)
+      0: return x < 31;
+      1: return y < 15;
+      2: return x < 31 && y < 15;
+      default: return x > 0 && y < 15;
+    endcase
+  endfunction
+
+  function automatic int other_end(int edge_id);
+    case (edge_id & 3)
+      0: return (edge_id >> 2) + 1;
+      1: return (edge_id >> 2) + 32;
+      2: return (edge_id >> 2) + 33;
+      default: return (edge_id >> 2) + 31;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] model_word(int word);
+    return {model_label[2 * word - 1], model_label[2 * word - 2]};
+  endfunction
+
+  // The bench model must agree with the expected file on every tile that a case brings.
+  task automatic check_model();
+    int ordinal;
+    int differ;
+    for (int p = 0; p < packet_count; p++) begin
+      if (packet_kind[p] != KindTile)
+        continue;
+      ordinal = packet_tile[p];
+      model_segment(packet_start[p], ordinal);
+      differ = 0;
+      for (int j = 1; j < TileWords; j++)
+        if (model_word(j) != expect_words[ordinal * TileWords + j])
+          differ++;
+      if (differ > 0)
+        fail($sformatf("bench model: tile %04h differs from its expected file in %0d words",
+                       expect_words[ordinal * TileWords][15:0], differ));
+    end
+  endtask
+
+  // GENERATED SCENES
+  // Scenes made by the bench, each behind a configuration packet of its own and checked by the bench
+  // model. They use a generator of their own, so the other random choices of a run stay as they were.
+  logic [31:0] scene_state = 32'h2545_F491;
+
+  function automatic int scene_random(int range);
+    scene_state ^= scene_state << 13;
+    scene_state ^= scene_state >> 17;
+    scene_state ^= scene_state << 5;
+    return int'(scene_state % 32'(range));
+  endfunction
+
+  function automatic void append_word(logic last, logic [31:0] data);
+    input_words[input_count] = {last, data};
+    input_count++;
+  endfunction
+
+  function automatic void append_packet(int kind, int length);
+    packet_start[packet_count] = input_count - length;
+    packet_length[packet_count] = length;
+    packet_kind[packet_count] = kind;
+    packet_tile[packet_count] = kind == KindTile ? case_tiles : -1;
+    packet_count++;
+  endfunction
+
+  function automatic int clamp_level(int value);
+    return value < 0 ? 0 : value > 255 ? 255 : value;
+  endfunction
+
+  // A floor with a gradient under up to four boxes, discs and walls, each with its own colour and
+  // gradient, and noise on every channel. A wall covers the rows above a horizon at its top edge, tilted
+  // by left % 5 quarter rows a column.
+  function automatic void append_scene(logic [15:0] id);
+    int colour [6][3];
+    int slope_x [6][3];
+    int slope_y [6][3];
+    int shape [6];
+    int left [6];
+    int top [6];
+    int right [6];
+    int bottom [6];
+    int layers;
+    int noise;
+    int covering;
+    int dx;
+    int dy;
+
+    layers = 1 + scene_random(5);
+    for (int l = 0; l < layers; l++) begin
+      for (int c = 0; c < 3; c++) begin
+        colour[l][c] = 20 + scene_random(216);
+        slope_x[l][c] = scene_random(17) - 8;
+        slope_y[l][c] = scene_random(17) - 8;
+      end
+      shape[l] = l == 0 ? 0 : 1 + scene_random(3);
+      left[l] = scene_random(40) - 6;
+      top[l] = scene_random(24) - 6;
+      right[l] = left[l] + 3 + scene_random(18);
+      bottom[l] = top[l] + 3 + scene_random(12);
+    end
+    noise = scene_random(13);
+
+    append_word(1'b0, {8'hA5, 8'h00, id});
+    for (int y = 0; y < 18; y++)
+      for (int x = 0; x < ApronWidth; x++) begin
+        covering = 0;
+        for (int l = 1; l < layers; l++) begin
+          dx = 2 * x - left[l] - right[l];
+          dy = 2 * y - top[l] - bottom[l];
+          case (shape[l])
+            1: if (x >= left[l] && x < right[l] && y >= top[l] && y < bottom[l]) covering = l;
+            2: if (dx * dx + dy * dy <= (right[l] - left[l]) * (right[l] - left[l])) covering = l;
+            default: if (y * 4 < top[l] * 4 + (x - 17) * (left[l] % 5)) covering = l;
+          endcase
+        end
+        append_word(x == ApronWidth - 1 && y == 17, {8'h00,
+            8'(clamp_level(colour[covering][0] + (slope_x[covering][0] * x + slope_y[covering][0] * y) / 4
+                           + scene_random(2 * noise + 1) - noise)),
+            8'(clamp_level(colour[covering][1] + (slope_x[covering][1] * x + slope_y[covering][1] * y) / 4
+                           + scene_random(2 * noise + 1) - noise)),
+            8'(clamp_level(colour[covering][2] + (slope_x[covering][2] * x + slope_y[covering][2] * y) / 4
+                           + scene_random(2 * noise + 1) - noise))});
+      end
+  endfunction
+
+  // Most scenes get k between 16 and 255, where a tile keeps a few large regions, and a minimum size of 0,
+  // so that no absorb pass hides a wrong merge decision. The rest draw k and the minimum size over their
+  // whole range. A quarter of the channel gains differ from 1.0.
+  task automatic add_scenes(int count);
+    logic [11:0] k;
+    logic [9:0] min_size;
+    logic [7:0] gain [3];
+    int sizes [8];
+
+    sizes = '{1, 2, 3, 5, 8, 13, 40, 600};
+    for (int i = 0; i < test_name.len(); i++)
+      scene_state = scene_state * 32'd31 + 32'(test_name[i]);
+    scene_state ^= seed * 32'h9E37_79B9;
+    if (scene_state == 0)
+      scene_state = 32'd1;
+    if (input_count + count * (TilePacketWords + ConfigPacketWords) > InputMax
+        || case_tiles + count > TileMax || packet_count + 2 * count > PacketMax) begin
+      fail($sformatf("%0d generated scenes do not fit", count));
+      return;
+    end
+    for (int n = 0; n < count; n++) begin
+      k = scene_random(4) == 0 ? 12'(scene_random(4096)) : 12'(16 + scene_random(scene_random(2) == 0 ? 48 : 240));
+      min_size = scene_random(4) == 0 ? 10'(sizes[scene_random(8)]) : 10'd0;
+      for (int c = 0; c < 3; c++)
+        gain[c] = scene_random(4) == 0 ? 8'(8 + scene_random(33)) : 8'd16;
+      append_word(1'b0, 32'hC300_0000);
+      append_word(1'b0, {6'd0, min_size, 4'd0, k});
+      append_word(1'b1, {8'd0, gain[2], gain[1], gain[0]});
+      append_packet(KindConfig, ConfigPacketWords);
+      take_settings(input_words[input_count - 2][31:0], input_words[input_count - 1][31:0]);
+      case_configs++;
+
+      append_scene(16'(16'h7000 + n));
+      append_packet(KindTile, TilePacketWords);
+      keep_settings(case_tiles);
+      model_segment(input_count - TilePacketWords, case_tiles);
+      expect_words[case_tiles * TileWords] = {16'd0, 16'(16'h7000 + n)};
+      for (int j = 1; j < TileWords; j++)
+        expect_words[case_tiles * TileWords + j] = model_word(j);
+      case_tiles++;
+    end
+    $display("generated %0d scenes behind their own configuration packets", count);
   endtask
 
   // RESET HISTORY
@@ -470,6 +832,7 @@ module rmu_tb;
   int      dropped_reported = 0;
   int      malformed_reported [EpochMax];
   int      malformed_lower [EpochMax];
+  int      malformed_unreported [EpochMax];
   int      bit31_headers = 0;
   longint  completion_cycles [SendMax];
   int      completions = 0;
@@ -857,6 +1220,34 @@ module rmu_tb;
     wait_settled();
   endtask
 
+  // With the unit idle, more malformed packets than the header field holds, then one tile. Its header
+  // reports 255, and the packets beyond that are not reported anywhere.
+  task automatic run_malformed();
+    int mark;
+    int first;
+
+    run_case();
+    first = packet_count;
+    for (int i = 0; i < SaturationPackets; i++) begin
+      append_word(1'b1, {8'h5A, 8'h00, 16'(i)});
+      append_packet(KindMalformed, 1);
+    end
+    for (int p = first; p < packet_count; p++)
+      queue_packet(p, 1'b0, 16'h0);
+
+    // The last tile of the run again, under the configuration that it left in force
+    mark = log_count;
+    for (int p = first - 1; p >= 0; p--)
+      if (packet_kind[p] == KindTile) begin
+        queue_packet(p, 1'b1, 16'(rename_next));
+        rename_next++;
+        break;
+      end
+    expect_log(mark, send_count - 1, -1, 0, 0, 255, "first packet after 300 malformed packets");
+    malformed_unreported[core_resets] += SaturationPackets - 255;
+    wait_settled();
+  endtask
+
   task automatic run_workload();
     longint span;
     longint tiles_between;
@@ -937,9 +1328,74 @@ module rmu_tb;
     wait_settled();
   endtask
 
+  // Many tiles dropped between two headers. m_axis is held off while acc_clk resets come back to back,
+  // each one released only for the time that the output side takes to restart and take a waiting tile,
+  // so the collector drops that tile before it writes the header. The next header must report them all.
+  // The collector grants a waiting tile about 175 ns before its header shows on m_axis, and the header
+  // beat comes back from the slice about 80 ns after the grant. Each reset therefore falls 170 ns before
+  // the measured restart time, inside that window. Between resets the slices have time to finish a tile.
+  localparam real RestartLead = 170.0;
+  localparam int SeriesHold = 2100;
+  localparam int SeriesTiles = 36;
+  localparam int SeriesRounds = 33;
+
+  task automatic run_drop_series();
+    int first;
+    int mark;
+    int lost;
+    realtime released;
+    realtime restart;
+
+    // five tiles out and the FIFO empty
+    queue_tiles(5);
+    wait_delivered(5);
+    wait_acc(50);
+
+    // the restart time, measured on the first tile that waits behind a long reset
+    ready_hold = 1'b1;
+    align_acc(random_fraction());
+    acc_rst_n = 1'b0;
+    first = send_count;
+    queue_tiles(SeriesTiles);
+    wait_core(11000);
+    align_acc(0.5);
+    acc_rst_n = 1'b1;
+    released = $realtime;
+    wait (m_axis_tvalid);
+    restart = $realtime - released;
+    $display("series: restart after %0.1f ns", restart);
+    wait_acc(80);
+    align_acc(0.5);
+    acc_rst_n = 1'b0;
+
+    // The first restart walks over the 16 words of that tile, one an acc_clk cycle.
+    for (int round = 0; round < SeriesRounds; round++) begin
+      wait_core(SeriesHold);
+      align_acc(0.5);
+      acc_rst_n = 1'b1;
+      #(restart - RestartLead + (round == 0 ? 16.0 * acc_period : 0.0));
+      acc_rst_n = 1'b0;
+    end
+
+    wait_core(SeriesHold);
+    mark = log_count;
+    align_acc(0.5);
+    acc_rst_n = 1'b1;
+    ready_hold = 1'b0;
+    wait_settled();
+    lost = 0;
+    for (int i = first; i < send_count; i++)
+      if (!send_delivered[i])
+        lost++;
+    $display("series: %0d tiles lost", lost);
+    expect_log(mark, -1, -1, 0, lost > 127 ? 127 : lost, 0, "first packet after a series of acc_clk resets");
+  endtask
+
   task automatic run_acc_reset();
     int mark;
     int first;
+
+    run_drop_series();
 
     // The last word waits in the m_axis register, then a finished tile's tail waits in the FIFO, then the
     // collector is stopped in mid-tile. Each lost tile is reported once in the next header.
@@ -1165,7 +1621,8 @@ module rmu_tb;
       if (malformed_reported[epoch] > malformed_sent[epoch])
         fail($sformatf("headers of reset epoch %0d report %0d malformed packets, %0d were sent", epoch,
                        malformed_reported[epoch], malformed_sent[epoch]));
-      if (epoch_acc_resets[epoch] == 0 && malformed_reported[epoch] < malformed_lower[epoch])
+      if (epoch_acc_resets[epoch] == 0
+          && malformed_reported[epoch] + malformed_unreported[epoch] < malformed_lower[epoch])
         fail($sformatf("headers of reset epoch %0d report %0d malformed packets, at least %0d came before them",
                        epoch, malformed_reported[epoch], malformed_lower[epoch]));
     end
@@ -1196,11 +1653,18 @@ module rmu_tb;
       malformed_sent[i] = 0;
       malformed_reported[i] = 0;
       malformed_lower[i] = 0;
+      malformed_unreported[i] = 0;
       epoch_acc_resets[i] = 0;
     end
     unused = $value$plusargs("test=%s", test_name);
     unused = $value$plusargs("seed=%d", seed);
     unused = $value$plusargs("copies=%d", copies);
+    case (test_name)
+      "config": scene_count = 64;
+      "malformed": scene_count = 48;
+      "stalls": scene_count = 32;
+      default: scene_count = 0;
+    endcase
     unused = $value$plusargs("period_ns=%f", core_period);
     if (!$value$plusargs("case=%s", case_name))
       case (test_name)
@@ -1215,6 +1679,9 @@ module rmu_tb;
              core_period, acc_period);
 
     load_cases();
+    check_model();
+    if (scene_count > 0)
+      add_scenes(scene_count);
     if (case_tiles == 0)
       fail($sformatf("case %s has no tile", case_name));
     if (errors > 0) begin
@@ -1225,9 +1692,10 @@ module rmu_tb;
     case (test_name)
       "stalls": watchdog_us = 3000.0;
       "reset_sweep": watchdog_us = 2500.0;
+      "acc_reset": watchdog_us = 3500.0;
       default: watchdog_us = 1500.0;
     endcase
-    watchdog_us += 30.0 * real'(case_tiles * (copies - 1));
+    watchdog_us += 30.0 * real'(case_tiles * (copies - 1)) + 40.0 * real'(scene_count);
     setup_done = 1'b1;
     power_up();
 
@@ -1239,7 +1707,8 @@ module rmu_tb;
       "both_reset", "both_resets": run_both_reset();
       "reset_sweep": run_reset_sweep();
       "phantom": run_phantom();
-      "config", "malformed", "patterns", "extremes": run_case();
+      "malformed": run_malformed();
+      "config", "patterns", "extremes": run_case();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
