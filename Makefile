@@ -74,6 +74,8 @@ $$(eval $$(call stamp,$$($(1)_STAMPS)/place,$$(PLACE_SCRIPTS)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/cts,$$(CTS_SCRIPTS)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/route,$$(ROUTE_SCRIPTS)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/eco,$(COMMON)/eco.tcl $(COMMON)/extract.tcl $(COMMON)/repair.tcl $(COMMON)/padding.tcl))
+$$(eval $$(call stamp,$$($(1)_STAMPS)/eco2,$(COMMON)/eco2.tcl $(COMMON)/extract_stage.tcl $(COMMON)/extract.tcl $(COMMON)/repair.tcl \
+	$(COMMON)/padding.tcl))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/views,$(COMMON)/views.tcl $(COMMON)/extract.tcl flow/$$($(1)_DESIGN)/views.sdc \
 	flow/$$($(1)_DESIGN)/func.sdc))
 
@@ -108,6 +110,17 @@ $$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/eco
 	rm -f $$@
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $$@ || { echo "ECO wrote no $$@"; exit 1; }
+
+# A second round repairs against the first round's own wires and routes again only
+# the nets that it changes (flow/common/eco2.tcl). On the slice it is not part of the
+# chain: in run r09 its result timed 0.63 ns worse than its input, for reasons not
+# yet found, so the slice's final database still comes from the first round.
+$$($(1)_RESULTS)/5_5_eco2.odb: $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_STAMPS)/eco2
+	rm -f $$@
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
+	  EXTRACT_ODB=5_4_eco.odb EXTRACT_STEM=5_5_eco2_in
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
+	test -s $$@ || { echo "ECO round 2 wrote no $$@"; exit 1; }
 
 # Sign-off reads the synthesized netlist, the final database and the GDS from out/.
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_4_eco.odb

@@ -96,3 +96,13 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass in the second full run), 0 router violations
      - die 6,435 x 1,839
+   * - r09
+     - rmu
+     - this commit
+     - GDS, flow timing only
+     - +0.232 (func, flow)
+     - 0 (func, flow)
+     - +0.022 (flow)
+     - 0
+     - not run
+     - die 6,435 x 1,839

@@ -153,7 +153,11 @@ The slices' TopMetal1 pins end inside their outlines, so without the channel str
 Rails meet the TopMetal1 straps as in the slice: stacks of single cuts, of which those on the two rail phases that come too close to a reserved track are removed, and each of those rails is joined to the rail of its net two rows away by a Metal2 jumper.
 The reserved-track blockages are added after pdngen.
 
-The top grid's share of the static drop is 1.0% of the supply. It has not been computed yet, because it needs the workload's power.
+The strips' TopMetal1 straps stop at the slice halo, short of the rail of each net nearest the slice row, so that rail has no stack of its own.
+In run r08 the first VSS rail of the north strip was fed only through its cells and the channels, and the sign-off ir check found 1.82% of drop on it.
+Each such rail is now joined at every stack column to the next rail of its net further into the strip by a Metal2 jumper beside the column (``flow/top/edge_jumpers.tcl``, 134 jumpers in run r09). Its effect on the drop has not been measured by sign-off yet.
+
+The top grid's share of the static drop is 1.0% of the supply.
 
 Clock
 -----
@@ -164,7 +168,16 @@ Clock nets above the leaf buffers route on Metal4 and Metal5 only.
 The slice's insertion delay comes from its Liberty view (``max_clock_tree_path``), and the top's own flops must be clocked that much later than the slice pins, so that skew within core_clk stays within 0.7 ns over the top and the slices.
 
 The tree builder reads that insertion delay and delays the top's register tree to match it (a register tree 20 levels deep in run r08).
-The tile SRAMs' clock pins are taken off before the tree and hung afterwards on the nearest leaf with room. In run r08 that search also found the slices' macro tree, so both SRAMs are clocked 1.4 ns early at the fast corner and the flat skew within core_clk is 3.0 ns at slow, against 0.7 ns. The search must keep to the register tree.
+The tile SRAMs' clock pins are taken off before the tree and hung afterwards on the nearest leaf with room.
+In run r08 that search also found the slices' macro tree, so both SRAMs were clocked 1.4 ns early at the fast corner and the flat skew within core_clk was 3.0 ns at slow, against 0.7 ns.
+At the top the search now keeps to leaf nets of the register tree with no slice among their sinks (``flow/top/post_cts.tcl``).
+
+In shift both clocks come from the tester in phase, and the FIFO's crossings and the raw resets (``test_mode`` bypasses the reset synchronizers) are timed between the two trees.
+The acc_clk tree alone is about 1 ns deep at slow, 2.9 ns shorter than the core_clk register tree, which in run r08 gave 2.14 ns of shift hold miss and 1.69 ns of removal miss.
+We therefore add a chain of ``sg13g2_buf_4`` at the acc_clk root after the tree is built.
+The chain scales less than the tree between the corners, so it grows until the sum of the slow and fast differences of mean register arrival turns negative, which leaves acc_clk slightly late at slow and slightly early at fast.
+The remaining difference and the derates (5% on more than 4 ns of unshared latency at slow) are covered by one ``sg13g2_dlygate4sd3_1`` on the data input of each FIFO synchronizer's first stage and on each reset port.
+Those paths are bounded in func by ``set_max_delay`` 9.708 ns, so the delay costs nothing there.
 
 Timing budgets
 --------------
@@ -208,6 +221,10 @@ The top runs OpenROAD-flow-scripts into ``build/rmu`` with four threads (``flow/
      - ``build/rmu/out/synth.v``
    * - ``top-floorplan``, ``top-place``, ``top-cts``, ``top-route``
      - each stage's database in ``build/rmu/results``
+   * - ``5_4_eco.odb``
+     - first ECO round on the routed database (``flow/common/eco.tcl``): repair against extracted parasitics, every signal wire routed again
+   * - ``5_5_eco2.odb``
+     - second ECO round (``flow/common/eco2.tcl``): repair against the first round's extracted wires, and only the nets of changed cells routed again, with antenna repair on the detailed routes
    * - ``top-final``
      - ``build/rmu/out/final.odb`` and ``final.gds``
    * - ``top-slice-early-views``
@@ -216,7 +233,11 @@ The top runs OpenROAD-flow-scripts into ``build/rmu`` with four threads (``flow/
 The slice's views are read from ``build/rmu_slice/out`` unless ``SLICE_VIEWS`` names another folder.
 The flow's SDC is the functional one with ``scan_en`` and ``test_mode`` free and timed on core_clk with no share outside. It reads the crossing exceptions only after the scan swap, because an exception loses every flop that is replaced after it has been read.
 
+The tile SRAMs' outputs allow 64 fF at the slow corner. Their longest nets came out about a quarter above the placement estimate once extracted (86 fF on ``A_DOUT[2]`` in run r08), so repair_design at the top runs with a capacitance margin of 30% (``CAP_MARGIN``).
+
 Status
 ------
+
+Run r09 rebuilt the top with the clock, grid and ECO changes above and was judged with the flow's own extracted timing only (setup +0.232 ns, hold +0.022 ns in func); sign-off was not repeated on it.
 
 The routed top of run r08 meets setup in func at every corner (+0.228 ns on core_clk, +0.218 ns on acc_clk at slow) and misses hold by 0.010 ns at fast. Its other failures, in shift mode, on the SRAM outputs, the grid's drop and the flat skew, are listed in ``signoff/pending`` and in the run record.

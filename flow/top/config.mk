@@ -84,3 +84,7 @@ export SCAN_SYNC_FIRST = *.meta*
 # Wires of a millimetre and more are buffered to 60% of Liberty's 2.5 ns slew limit,
 # since each stage at the limit costs about 2 ns.
 export SLEW_MARGIN = 40
+# The tile SRAMs' outputs allow 64 fF at the slow corner, and the placement estimate
+# came out about a quarter below the extracted load on their longest nets.
+export CAP_MARGIN = 30
+export POST_CTS_TCL = $(FLOW_DIR)/top/post_cts.tcl

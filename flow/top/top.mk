@@ -1,5 +1,5 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_WORK := $(TOP_ROOT)/build/rmu
+TOP_WORK ?= $(TOP_ROOT)/build/rmu
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rmu/base
 TOP_OUT := $(TOP_WORK)/out
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
@@ -15,7 +15,7 @@ TOP_SYNTH_INPUTS = $(TOP_ROOT)/design.json $(TOP_RTL) $(wildcard $(TOP_ROOT)/flo
   $(TOP_ROOT)/flow/top/flow.sdc $(addprefix $(TOP_SLICE_VIEWS)/,rmu_slice.lef rmu_slice_slow.lib rmu_slice_fast.lib rmu_slice_typ.lib)
 TOP_SCRIPTS = $(TOP_ROOT)/flow/top/config.mk $(wildcard $(TOP_ROOT)/flow/top/*.tcl) \
   $(TOP_ROOT)/flow/common/settings.mk \
-  $(filter-out %/eco.tcl %/extract.tcl %/views.tcl,$(wildcard $(TOP_ROOT)/flow/common/*.tcl))
+  $(filter-out %/eco.tcl %/eco2.tcl %/extract.tcl %/extract_stage.tcl %/views.tcl,$(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 
 # SLICE VIEWS
 # Until the slice has been through its flow, the top is placed with views written
@@ -56,6 +56,7 @@ top-final: $(TOP_OUT)/final.odb
 $(eval $(call stamp,$(TOP_WORK)/stamps/synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call stamp,$(TOP_WORK)/stamps/floorplan,$(TOP_SCRIPTS)))
 $(eval $(call stamp,$(TOP_WORK)/stamps/eco,$(addprefix $(TOP_ROOT)/flow/common/,eco.tcl extract.tcl repair.tcl padding.tcl)))
+$(eval $(call stamp,$(TOP_WORK)/stamps/eco2,$(addprefix $(TOP_ROOT)/flow/common/,eco2.tcl extract_stage.tcl extract.tcl repair.tcl padding.tcl)))
 
 $(TOP_OUT)/synth.v: $(TOP_WORK)/stamps/synth
 	$(TOP_ORFS) clean_synth
@@ -84,9 +85,16 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/stamps/eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@ || { echo "ECO wrote no $@"; exit 1; }
 
-$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_4_eco.odb
+$(TOP_RESULTS)/5_5_eco2.odb: $(TOP_RESULTS)/5_4_eco.odb $(TOP_WORK)/stamps/eco2
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
+	  EXTRACT_ODB=5_4_eco.odb EXTRACT_STEM=5_5_eco2_in
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
+	test -s $@ || { echo "ECO round 2 wrote no $@"; exit 1; }
+
+$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_5_eco2.odb
 	$(TOP_ORFS) clean_finish
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_5_eco2.odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb

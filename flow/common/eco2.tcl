@@ -1,0 +1,200 @@
+# SECOND ECO ROUND
+# Repairs the first round's database (5_4_eco) against parasitics extracted from its
+# own wires, and routes again only the nets whose cells were added, resized or moved,
+# so that the rest of the wiring, and with it the extracted timing, stays as it is.
+# Antennas are repaired on the detailed routes, as in the flow's routing stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/common/extract.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
+load_design 5_4_eco.odb 5_route.sdc
+set block [ord::get_db_block]
+set setup_margin [expr {[info exists ::env(ECO2_SETUP_MARGIN)] ? $::env(ECO2_SETUP_MARGIN) : 0.05}]
+set hold_margin [expr {[info exists ::env(ECO2_HOLD_MARGIN)] ? $::env(ECO2_HOLD_MARGIN) : 0.04}]
+
+# CONSTRAINTS AND PARASITICS
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+# The parasitics come from extract_stage.tcl, run just before on the same database.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco2_in_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+# SNAPSHOT
+# A cell counts as changed when its master, place or any pin's net changes, so that
+# pin swaps and buffering also route the affected nets again.
+proc inst_state {inst} {
+  set pins [lmap iterm [$inst getITerms] {
+    expr {[$iterm getNet] eq "NULL" ? [continue] : [list [[$iterm getMTerm] getName] [[$iterm getNet] getName]]}
+  }]
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [inst_state $inst]
+}
+remove_fillers
+global_route -start_incremental
+source $::env(FLOW_DIR)/common/padding.tcl
+
+# REPAIR
+repair_design -verbose
+# At the top, setup repair on the first round's database has stopped with RSZ-0074 (a
+# net whose global route reaches only some of its pins). What it did is kept.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose} message]} {
+  utl::warn FLW 999 "Setup repair stopped: $message"
+} elseif {[remove_rebuffer_strings]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+}
+# Hold repair has stopped with RSZ-3009 on a register output whose buffering fails.
+# That driver's net is then kept out of the repair and the repair runs again, up to
+# five times; every net so kept is named in the log.
+set kept {}
+for {set attempt 0} {$attempt < 5} {incr attempt} {
+  if {![catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} break
+  if {![regexp {drvr_pin '([^']+)'} $message -> pin_name]} {
+    utl::warn FLW 995 "Hold repair stopped: $message"
+    break
+  }
+  set pin [get_pins $pin_name]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  $net setDoNotTouch 1
+  lappend kept $net
+  utl::warn FLW 996 "Hold repair stopped on $pin_name; its net [$net getName] is kept out and the repair runs again"
+}
+foreach net $kept {
+  $net setDoNotTouch 0
+}
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose} message]} {
+  utl::warn FLW 994 "Placement check after legalization: $message"
+}
+
+# ROUTING
+# Only the nets of new, resized or moved cells, and nets without wires, lose their
+# wires and are routed again.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+  }
+}
+
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 997 "$changed cells new, resized or moved; [dict size $touched] nets routed again"
+global_route -end_incremental
+global_connect
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco2_drc.rpt -verbose 1]
+foreach {variable flag} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $flag $::env($variable)
+  }
+}
+
+# The router can leave a violation that it keeps rerouting in place. The nets in
+# its report then lose their wires and are routed again, twice at most.
+proc violating_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          dict set nets [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+
+proc route_clean {route_args report} {
+  set block [ord::get_db_block]
+  detailed_route {*}$route_args
+  for {set retry 0} {$retry < 2} {incr retry} {
+    set names [violating_nets $report]
+    if {![llength $names]} break
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 998 "Routing violations on [join $names {, }]; their nets are routed again"
+    detailed_route {*}$route_args
+  }
+}
+
+set drc_report $::env(REPORTS_DIR)/5_5_eco2_drc.rpt
+route_clean $route_args $drc_report
+
+# ANTENNAS
+# As in the flow's routing stage: diodes on the detailed routes, then routing again.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  route_clean $route_args $drc_report
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco2_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# RESULT
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco2.odb
+if {[catch {check_placement -verbose} message]} {
+  utl::warn FLW 994 "Placement check after fill: $message"
+}
+extract_corners $::env(CORNERS) $::env(RESULTS_DIR)/5_5_eco2
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco2_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
