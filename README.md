@@ -10,8 +10,8 @@ The design is **not signed off**. Both levels are routed to GDS and have been th
 
 | level | checks that fail, with figures in `signoff/pending` |
 |---|---|
-| rmu_slice | setup -0.299 ns at slow (13 endpoints), 3 antenna ratios over 200, mutants 25 of 30 |
-| rmu | hold -0.010 ns in func and -2.14 ns in shift, removal in shift, SRAM output capacitance, clock slew on 2 pins, IR drop of the top grid, levels (the slice is not signed off), mutants; drc and lvs pass |
+| rmu_slice | setup -0.299 ns at slow (13 endpoints), 3 antenna ratios over 200; mutants now pass (27 of 30, c92192f) |
+| rmu | hold -0.010 ns in func and -2.14 ns in shift, removal in shift, SRAM output capacitance, clock slew on 2 pins, IR drop of the top grid, levels (the slice is not signed off), mutants 25 of 30; drc and lvs pass. Run r09 rebuilt the top with fixes for these, judged by the flow's timing only (runs/r09_top_closure.rst) |
 | own checks | flat skew 3.02 ns against 0.7 ns, clock segments below Metal4 at both levels |
 
 The manufacturability script, flat timing and the scan shift simulation are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
