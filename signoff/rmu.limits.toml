@@ -72,3 +72,7 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"   # inside each slice
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"    # inside each slice
+
+[[goal]]
+figure = "die_area_um2"        # 3.5:1 outline around four slices at 52% utilization in one row
+max = 10900000                 # slice channels of 30 um or less, 50 um at each end of the row, 553 um of strips

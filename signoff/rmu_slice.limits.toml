@@ -27,3 +27,7 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"   # sort banks, two
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"    # union-find banks, two
+
+[[goal]]
+figure = "die_area_um2"        # outline at 52% utilization: (cells + SRAMs) / core, fill excluded
+max = 1785000                  # 888,600 um2 of cells and SRAMs after routing / 0.52, plus the core ring

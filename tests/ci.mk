@@ -2,9 +2,9 @@
 # Each signoff run gets its own output folder, since a run empties its folder.
 SIGNOFF_OUT = build/signoff
 
-.PHONY: picture ci test-model test-engine test-xcheck bench-top bench-slice mutants-top early-slice early-top model
+.PHONY: picture ci test-model test-engine test-xcheck bench-top bench-slice mutants-top outline-check early-slice early-top model
 
-ci: test-model test-engine test-xcheck bench-top bench-slice mutants-top slice-ci early-slice early-top
+ci: test-model test-engine test-xcheck bench-top bench-slice mutants-top slice-ci outline-check early-slice early-top
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -23,6 +23,14 @@ bench-slice:
 
 mutants-top:
 	signoff run signoff/rmu.toml --only mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu.mutants
+
+# OUTLINE
+# The outline rules of both levels on their settings alone, with no top run. The slice's
+# placed cell area is taken from the floorplan check of slice-ci where it has run.
+OUTLINE_WORK ?= build/outline
+
+outline-check:
+	tclsh flow/checks/outline.tcl $(OUTLINE_WORK) $(slice_REPORTS)/check_floorplan_3_3_place_gp.txt
 
 early-slice: $(slice_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/rmu_slice.toml --early $(slice_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu_slice.early

@@ -2,7 +2,7 @@ Slice floorplan
 ===============
 
 The segmentation slice (``rmu_slice``) is a hardened block with four SRAMs on two edges and the logic between them.
-The sort banks sit on the north edge, either side of the tile-stream pins, and the node banks in the south corners with the union-find engine between them and the label pins in the middle of the south edge.
+The sort banks sit on the north edge, either side of the tile-stream pins, and the node banks on the south edge, either side of the label pins, with the union-find engine above them.
 Signals route on Metal1 to Metal5, the grid uses Metal1, Metal5 and TopMetal1, and one Metal5 track in five is kept free for the ISP's memory bus.
 
 Size
@@ -32,10 +32,8 @@ The first floorplan estimate (1,160 x 923 um) assumed 0.30 mm2 of standard cells
      - 1,811,700
      - utilization counts cells and macros over the core, fill excluded
 
-We first kept the top's outline at 3.5:1 and its strips as planned (south strip 56.7 um, north strip 383.3 um, 20 um between slices, 20 um west and 50 um east margin). Global routing later set the strips at 151.2 and 402.2 um and the channels at 93.12 um (top floorplan note, run r07), which gives a die of 6,435 x 1,839 um for this slice.
-A slice of width w and height h then gives a top of 4w + 110 by h + 440 um, so w = 0.875 h + 357.5.
-We take h as a multiple of 18.9 um, so that the north strip also starts on the common grid of rows and reserved tracks.
-The smallest such slice whose core holds 1,811,700 um2 is:
+The first routed slice (run r06) held 888,600 um2 of cells and SRAMs in a core of 1,841,600 um2 (48.3%).
+At 52% that is a core of 1,708,800 um2. We keep the width of r06 (1,482.24 um, which sets the pin rows and the top's slice pitch), take the height in whole rows, and add two rows for the 1% that r06 grew between the clock tree and the end of its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -43,11 +41,13 @@ The smallest such slice whose core holds 1,811,700 um2 is:
    * - item
      - value (um)
    * - die
-     - 1,482.24 x 1,285.20
+     - 1,482.24 x 1,198.26 (1,776,100 um2, goal at most 1,785,000)
    * - core
-     - x 9.60 to 1,472.64, y 10.71 to 1,269.45 (333 rows, 1,841,600 um2)
-   * - top die that follows
-     - 6,039 x 1,725 (3.50:1), slice origins at x = 20 + 1,502.24 i, y = 56.7
+     - x 9.60 to 1,472.64, y 11.34 to 1,186.92 (311 rows, 1,719,900 um2)
+   * - utilization at r06's cell area
+     - 51.7%
+
+The top's height then follows from its width (top floorplan note), and the north strip keeps the 402.2 um that global routing needed.
 
 The slice has 35,100 cells without the ABC buffers, more than twice the planned 15,000, and the histogram alone is about 30% of the logic.
 A smaller RTL shrinks the slice by the same rule, and the top must follow the slice size.
@@ -67,8 +67,10 @@ The macros are found by master, not by instance name, and placed flush with the 
      - north edge, either side of a 120 um channel at the middle
      - R0, pins facing south
    * - RM_IHPSG13_1P_256x32_c2_bm_bist (two node banks)
-     - south-west and south-east corners
+     - south edge, either side of a 200 um channel at the middle
      - MX, pins facing north
+
+The node banks first stood in the south corners. Their write word then came from the union-find table in the middle of the slice over up to 730 um, and that path missed setup by 0.299 ns at sign-off in run r06, with 160 fF of wire on its last gate. Either side of a 200 um channel, no write-data pin of a node bank lies more than about 520 um from the middle, and the channel keeps the label pins and their 77 um row clear.
 
 Rows stop 10 um short of every macro. In front of each macro's pin edge a 20 um band is held to 40% density, which leaves room for the hold buffers that the SRAM inputs need (about 0.9 ns of hold on the address at the slow corner).
 
@@ -162,6 +164,9 @@ Port budget
 -----------
 
 Every slice port is a flop on both sides, so a boundary path is a flop and a wire in each level.
+The path from a top register to a slice register, or back, has the period less the setup uncertainty.
+The delays at the slice ports count from the mean clock arrival of the slice's registers, and the register on the top's side may be clocked up to 0.7 ns away from that mean (the skew allowed within core_clk), so the skew is charged to the outside part.
+The rest is split evenly between the two levels.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +188,14 @@ Every slice port is a flop on both sides, so a boundary path is a flop and a wir
    * - minimum input and output delay
      - 0
 
-The delays count from the mean clock arrival of the slice's registers. Hold across the boundary is judged by flat timing over both levels.
+The functional SDC of the slice sets 5.058 ns on every boundary port, and the slice's sign-off configuration requires at least that much outside in func.
+An outside part of 2.0 ns, a stage flop and a short wire, would leave the slice 7.4 ns that the top can't give up.
+On the routed top of run r09 at the slow corner, ``core_rst_n`` reaches the slice pins about 4.2 ns after the slice registers' mean clock arrival, because it comes straight from the top's reset synchronizer over up to 2.4 mm, and ``l_credit`` from its stage flop about 2.1 ns after it (top timed with the slice's Liberty view, the registers' mean taken midway between the view's shortest and longest clock tree path).
+
+The budget splits each boundary path between two sign-off runs: the slice is timed against the delays above, and the top against the slice's Liberty view, which stands in for the inside of the path.
+Flat timing (``flow/flat``, ``make flat-timing``) links the routed netlists of the top and all four slices with their extracted parasitics and times every boundary path in full, from the top register to the slice register and back, for setup and hold, together with the skew within core_clk over both levels.
+With a minimum delay of 0 the slice's own run keeps no hold margin outside, so hold across the boundary rests on flat timing.
+
 Ports are driven by sg13g2_buf_4 and loaded with 20 fF.
 The functional SDC holds ``scan_en`` and ``test_mode`` low, and the shift SDC holds them high at 40 ns with 16 ns outside on every port.
 The flow's SDC leaves both free, with no delay outside, so that shift paths get hold repair. Both are static in functional use and have 24 ns in shift.

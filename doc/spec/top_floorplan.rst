@@ -11,25 +11,23 @@ Outline
 The outline follows the slice's abstract, so a new slice size moves the top with it.
 For a slice of w x h um the top is built as follows.
 
-- The slices sit at x = 93.12 + (w + 93.12) i, y = 151.2 um, west to east in name order. The 93.12 um channel is 194 Metal2 tracks, so the slice pins stay on the top's tracks.
-- The south strip is 151.2 um (eight periods of 18.9 um, so the slice row keeps the phase of rows and reserved tracks) and the north strip 402.2 um. The die is 151.2 + h + 402.2 um tall and 3.5 times as wide.
-- The core starts at x = 9.6 um and ends as far east of the last slice. Rows start at y = 2.31 um, half a track past a reserved track.
+- The slices sit at x = 58.08 + (w + 28.8) i, y = 151.2 um, west to east in name order. The channels are 28.8 um (60 Metal2 tracks) and the row ends 48.48 um from the core edges, within the specification's 30 and 50 um.
+- The die is 2 x 9.6 + 2 x 48.48 + 4w + 3 x 28.8 um wide and a 3.5th of that tall, rounded up to 0.21 um. The south strip is 151.2 um (eight periods of 18.9 um, so the slice row keeps the phase of rows and reserved tracks) and the north strip takes the rest, which must be at least the 402.2 um that global routing needed (run r07). The settings stop with an error otherwise.
+- The core starts at x = 9.6 um and ends 9.6 um inside the east die edge. Rows start at y = 2.31 um, half a track past a reserved track.
 
-.. list-table:: Outline for the routed slice (1,482.24 x 1,285.20 um)
+.. list-table:: Outline for the slice of 1,482.24 x 1,198.26 um
    :header-rows: 1
 
    * - item
      - value (um)
    * - die
-     - 6,435.10 x 1,838.60 (3.50:1)
+     - 6,131.52 x 1,752.03 (3.50:1), 10,742,600 um2 (goal at most 10,900,000)
    * - slice row
-     - y 151.2 to 1,436.4
+     - y 151.2 to 1,349.46, channels 28.8, row ends 48.48
    * - core
-     - x 9.60 to 6,384.96
-   * - south strip rows
-     - 39 rows, y 2.31 to 149.73
+     - x 9.60 to 6,121.92
    * - north strip
-     - from y 1,438.4, with a band of 63.5 um between the slice row and the tile SRAMs
+     - 402.57, from y 1,349.46
 
 The strips and the channels were set by the global router. With the planned 56.7 um south strip and 20.16 um channels (run r06) the collector, the FIFO and their clock tree did not fit in the south strip, the legalizer moved 1,335 cells up to 1.5 mm into the north strip after the clock tree, and global routing did not converge. Each later step removed one congested region (run r07):
 
@@ -49,7 +47,9 @@ The strips and the channels were set by the global router. With the planned 56.7
    * - north strip 402.2 um (band 63.5 um), 93.12 um channels
      - none
 
-Rows stop 83.52 um short of a slice across (which removes them from the channels and from the margins beside the slice row) and 2 um above and below it.
+Run r07 widened the channels to 93.12 um together with the north strip. Only the strip removed overflow there: the nets that cross the slice row are buffered at the nearest channel (``pre_global_route.tcl``), and a channel carries about ten of them on Metal2 and Metal4, so the channels went back to 28.8 um.
+
+Rows stop 48.48 um short of a slice across (which removes them from the channels and from the row ends) and 2 um above and below it.
 
 Macros and pins
 ---------------
@@ -172,12 +172,63 @@ The tile SRAMs' clock pins are taken off before the tree and hung afterwards on 
 In run r08 that search also found the slices' macro tree, so both SRAMs were clocked 1.4 ns early at the fast corner and the flat skew within core_clk was 3.0 ns at slow, against 0.7 ns.
 At the top the search now keeps to leaf nets of the register tree with no slice among their sinks (``flow/top/post_cts.tcl``).
 
-In shift both clocks come from the tester in phase, and the FIFO's crossings and the raw resets (``test_mode`` bypasses the reset synchronizers) are timed between the two trees.
-The acc_clk tree alone is about 1 ns deep at slow, 2.9 ns shorter than the core_clk register tree, which in run r08 gave 2.14 ns of shift hold miss and 1.69 ns of removal miss.
-We therefore add a chain of ``sg13g2_buf_4`` at the acc_clk root after the tree is built.
-The chain scales less than the tree between the corners, so it grows until the sum of the slow and fast differences of mean register arrival turns negative, which leaves acc_clk slightly late at slow and slightly early at fast.
-The remaining difference and the derates (5% on more than 4 ns of unshared latency at slow) are covered by one ``sg13g2_dlygate4sd3_1`` on the data input of each FIFO synchronizer's first stage and on each reset port.
-Those paths are bounded in func by ``set_max_delay`` 9.708 ns, so the delay costs nothing there.
+In shift both clocks come from the tester in phase (specification, scan shift).
+The only shift path between the two trees is the hop of top chain 3 from its last core_clk flop through ``scan_lockup`` into the first acc_clk flop.
+The latch passes data while core_clk is low, so the hop starts half a period after the core_clk edge and ends at the next acc_clk edge, and it takes almost half a period of difference between the trees either way.
+The FIFO's crossings and the raw resets, which missed hold and removal in shift by up to 2.14 ns in run r08, are not shift paths: the crossings end on D pins that ``scan_en`` deselects, and the tester holds the resets inactive.
+
+The flow of run r09 still puts a chain of 25 ``sg13g2_buf_4`` at the acc_clk root after the tree is built, which brings the acc_clk registers to the mean arrival of the core_clk register tree, and one ``sg13g2_dlygate4sd3_1`` on the data input of each FIFO synchronizer's first stage and on each reset port (``flow/top/post_cts.tcl``).
+With the shift SDC above, none of these serves a shift path.
+We timed the routed top of run r09 (second ECO round, corner-extracted parasitics) with the chain, as sign-off does, and again with the chain removed in the timing session only, which leaves the acc_clk port net without parasitics, so those figures are estimates.
+The routed top of run r08, built without the chain, gives sign-off's own timing of a top without it, with the shift SDC above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - slow
+     - typical
+     - fast
+   * - core_clk mean register arrival, r09
+     - 3.565
+     - 2.297
+     - 1.607
+   * - acc_clk mean register arrival, r09 with the chain
+     - 4.161
+     - 2.590
+     - 1.760
+   * - acc_clk mean register arrival, r09 without the chain
+     - 0.854
+     - 0.546
+     - 0.383
+   * - acc_clk mean register arrival, r08
+     - 0.864
+     - 0.556
+     - 0.390
+   * - lockup hop in shift, setup and hold slack, r09 with the chain
+     - 17.215, 20.357
+     - 17.732, 20.279
+     - 18.100, 20.159
+   * - lockup hop in shift, setup and hold slack, r09 without the chain
+     - 14.073, 23.830
+     - 15.790, 22.426
+     - 16.792, 21.606
+   * - lockup hop in shift, setup and hold slack, r08
+     - 13.889, 23.969
+     - 15.689, 22.489
+     - 16.752, 21.623
+   * - m_axis outputs in func, setup and hold slack, r09 with or without the chain
+     - 4.417, 0.506
+     - 5.190, 0.294
+     - 5.632, 0.175
+   * - ``m_axis_tready`` in func, setup slack, r09 with and without the chain
+     - 0.266, 0.597
+     - 2.657, 2.861
+     - 4.008, 4.145
+
+Without the chain the lockup hop keeps more than 13 ns of slack either way, in r08 as in r09.
+The m_axis outputs count from the registers' mean clock arrival, so the chain does not move their slack.
+On ``m_axis_tready`` it costs 0.33 ns at slow, a tenth of its 3.3 ns, because the timer gives the input delay's reference register and the capturing register no credit for their common path, and the early and late derates both act on the chain.
 
 Timing budgets
 --------------

@@ -8,11 +8,15 @@ set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set top [expr {$::env(DESIGN_NAME) eq "rmu"}]
 set failures 0
+set report [open $::env(CHECK_REPORT) w]
 
 proc record {ok message} {
-  global failures
-  puts "[expr {$ok ? {pass} : {FAIL}}] $message"
+  global failures report
+  set line "[expr {$ok ? {pass} : {FAIL}}] $message"
+  puts $line
+  puts $report $line
   if {!$ok} {
     incr failures
   }
@@ -28,22 +32,85 @@ proc overlaps {box x1 y1 x2 y2} {
 }
 
 # UTILIZATION
+# At the top the slices are abstracts, so slice utilization is taken on the slice's
+# own database only.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[$master getType] ne "CORE_SPACER" && ![string match *fill* [$master getName]] \
+  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![string match *fill* [$master getName]] \
       && ![string match *decap* [$master getName]]} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-set macro_area [tcl::mathop::+ 0.0 {*}[lmap inst $macros {expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}}]]
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-record [expr {$utilization <= $::env(UTILIZATION_TARGET)}] \
-  "utilization [format %.1f $utilization]% (cells [format %.0f [expr {$cell_area / $dbu / $dbu}]] um2, target $::env(UTILIZATION_TARGET)%)"
+if {$top} {
+  puts "slice utilization: not measured at the top, see the check on the slice database"
+} else {
+  set macro_area [tcl::mathop::+ 0.0 {*}[lmap inst $macros {expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}}]]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+  record [expr {$utilization <= $::env(UTILIZATION_TARGET)}] [format "utilization %.3f%% (cells and SRAMs %.0f um2 over a core of %.0f um2, target %s%%)" \
+    $utilization [expr {($cell_area + $macro_area) / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] $::env(UTILIZATION_TARGET)]
+}
+
+# DIE AREA
+# The goal is the die_area_um2 entry of the level's locked limits.
+set limits [file join [file dirname $::env(FLOW_DIR)] signoff $::env(DESIGN_NAME).limits.toml]
+set goal ""
+if {[file readable $limits]} {
+  set tables {}
+  set stream [open $limits]
+  while {[gets $stream line] >= 0} {
+    set line [string trim [regsub {#.*} $line {}]]
+    if {[string match {\[*} $line]} {
+      lappend tables [list $line {}]
+    } elseif {[llength $tables] && [regexp {^(\w+)\s*=\s*"?([^"]*)"?$} $line -> key value]} {
+      lset tables end 1 [dict replace [lindex $tables end 1] $key $value]
+    }
+  }
+  close $stream
+  foreach table $tables {
+    lassign $table header entries
+    if {$header eq {[[goal]]} && [dict exists $entries figure] && [dict get $entries figure] eq "die_area_um2" \
+        && [dict exists $entries max]} {
+      set goal [string map {_ {}} [dict get $entries max]]
+    }
+  }
+}
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+if {![string is double -strict $goal]} {
+  record 0 [format "die area %.0f um2, no die_area_um2 goal in %s" $die_area $limits]
+} else {
+  record [expr {$die_area <= $goal}] [format "die area %.0f um2 (%s x %s um), goal %s um2" \
+    $die_area [microns [$die dx]] [microns [$die dy]] $goal]
+}
+
+# SLICE ROW
+set slices [lmap pair [lsort -integer -index 0 [lmap inst $macros {
+  expr {[[$inst getMaster] getName] eq "rmu_slice" ? [list [[$inst getBBox] xMin] $inst] : [continue]}
+}]] {lindex $pair 1}]
+if {$top} {
+  set slice_ys [lsort -integer -unique [lmap inst $slices {expr {[[$inst getBBox] yMin]}}]]
+  record [expr {[llength $slices] == 4 && [llength $slice_ys] == 1}] \
+    "[llength $slices] slices in one row (lower edges at [join [lmap y $slice_ys {microns $y}] {, }] um)"
+  foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
+    set channel [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+    record [expr {$channel >= 0 && $channel <= round(30 * $dbu)}] \
+      "channel [microns $channel] um between [$west getName] and [$east getName], limit 30 um"
+  }
+  if {[llength $slices]} {
+    set west_end [expr {[[[lindex $slices 0] getBBox] xMin] - [$core xMin]}]
+    set east_end [expr {[$core xMax] - [[[lindex $slices end] getBBox] xMax]}]
+    foreach side {west east} gap [list $west_end $east_end] {
+      record [expr {$gap >= 0 && $gap <= round(50 * $dbu)}] "row end $side [microns $gap] um to the core edge, limit 50 um"
+    }
+  }
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  record [expr {abs($ratio - 3.5) <= 0.01}] \
+    [format "aspect ratio %.4f:1 (%s x %s um), target 3.5:1 within 0.01" $ratio [microns [$die dx]] [microns [$die dy]]]
+}
 
 # ROWS AND RESERVED TRACKS
 set origin [expr {round($::env(RESERVED_ORIGIN_Y) * $dbu)}]
@@ -82,7 +149,7 @@ record [expr {$missing == 0 && [llength [reserved_track_ys]] > 0}] \
 # MACROS AND KEEP-OUTS
 # Rows must stop at every keep-out. Cells are checked too once they are legalized
 # (every cell on a row), since global placement leaves them anywhere.
-set row_ys [lsort -unique [lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+set row_ys [lsort -integer -unique [lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
 set legalized 1
 foreach cell [$block getInsts] {
   if {![[$cell getMaster] isBlock] && [lsearch -exact -sorted -integer $row_ys [[$cell getBBox] yMin]] < 0} {
@@ -91,8 +158,12 @@ foreach cell [$block getInsts] {
   }
 }
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-foreach edge {north south} {
-  set master_name [lindex $::env(MACROS_[string toupper $edge]) 0]
+if {$top} {
+  set edge_masters [list north [lindex $::env(MACRO_NAMES) 0]]
+} else {
+  set edge_masters [list north [lindex $::env(MACROS_NORTH) 0] south [lindex $::env(MACROS_SOUTH) 0]]
+}
+foreach {edge master_name} $edge_masters {
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne $master_name} continue
     set box [$inst getBBox]
@@ -129,21 +200,22 @@ foreach edge {north south} {
     record $banded "$name has a partial blockage in front of its pins"
   }
 }
-set planned [lmap inst $macros {
-  expr {[[$inst getMaster] getName] in [list [lindex $::env(MACROS_NORTH) 0] [lindex $::env(MACROS_SOUTH) 0]] ? $inst : [continue]}
-}]
+set planned_masters [concat [dict values $edge_masters] [expr {$top ? {rmu_slice} : {}}]]
+set planned [lmap inst $macros {expr {[[$inst getMaster] getName] in $planned_masters ? $inst : [continue]}}]
 record [expr {[llength $planned] == [llength $macros]}] "[llength $planned] of [llength $macros] macros placed by the edge plans"
 
 # CHANNELS
 # Every channel between two macros, or between a macro and the core edge that it does
 # not touch (a gap under one row counts as touching), is at least 30 um wide, so that
-# routing and hold buffers fit.
+# routing and hold buffers fit. Channels between two slices are held to the slice row's
+# limit instead.
 set channel_min [expr {round(30 * $dbu)}]
 set narrow {}
 set boxes [lmap inst $macros {$inst getBBox}]
-foreach box $boxes name [lmap inst $macros {$inst getName}] {
-  foreach other $boxes {
-    if {$other eq $box} continue
+foreach box $boxes inst $macros {
+  set name [$inst getName]
+  foreach other $boxes other_inst $macros {
+    if {$other eq $box || ($inst in $slices && $other_inst in $slices)} continue
     if {[$box yMin] < [$other yMax] && [$other yMin] < [$box yMax] && [$other xMin] >= [$box xMax]} {
       set gap [expr {[$other xMin] - [$box xMax]}]
     } elseif {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$other yMin] >= [$box yMax]} {
@@ -165,11 +237,17 @@ foreach box $boxes name [lmap inst $macros {$inst getName}] {
 record [expr {[llength $narrow] == 0}] "macro channels of 30 um or more ([llength $macros] macros[expr {[llength $narrow] ? ", narrow: [join $narrow {, }]" : ""}])"
 
 # PINS
+# Brackets in the pin lists name bus bits, not character sets.
 set pitch [expr {round($::env(PIN_PITCH) * $dbu)}]
+if {$top} {
+  set centres [list north $::env(PIN_CENTRE_NORTH) south $::env(PIN_CENTRE_SOUTH)]
+} else {
+  set centres [list north $::env(PIN_CENTRE)]
+}
 foreach edge {north south} {
-  set patterns $::env(PINS_[string toupper $edge])
-  if {$edge eq "north"} {
-    lappend patterns $::env(PIN_CENTRE)
+  set patterns [lmap pattern $::env(PINS_[string toupper $edge]) {string map {[ \\[ ] \\]} $pattern}]
+  if {[dict exists $centres $edge]} {
+    lappend patterns [dict get $centres $edge]
   }
   set y [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
   set wrong {}
@@ -188,10 +266,12 @@ foreach edge {north south} {
   }
   record [expr {$count > 0 && ![llength $wrong]}] "$count pins on the $edge edge on $::env(PIN_LAYER) ([llength $wrong] elsewhere: [lrange $wrong 0 4])"
 }
-set centre [[lindex [[$block findBTerm $::env(PIN_CENTRE)] getBPins] 0] getBBox]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-record [expr {abs(([$centre xMin] + [$centre xMax]) / 2 - $middle) <= $pitch}] \
-  "$::env(PIN_CENTRE) at x [microns [expr {([$centre xMin] + [$centre xMax]) / 2}]], middle [microns $middle]"
+foreach {edge pin} $centres {
+  set centre [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+  record [expr {abs(([$centre xMin] + [$centre xMax]) / 2 - $middle) <= $pitch}] \
+    "$pin at x [microns [expr {([$centre xMin] + [$centre xMax]) / 2}]] on the $edge edge, middle [microns $middle]"
+}
 
 # ROUTING LAYERS
 record [expr {$::env(MIN_ROUTING_LAYER) eq "Metal2" && $::env(MAX_ROUTING_LAYER) eq "Metal5"}] \
@@ -222,7 +302,14 @@ foreach inst [$block getInsts] {
 }
 record [expr {$plain == 0 && [dict size $scan_flops] > 0}] "[dict size $scan_flops] scan flops, $plain flops without scan"
 
-# The chain is followed from each scan_in through buffers to the next SCD pin.
+# The chain is followed from each scan_in through buffers, delay cells and lockup
+# latches to the next SCD pin.
+proc passes_scan {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match *buf* $master] || [string match *dlygate* $master]
+    || ([info exists ::env(SCAN_LOCKUP)] && $master eq $::env(SCAN_LOCKUP))}
+}
+
 proc next_scan_pins {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -230,7 +317,7 @@ proc next_scan_pins {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend found $iterm
-    } elseif {[string match *buf* [[$inst getMaster] getName]] || [string match *dlygate* [[$inst getMaster] getName]]} {
+    } elseif {[passes_scan $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[next_scan_pins [$output getNet]]
@@ -245,8 +332,7 @@ proc reaches_port {net port} {
     return 1
   }
   foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![$iterm isInputSignal] || !([string match *buf* $master] || [string match *dlygate* $master])} continue
+    if {![$iterm isInputSignal] || ![passes_scan [$iterm getInst]]} continue
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} {
         return 1
@@ -293,6 +379,7 @@ if {!$stitched} {
   record [expr {$orphans == 0}] "scan flops in no chain: $orphans"
 }
 
+close $report
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL: $failures"
   exit 1

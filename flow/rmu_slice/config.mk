@@ -14,8 +14,9 @@ export MACRO_NAMES = RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm
 
 # FLOORPLAN
 # row_offset.tcl moves the rows 0.63 um down, half a Metal5 track off the reserved pattern.
-export DIE_AREA = 0 0 1482.24 1285.2
-export CORE_AREA = 9.6 11.34 1472.64 1270.08
+# The core holds run r06's 888,600 um2 of cells and SRAMs at 51.7%, below the 52% target with room for the ECO's growth.
+export DIE_AREA = 0 0 1482.24 1198.26
+export CORE_AREA = 9.6 11.34 1472.64 1186.92
 export RESERVED_ORIGIN_Y = 151.2
 export PIN_LAYER = Metal4
 export PIN_PITCH = 1.92
@@ -24,7 +25,7 @@ export PINS_NORTH = core_rst_n test_mode scan_en scan_in* t_valid t_type* t_data
 export PINS_SOUTH = l_request l_credit l_valid l_data* l_last scan_out*
 # Per edge: the master, then "centre GAP" or "corners".
 export MACROS_NORTH = RM_IHPSG13_1P_1024x16_c2_bm_bist centre 120
-export MACROS_SOUTH = RM_IHPSG13_1P_256x32_c2_bm_bist corners
+export MACROS_SOUTH = RM_IHPSG13_1P_256x32_c2_bm_bist centre 200
 export MACRO_HALO = 10
 export MACRO_PIN_BAND = 20
 export MACRO_PIN_DENSITY = 40

@@ -25,21 +25,27 @@ export ADDITIONAL_GDS += $(SLICE_VIEWS)/final.gds
 
 # FLOORPLAN
 # The outline follows the slice's abstract and is derived in the top floorplan note:
-# the slice row between a south strip of 151.2 um and a north strip of 402.2 um, a die
-# 3.5 times as wide as it is tall, and a core that ends as far east of the last slice
-# as it starts west of the first. Row and stripe phases against the reserved Metal5
-# tracks are set by the scripts from the die origin.
+# four slices in one row, SLICE_CHANNEL um apart and ROW_END um from the core's east
+# and west edges, on a south strip of SOUTH_STRIP um, in a die 3.5 times as wide as it
+# is tall. The north strip takes the rest of the height and must keep NORTH_STRIP_MIN
+# um, the band under the tile SRAMs that the dispatch lanes need. Row and stripe phases
+# against the reserved Metal5 tracks are set by the scripts from the die origin.
 SOUTH_STRIP = 151.2
-NORTH_STRIP = 402.2
-export SLICE_CHANNEL = 93.12
-export SLICE_ORIGIN = $(SLICE_CHANNEL) $(SOUTH_STRIP)
+NORTH_STRIP_MIN = 402.2
+ROW_END = 48.48
+export SLICE_CHANNEL = 28.8
+export SLICE_ORIGIN = $(shell awk 'BEGIN {printf "%.2f", 9.6 + $(ROW_END)}') $(SOUTH_STRIP)
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/rmu_slice.lef 2>/dev/null)
 ifeq ($(words $(SLICE_SIZE)),2)
-TOP_OUTLINE := $(shell echo $(SLICE_SIZE) | awk -v south=$(SOUTH_STRIP) -v north=$(NORTH_STRIP) -v channel=$(SLICE_CHANNEL) '{ \
-  height = south + $$2 + north; \
-  printf "%.2f %.2f %.2f %.2f", 3.5 * height, height, 4 * ($$1 + channel) + channel - 9.6, height - 2.2 }')
+TOP_OUTLINE := $(shell echo $(SLICE_SIZE) | awk -v south=$(SOUTH_STRIP) -v channel=$(SLICE_CHANNEL) -v end=$(ROW_END) '{ \
+  width = 2 * 9.6 + 2 * end + 4 * $$1 + 3 * channel; \
+  height = int(width / 3.5 / 0.21 + 0.999) * 0.21; \
+  printf "%.2f %.2f %.2f %.2f %.2f", width, height, width - 9.6, height - 2.2, height - south - $$2 }')
 else
 $(error No SIZE in $(SLICE_VIEWS)/rmu_slice.lef, so the top outline cannot be derived)
+endif
+ifeq ($(shell awk 'BEGIN {print ($(word 5,$(TOP_OUTLINE)) < $(NORTH_STRIP_MIN))}'),1)
+$(error The north strip of $(word 5,$(TOP_OUTLINE)) um is under $(NORTH_STRIP_MIN) um)
 endif
 export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
 export CORE_AREA = 9.6 3.78 $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
@@ -51,7 +57,7 @@ export PIN_CENTRE_NORTH = core_clk
 export PIN_CENTRE_SOUTH = acc_clk
 export PINS_NORTH = core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] s_axis_*
 export PINS_SOUTH = acc_rst_n m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]
-export SLICE_HALO = 83.52 2
+export SLICE_HALO = $(ROW_END) 2
 export MACRO_HALO = 10
 export MACRO_PIN_BAND = 20
 export MACRO_PIN_DENSITY = 40
