@@ -1,0 +1,409 @@
+Sarpsborg-RMU integration notes
+===============================
+
+The region-merging unit is a hard block (``rmu``) that sits between the ISP on its north edge and the vision accelerator on its south edge.
+It takes tiles on a 32-bit AXI4-Stream on ``core_clk`` and returns labels on a second 32-bit AXI4-Stream on ``acc_clk``, through an asynchronous FIFO.
+Inside, four copies of the hardened segmentation slice (``rmu_slice``) sit in one row between a north strip with the input side and a south strip with the output side.
+What is seen at the ports, the packet formats and the reset rules are specified in the interface note (doc/interface.rst).
+
+The design is not signed off. The figures below come from the last full sign-off of each level (run r06 for the slice, run r08 for the top) unless another run is named, and each is marked with its run.
+Every figure of r08 belongs to the earlier outline of 6,435.10 x 1,838.60 um.
+
+Outline
+-------
+
+The outline follows the slice's size. The values below are those of the current flow settings (``flow/rmu_slice/config.mk`` and ``flow/top/config.mk``), and no routed run has been made on them yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value of the settings (um)
+   * - slice die
+     - 1,482.24 x 1,198.26
+   * - slice origins in the top
+     - x = 58.08 + 1,511.04 i (i = 0 to 3, ``u_slice0`` to ``u_slice3`` from west to east), y = 151.2
+   * - channels between slices
+     - 28.8
+   * - row ends, core edge to the first and last slice
+     - 48.48
+   * - south strip
+     - 151.2
+   * - north strip
+     - 402.57 (at least 402.2)
+   * - top die
+     - 6,131.52 x 1,752.03 (3.50:1), 10.74 mm2
+   * - top core
+     - x 9.60 to 6,121.92, y 3.78 to 1,749.83
+
+The die width is two core margins of 9.6 um, two row ends, four slices and three channels. The height is the width over 3.5, rounded up to 0.21 um.
+
+Ports
+-----
+
+Every signal pin is on Metal4 at a 1.92 um pitch. The pins of each group are centred on their edge, with ``core_clk`` at the middle of the north edge and ``acc_clk`` at the middle of the south edge.
+Budgets are the delay outside the block, counted from the mean clock arrival at the block's port registers (see Clocks). Sign-off drives every input with sg13g2_buf_4 and loads every output with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - clock
+     - func, outside max / min (ns)
+     - shift, outside max / min (ns)
+   * - ISP stream
+     - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tlast`` in, ``s_axis_tready`` out
+     - north, middle
+     - core_clk
+     - 3.9 / 0
+     - 16 / 0
+   * - accelerator stream
+     - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast`` out, ``m_axis_tready`` in
+     - south, middle
+     - acc_clk
+     - 5.4 / 0
+     - 16 / 0
+   * - clocks
+     - ``core_clk``, ``acc_clk``
+     - north centre, south centre
+     -
+     -
+     -
+   * - resets
+     - ``core_rst_n`` (north), ``acc_rst_n`` (south)
+     - middle of their edge
+     - asynchronous, in shift core_clk and acc_clk
+     - ``set_max_delay`` 9.708 to the synchronizers, no hold check
+     - 16 / 0
+   * - test control
+     - ``test_mode``, ``scan_en``
+     - north, middle
+     - static
+     - held at 0
+     - held at 1
+   * - top scan chains
+     - ``scan_in[3:0]`` (north), ``scan_out[3:0]`` (south)
+     - middle of their edge
+     - core_clk, and acc_clk for ``scan_out[3]``
+     - 3.9 / 0, and 5.4 / 0 on acc_clk for ``scan_out[3]``
+     - 16 / 0
+   * - slice scan chains
+     - ``scan_in[19:4]`` (north), ``scan_out[19:4]`` (south)
+     - above and below the slice that holds the chain
+     - core_clk
+     - 3.9 / 0
+     - 16 / 0
+
+The block's own share of a port path is what the period leaves: 9.708 - 0.292 - 3.9 = 5.516 ns on s_axis and 12.048 - 0.362 - 5.4 = 6.286 ns on m_axis.
+Every stream port is registered inside the block. ``test_mode`` and ``scan_en`` must be 0 in functional use.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - period (ns)
+     - setup / hold uncertainty (ns)
+     - relation
+   * - func
+     - core_clk
+     - 9.708 (103 MHz)
+     - 0.292 / 0.050
+     - asynchronous to acc_clk
+   * - func
+     - acc_clk
+     - 12.048 (83 MHz)
+     - 0.362 / 0.050
+     - asynchronous to core_clk
+   * - shift
+     - core_clk, acc_clk
+     - 40.0 (25 MHz)
+     - 1.2 / 0.050
+     - in phase, from the tester
+
+The only paths between the two clocks in func are the FIFO's Gray pointers, its flush handshake, the FIFO words under the synchronized pointer and the reset synchronizers. Each is bounded by ``set_max_delay`` of one core_clk period with no hold check, so the chip needs no relation between the two clocks.
+
+The chip's launching and capturing flops at each interface should be clocked at the block's insertion delay, since the budgets count from the mean arrival at the port registers.
+The table gives that mean, and the largest distance of one port register from it, as the r08 sign-off measured them in func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port registers
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - core_clk, registers on port paths (254), mean
+     - 3.585
+     - 2.309
+     - 1.614
+   * - core_clk, largest distance from the mean
+     - 0.401
+     - 0.265
+     - 0.181
+   * - acc_clk, registers on port paths (75), mean
+     - 0.864
+     - 0.556
+     - 0.390
+   * - acc_clk, largest distance from the mean
+     - 0.039
+     - 0.025
+     - 0.017
+
+In shift, with the slices' scan ports among the port registers, the core_clk spread is 0.802 ns at slow (r08, 930 registers).
+
+Run r09 added a chain of 25 buffers at the acc_clk root, so that both trees arrive together in shift. By the flow's own figures on the tree database, acc_clk's mean register arrival is now 0.234 ns later than that of the core_clk register tree at slow and 0.120 ns earlier at fast.
+By the same flow figures acc_clk arrives about 3.2 ns later at slow and 1.3 ns later at fast than in r08, and sign-off has not measured its absolute value. The chip should take both clocks' insertion delays from the timing model of the final run, not from this table.
+
+Skew within core_clk is limited to 0.7 ns over the top and all four slices, measured flat across both levels (``make flat-timing``).
+Run r08 gave 3.017 ns at slow and 1.400 ns at fast, because the tile SRAMs were clocked from shallow leaves of the slices' macro tree. Run r09 moves them onto leaves of the top's register tree, and its flat skew has not been measured yet.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum asserted length
+   * - ``core_rst_n``
+     - core_clk, the four slices included
+     - 100 ns
+   * - ``acc_rst_n``
+     - acc_clk
+     - 100 ns
+
+Both resets are active low, assert asynchronously and release through a two-flop synchronizer in their own domain. Both clocks must run while either reset is asserted.
+100 ns is 10 core_clk and 8 acc_clk cycles, which lets each domain see the other's reset and finish the flush handshake.
+
+At power-up both resets must be asserted together, because only a reset of both domains clears the FIFO pointers. The order of release is free.
+The two reset inputs should not change in opposite directions within a few nanoseconds of each other (one released as the other is asserted), because the FIFO pointer reset is an OR of both pins and can then give a short pulse that loses the header counts.
+After the release of ``core_rst_n``, ``s_axis_tready`` rises as the interface note gives. The first header on m_axis after power-up has bit 31 set.
+
+A reset of one domain alone is seen at the ports as follows. The interface note gives the full rules.
+
+- ``core_rst_n`` alone. ``s_axis_tready`` goes low and every tile in the core_clk domain is lost. The m_axis side finishes the open packet with filler words (``0xFFFFFFFF``) up to word 257 and ``tlast``, then the FIFO is emptied. Discarded tiles are counted in the dropped field of the next header, which also has bit 31 set.
+- ``acc_rst_n`` alone. ``m_axis_tvalid`` falls at once, because the accelerator shares this reset. The FIFO is emptied and the tile that the collector was writing is dropped, and both are counted in the next header. Tiles in the slices wait, and s_axis is not affected.
+
+Test
+----
+
+The block has full scan with sg13g2_sdfrbpq_1 in 20 chains. Chains 0 to 3 hold the top's own flops, and chain 4 + 4s + c is chain c of slice s.
+The lengths are those that the scan shift simulation measured on the routed databases (``make scan-top`` in run r08, ``make scan-slice`` in run r06).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+     - clock
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,107
+     - core_clk
+   * - 1, 2
+     - ``scan_in[1]``, ``scan_in[2]``, ``scan_out[1]``, ``scan_out[2]``
+     - 1,108 each
+     - core_clk
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 1,108, of which the last 105 are on acc_clk behind ``scan_lockup``
+     - core_clk, then acc_clk
+   * - 4 to 19
+     - ``scan_in[4+4s+c]`` above ``u_slice<s>``, ``scan_out[4+4s+c]`` below it
+     - 971 each
+     - core_clk
+
+A full load takes 1,108 shift cycles. The shift protocol is:
+
+- ``scan_en`` and ``test_mode`` are high for the whole of shift.
+- The tester holds ``core_rst_n`` and ``acc_rst_n`` inactive (high) from at least one shift period before the first shift edge until after the last, because ``test_mode`` bypasses the reset synchronizers and hands the raw resets to the flops.
+- Both clocks are driven in phase at 40 ns, and every scan port has 16 ns outside.
+- While ``scan_en`` is high the SRAM enables are held off and every clock gate is open, so shift never fires the arrays.
+
+No capture mode is in scope, so there is no capture timing and no pattern set. The shift simulation checks only that every chain shifts end to end.
+
+The lockup latch ``scan_lockup`` (sg13g2_dllrq_1) joins the last core_clk flop of chain 3 to its acc_clk tail. Its ``GATE_N`` takes that flop's clock, so it is open while the clock is low, and its ``RESET_B`` is tied high.
+It keeps chain 3 shifting correctly while the two trees arrive apart.
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` and ``VSS``. Its supply pins are horizontal TopMetal2 stripes over the whole die, 4.0 um wide at a 25.2 um pitch, VDD and VSS 12.6 um apart, each centred midway between two reserved Metal5 tracks.
+Inside, the top grid joins the slices' TopMetal1 supply pins and the tile SRAMs' Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``, all on ``VDD`` or ``VSS``).
+The workload draws 142.4 mW at the typical corner (r08 sign-off, each slice counted with the 27.67 mW of its own r06 run).
+
+The static IR drop limit of 3% per rail is shared between the two levels, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - slice grid
+     - 2.0%
+     - 0.26%
+     - 0.25%
+     - r06
+   * - top grid
+     - 1.0%
+     - 1.16%
+     - 1.82%
+     - r08
+   * - total
+     - 3%
+     - 1.42%
+     - 2.07%
+     -
+
+Sign-off takes every TopMetal2 pin shape as an ideal supply (219 shapes a net in r08), so the chip must feed every stripe.
+The two levels' shares take the whole 3%, so none of it is left for the chip. The drop of the chip's own grid up to the block's TopMetal2 pins comes on top of it and belongs to the chip's budget.
+The top grid is over its share in r08. Run r09 adds 134 Metal2 jumpers to the rails beside the slice row, where the worst drop was found, and its drop has not been measured by sign-off.
+
+Reserved Metal5 tracks
+----------------------
+
+Metal5 runs horizontally at a 0.42 um pitch, counted from the top die origin. Track k is reserved where k mod 5 = 0, so one track every 2.1 um is kept empty for the ISP's memory bus, over the full width of the die.
+That gives 834 reserved tracks in the outline of the settings (875 in the r08 floorplan).
+The slices' rows and origins are placed so that the pattern is the same in slice and top coordinates.
+
+The bus crosses the block from edge to edge on these tracks, one minimum-width wire (0.2 um) centred on each track that it uses.
+The block keeps every Metal5 shape 0.21 um from such a wire, or 0.24 um where the shape is at least 0.39 um wide and runs more than 1 um along the track. That clearance holds for a straight wire of minimum width only.
+A bus wire therefore stays on its track across the whole outline and changes layer outside it.
+The manufacturability script found no wire or via of the block on a reserved track at either level (runs r06 and r08).
+
+The top abstract (LEF) contains:
+
+- a Metal5 blockage on every reserved track across the whole outline,
+- obstructions on Metal1 to Metal5 over the logic,
+- the signal pins on Metal4 and the supply pins on TopMetal2.
+
+The bus is routed on the tracks under the reserved-track blockages, so the chip's router must take them as the bus's tracks, not as obstructions to it. No top abstract has been written from a routed run yet.
+
+Timing model
+------------
+
+The timing model is a Liberty view of the top at each of the slow (slow_1p08V_125C), typical and fast (fast_1p32V_m40C) corners. Each corner is written in an OpenROAD session of its own, because with several corners loaded every view gets the slow corner's clock-to-output.
+It is written from the final database and its SPEF at that corner in func mode, with the clocks propagated, and it carries each clock's insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``). The functional SDC is read without its driving cells, since the tool would otherwise count the driving cell into every arc.
+
+The model has these known limits:
+
+- It holds only the port arcs of func mode. Scan shift is timed with the shift SDC, the netlists and the SPEF.
+- Paths inside the block, the crossings between the two clocks and the slices' own paths are not in it.
+- It carries no derate, because write_timing_model sets the SDC's derates aside. The chip times it with the 5% derate of the block's own sign-off.
+- The reset ports are bounded by ``set_max_delay`` in the SDC, which a Liberty arc cannot express, so their arcs are checks against the clock pins.
+- It gives one insertion delay for each clock and corner. The spread of the port registers around it (see Clocks) shows only in the arcs.
+
+The model is compared at each corner with timing of the block's netlist and SPEF (``flow/views/model_check.tcl``). The comparison takes the worst slack at every port for each check, edge and capturing clock, and each clock's minimum and maximum insertion delay, with and without the derate.
+A difference of more than 0.010 ns fails. The reset ports are left out of the comparison, because the two sides time their ``set_max_delay`` bound differently.
+The comparison has not been run yet.
+
+Open misses
+-----------
+
+These misses stand in ``signoff/pending`` and are the next work. A figure from run r09 is from the flow's own timing only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - figure
+     - run
+   * - slice
+     - die area goal (1,785,000 um2)
+     - 1,904,975 um2 at 1,482.24 x 1,285.20 um (the settings give 1,776,109 um2)
+     - r06
+   * - slice
+     - setup, func, slow
+     - -0.299 ns on 13 of 7,921 endpoints (TNS -1.167 ns), union-find table into the node bank's write word
+     - r06
+   * - slice
+     - antenna
+     - 3 nets over the ratio of 200 (205.1, 204.9, 282.0)
+     - r06
+   * - slice
+     - clock nets on Metal4 and Metal5 only (manufacturability script)
+     - 77 segments below Metal4 on 47 of 427 nets, longest 27.5 um
+     - r06
+   * - top
+     - die area goal (10,900,000 um2)
+     - 11,831,575 um2 at 6,435.10 x 1,838.60 um (the settings give 10,742,607 um2)
+     - r08
+   * - top
+     - mutants (26 of 30 needed)
+     - 25 of 30, control 19 of 20, with no survivor visible at the ports
+     - bench at commit c92192f
+   * - top
+     - SRAM output load (64 fF)
+     - up to 86.3 fF on 10 pins at slow, and 1 pin at 70 fF in the r09 flow check
+     - r08
+   * - top
+     - hold, func, fast
+     - -0.010 ns on 13 of 9,090 endpoints, and +0.022 ns in the r09 flow
+     - r08
+   * - top
+     - removal, shift
+     - -1.69 ns slow, -1.18 ns typical, -0.90 ns fast, ``acc_rst_n`` into the FIFO pointer reset (r09 with placement parasitics: +0.12 ns at fast)
+     - r08
+   * - top
+     - hold, shift
+     - -2.14 ns slow, -1.44 ns typical, -1.06 ns fast, FIFO synchronizers between the two trees (r09 with placement parasitics: 0.00 ns at fast)
+     - r08
+   * - top
+     - clock pin slew at typical (150 ps)
+     - 166 ps on 2 of 4,432 pins
+     - r08
+   * - top
+     - static IR drop of the top grid (1.0%)
+     - VSS 1.82%, VDD 1.16%
+     - r08
+   * - top
+     - levels
+     - the slice's own run does not pass
+     - r06
+   * - both
+     - flat skew within core_clk (0.7 ns)
+     - 3.02 ns slow, 1.40 ns fast, with flat setup -0.299 ns and flat hold -0.010 ns in func and -2.14 ns in shift
+     - r08
+   * - top
+     - clock nets on Metal4 and Metal5 only (manufacturability script)
+     - 245 segments below Metal4 on 104 of 722 nets, longest 43.9 um
+     - r08
+
+The removal miss in shift is timed on a release of ``acc_rst_n`` while ``test_mode`` is high. Under the shift protocol no reset changes during shift, but the miss stays listed until sign-off passes.
+
+Views
+-----
+
+``make views`` rebuilds every view from the routed databases of both levels, and it is part of ``make signoff``. The outputs are written to ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the top with the four slices and all SRAMs merged in
+   * - LEF
+     - the top's abstract, with the blockages above
+   * - Liberty
+     - the timing model of the top at slow, typical and fast
+   * - netlists
+     - the top and the slice, after routing
+   * - SPEF
+     - the top and the slice at each corner
+   * - SDC
+     - one file for each mode, func and shift
+
+No view set has been built from a routed run yet, so the model's figures and its comparison with the netlist's timing do not exist.
