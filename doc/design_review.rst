@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reading: once for ordinary traffic, limits and mode changes and the budgets against the kit's numbers (R1 to R11), and once more for resets, the output FIFO and the slice's storage (S1 to S4).
+The plan was reviewed twice before design work, by reading: once for ordinary traffic, limits and mode changes and the budgets against the kit's numbers (R1 to R11), and once more for resets, the output FIFO and the slice's storage (S1 to S4). S5 is a fault that the testbench found after the RTL freeze; its fix was reviewed by a reader with no part in it, who worked the reset combinations through the FIFO's read and write sides and found no failing case.
 Each row gives the failing case, its severity, the fix, and the test or run that covers it with its state.
 A state names the commit or run that showed it. "Open" means that the test exists in the plan but has not been run to a result yet.
 
@@ -89,3 +89,8 @@ A state names the commit or run that showed it. "Open" means that the test exist
      - medium
      - Packet types are nonzero codes in bits 31:24 (0xA5 tile, 0xC3 configuration), and pixel words must carry zero there, so a pixel is never a header.
      - Bench runs ``malformed`` and ``core_reset``; pass at bd5460b.
+   * - S5
+     - An acc_clk reset stopped the collector in mid-tile, so the flush walk ended on a word without tlast and left ``head_is_header`` low. A second flush then took the next header for a label word and lost its dropped and malformed counts (1 of 2 dropped tiles reported with m_axis held off, 6 of 31 in a restart sweep).
+     - medium (counts lost without warning, data and framing correct)
+     - A flop ``flush_clear`` in the pointer-reset domain sets ``head_is_header`` from the second cycle of FLUSHED unless an advance is pending, because the collector writes a header first after every flush. The decision passes one flop, as for the other registers kept through an acc_clk reset.
+     - Bench run ``acc_reset`` (seed 7), rows "two flushes with m_axis held off" (2 of 2) and "an acc_clk reset in each cycle of the restart" (31 of 31); pass with the change, run r10.

@@ -291,6 +291,8 @@ Clocks and resets
 
 Both resets assert asynchronously and release through a two-flop synchronizer in their own domain. Each domain also sees the other's reset through a two-flop synchronizer. The minimum length lets the other domain see every reset. Both clocks must run during a reset.
 
+After the release of ``core_rst_n``, ``s_axis_tready`` rises from its register after the third ``core_clk`` edge, so a word offered from the first cycle after release is accepted on the fourth edge. In test mode it is accepted on the second.
+
 Reset of ``core_clk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -316,6 +318,65 @@ Both resets
 Everything clears, and the FIFO pointers return to zero. This is the power-up reset.
 
 The FIFO pointers are reset only when both resets are low together. A reset of one domain alone empties the FIFO by setting the read pointer to the synchronized write pointer, after the write side has stopped. This keeps a reset of one side from showing the other side a changed pointer.
+
+Reset tests
+~~~~~~~~~~~
+
+The top testbench (``tb/rmu_tb.sv``) runs the reset tests below. A run is named by its plusargs in ``design.json``.
+At every reset each run also checks that ``s_axis_tready`` and ``m_axis_tvalid`` are low while their domain is in reset, the release timing of ``s_axis_tready`` given above, the filler and bit-31 rules, and at its end that every tile lost to an ``acc_clk`` reset alone is reported.
+The states are those of ``signoff run signoff/rmu.toml --only lock,design,bench`` on the current bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - stimulus and checks
+     - state
+   * - ``core_clk`` reset alone in mid-traffic
+     - ``test=core_reset,seed=5``
+     - one reset with m_axis stalled in mid-packet (filler to word 257, bit 31 on the next header), then two at random points under random m_axis backpressure
+     - pass
+   * - ``acc_clk`` reset alone in mid-traffic
+     - ``test=acc_reset,seed=7``
+     - resets with the last word in the m_axis register, with a tile's tail in the FIFO and with the collector in mid-tile, each lost tile reported once, then two at random packet positions with tiles waiting in the slices
+     - pass
+   * - access in the first cycle after a ``core_clk`` reset
+     - every run at power-up, ``core_reset``, ``both_reset``, ``reset_sweep``, ``phantom``
+     - tiles are queued 1 ns after the reset falls, so a header waits on s_axis from the first cycle after release; ``s_axis_tready`` low on edges 1 to 3 and high on edge 4 (edge 2 in test mode, ``phantom``), the tile then delivered whole
+     - pass
+   * - access in the first cycle after an ``acc_clk`` reset
+     - ``acc_reset``, ``reset_sweep``, ``phantom``
+     - ``m_axis_tready`` high at release with tiles waiting in the slices; ``m_axis_tvalid`` low in reset and on the first two edges, the next packet whole and its header counts checked
+     - pass
+   * - both resets at their minimum length together, from power-up
+     - ``test=reset_sweep,seed=3``
+     - both resets low for 100 ns from time zero, ``core_rst_n`` 0.1 to 20 ns after ``acc_rst_n``; the RTL starts from zero flop values, and only the gate-level runs of sign-off (gatesim) start from random values and all ones
+     - pass in RTL; gatesim not run on this bench
+   * - each reset at its minimum length, alone and together, at a random point of traffic
+     - ``test=reset_sweep,seed=3``, ``test=both_reset,seed=11``
+     - nine resets of 100 ns (``core_clk``, ``acc_clk``, both), each at a random m_axis packet position, the edge stepped over thirds of the other clock's cycle, a packet cut by an ``acc_clk`` reset reported in the next header; three pairs in ``both_reset`` with the ``acc_clk`` reset 5 to 35 ns after, before or with the ``core_clk`` one
+     - pass
+   * - a second reset in each cycle of the flush handshake and the reset request
+     - ``test=reset_sweep,seed=3``
+     - with no tile in flight, a ``core_clk`` or ``acc_clk`` reset, then a ``core_clk``, ``acc_clk`` or both reset at each of 48 ``core_clk`` cycles after its release (288 pairs, all 100 ns); no word on m_axis, and the next header has bit 31 and zero counts
+     - pass
+   * - an ``acc_clk`` reset in each cycle of the restart, across the pointer transfer of the first FIFO words
+     - ``test=acc_reset,seed=7``
+     - m_axis held off and tiles waiting in the slices; a reset at each of 45 ``acc_clk`` cycles after the previous release, through the handshake, the grant, the Gray pointer synchronizer and the header waiting on m_axis; the next header must report every lost tile
+     - pass (before the change of ``head_is_header`` at FLUSHED, 6 of 31 lost tiles reported)
+   * - two flushes with m_axis held off
+     - ``test=acc_reset,seed=7``
+     - a header waits on m_axis at each of two ``acc_clk`` resets, so each walk discards a header; the next header must report both dropped tiles
+     - pass (before that change, 1 of 2 reported)
+   * - dropped count saturation
+     - ``test=acc_reset,seed=7``
+     - 132 ``acc_clk`` resets with m_axis held off, each timed so that the collector drops a waiting tile before its header; 133 tiles lost, and the next header must report 127
+     - pass
+
+We have no stepped test of a ``core_clk`` reset against the pointer transfer. While a tile streams, a FIFO word sits in every stage of the pointer crossing in every cycle, so the mid-packet ``core_clk`` resets of ``core_reset`` and ``reset_sweep`` each fall on every stage at once, but at no controlled offset.
+
+Both rows first failed for one cause. When an ``acc_clk`` reset stops the collector in mid-tile, the FIFO holds the head of that tile without its ``tlast``. The walk left ``head_is_header`` at the ``tlast`` of the last word discarded, which is low, so a header that the next flush discarded was taken for a label word, and the counts in it were lost. The read side now sets the flag after every flush (FIFO read side in the top output note). The same loss after a ``core_clk`` reset followed by an ``acc_clk`` reset has the same cause and fix, and no run aims at it.
 
 Segmentation slice ports
 ------------------------

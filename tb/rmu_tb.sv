@@ -623,9 +623,10 @@ module rmu_tb;
       fail("m_axis_tvalid is high after acc_rst_n fell");
   end
 
-  // s_axis_tready stays low in reset and for the two edges in which the synchronizer holds the domain.
-  // In test mode the synchronizer is bypassed.
-  int core_release_edges = 2;
+  // s_axis_tready stays low in reset and for the two edges in which the synchronizer holds the domain, and
+  // rises from its register after the third, so a waiting word is taken on edge 4. In test mode the
+  // synchronizer is bypassed and the word is taken on edge 2.
+  int core_release_edges = 4;
   int core_reset_edges = 0;
   int acc_reset_edges = 0;
 
@@ -635,12 +636,14 @@ module rmu_tb;
         fail("s_axis_tready is high while core_rst_n is low");
       core_reset_edges++;
       core_release_edges = 0;
-    end else if (core_release_edges < 2) begin
+    end else if (core_release_edges < 4) begin
       // Test mode takes the domain out of reset at once, and both tile buffers are free after a reset.
       if (test_mode && core_release_edges == 1 && !s_axis_tready)
         fail("s_axis_tready is low on edge 2 after core_rst_n rose in test mode");
-      if (!test_mode && s_axis_tready)
+      if (!test_mode && core_release_edges < 3 && s_axis_tready)
         fail($sformatf("s_axis_tready is high on edge %0d after core_rst_n rose", core_release_edges + 1));
+      if (!test_mode && core_release_edges == 3 && !s_axis_tready)
+        fail("s_axis_tready is low on edge 4 after core_rst_n rose");
       core_release_edges++;
     end
   end
@@ -830,6 +833,7 @@ module rmu_tb;
   int      cut_total = 0;
   int      discarded_total = 0;
   int      dropped_reported = 0;
+  int      dropped_unreported = 0;
   int      malformed_reported [EpochMax];
   int      malformed_lower [EpochMax];
   int      malformed_unreported [EpochMax];
@@ -1205,6 +1209,22 @@ module rmu_tb;
   // RUNS
   // Both resets fall after time zero, so asynchronous resets act even on a netlist started at random values.
   task automatic power_up();
+    real skew;
+
+    // both resets at their minimum length
+    if (test_name == "reset_sweep") begin
+      skew = 0.1 + 20.0 * random_fraction();
+      #0.2;
+      fork
+        acc_reset(100.0);
+        begin
+          #(skew);
+          core_reset(100.0);
+        end
+      join
+      return;
+    end
+
     #0.2;
     acc_rst_n = 1'b0;
     #0.1;
@@ -1328,16 +1348,35 @@ module rmu_tb;
     wait_settled();
   endtask
 
-  // Many tiles dropped between two headers. m_axis is held off while acc_clk resets come back to back,
-  // each one released only for the time that the output side takes to restart and take a waiting tile,
-  // so the collector drops that tile before it writes the header. The next header must report them all.
-  // The collector grants a waiting tile about 175 ns before its header shows on m_axis, and the header
-  // beat comes back from the slice about 80 ns after the grant. Each reset therefore falls 170 ns before
-  // the measured restart time, inside that window. Between resets the slices have time to finish a tile.
+  // More tiles dropped between two headers than the dropped field holds. m_axis is held off while acc_clk
+  // resets come back to back, each one released only for the time that the output side takes to restart
+  // and take a waiting tile, so the collector drops that tile before it writes the header and its count
+  // saturates. The collector grants a waiting tile about 175 ns before its header shows on m_axis, and the
+  // header beat comes back from the slice about 80 ns after the grant. Each reset therefore falls 170 ns
+  // before the measured restart time, inside that window. Between resets the slices have time to finish a
+  // tile. The next header must report 127.
   localparam real RestartLead = 170.0;
   localparam int SeriesHold = 2100;
-  localparam int SeriesTiles = 36;
-  localparam int SeriesRounds = 33;
+  localparam int SeriesTiles = 136;
+  localparam int SeriesRounds = 132;
+
+  // Waits with m_axis held off until the next header shows, and fails after limit acc_clk cycles.
+  task automatic wait_header_shown(int limit, string what);
+    for (int i = 0; i < limit && !m_axis_tvalid; i++)
+      @(posedge acc_clk);
+    if (!m_axis_tvalid)
+      fail($sformatf("%s: no header on m_axis after %0d acc_clk cycles", what, limit));
+  endtask
+
+  // Counts the tiles of the send list from first on that were never delivered.
+  function automatic int lost_since(int first);
+    int count;
+    count = 0;
+    for (int i = first; i < send_count; i++)
+      if (!send_delivered[i])
+        count++;
+    return count;
+  endfunction
 
   task automatic run_drop_series();
     int first;
@@ -1383,12 +1422,84 @@ module rmu_tb;
     acc_rst_n = 1'b1;
     ready_hold = 1'b0;
     wait_settled();
-    lost = 0;
-    for (int i = first; i < send_count; i++)
-      if (!send_delivered[i])
-        lost++;
+    lost = lost_since(first);
     $display("series: %0d tiles lost", lost);
+    if (lost < 128)
+      fail($sformatf("series: %0d tiles lost, too few to saturate the dropped field", lost));
     expect_log(mark, -1, -1, 0, lost > 127 ? 127 : lost, 0, "first packet after a series of acc_clk resets");
+    if (lost > 127)
+      dropped_unreported += lost - 127;
+  endtask
+
+  // Two flushes with m_axis held off. Each reset falls with a header waiting on m_axis, so each walk
+  // discards a header and the first words of its tile, and the collector drops the rest of that tile. The
+  // second header carries the count of the first dropped tile, so the next header must report both.
+  task automatic run_stalled_flushes();
+    int first;
+    int mark;
+    int lost;
+
+    wait_acc(50);
+    ready_hold = 1'b1;
+    first = send_count;
+    queue_tiles(4);
+    for (int flush = 0; flush < 2; flush++) begin
+      wait_header_shown(40000, $sformatf("stalled flush %0d", flush + 1));
+      wait_acc(30);
+      align_acc(random_fraction());
+      acc_reset(100.0);
+    end
+    mark = log_count;
+    wait_header_shown(40000, "after two stalled flushes");
+    ready_hold = 1'b0;
+    wait_settled();
+    lost = lost_since(first);
+    $display("stalled flushes: %0d tiles lost", lost);
+    expect_log(mark, -1, -1, 0, lost, 0, "first packet after two flushes with m_axis held off");
+  endtask
+
+  // An acc_clk reset in each acc_clk cycle from the release of the one before, with m_axis held off and
+  // tiles waiting in the slices. The steps cross the handshake, the grant, the first FIFO words through the
+  // pointer synchronizer and the header waiting on m_axis. Steps before the grant lose no tile and hold the
+  // reset for 100 ns; later ones give the slices time to finish a tile. The next header must report every
+  // tile lost.
+  localparam int SweepSteps = 45;
+  localparam int SweepShort = 12;
+
+  task automatic run_restart_sweep();
+    int first;
+    int mark;
+    int lost;
+
+    wait_acc(50);
+    ready_hold = 1'b1;
+    first = send_count;
+    queue_tiles(SweepSteps - SweepShort + 6);
+    wait_core(SeriesHold);
+    align_acc(random_fraction());
+    acc_rst_n = 1'b0;
+    for (int step = 0; step < SweepSteps; step++) begin
+      if (step < SweepShort)
+        #(100.0);
+      else
+        wait_core(SeriesHold);
+      align_acc(0.5);
+      acc_rst_n = 1'b1;
+      repeat (step)
+        @(posedge acc_clk);
+      #(acc_period * random_fraction());
+      acc_rst_n = 1'b0;
+    end
+
+    wait_core(SeriesHold);
+    mark = log_count;
+    align_acc(0.5);
+    acc_rst_n = 1'b1;
+    ready_hold = 1'b0;
+    wait_settled();
+    lost = lost_since(first);
+    $display("restart sweep: %0d tiles lost", lost);
+    expect_log(mark, -1, -1, 0, lost, 0, "first packet after an acc_clk reset in each cycle of the restart");
   endtask
 
   task automatic run_acc_reset();
@@ -1439,6 +1550,9 @@ module rmu_tb;
     ready_mode = 0;
     queue_tiles(2);
     wait_settled();
+
+    run_stalled_flushes();
+    run_restart_sweep();
   endtask
 
   task automatic run_both_reset();
@@ -1514,6 +1628,41 @@ module rmu_tb;
                        log_header[entry], log_header[entry][30:24]));
     end
     queue_tiles(2);
+    wait_settled();
+    run_handshake_sweep();
+  endtask
+
+  // With no tile in flight, a first reset of either domain, then a second reset of each kind at each
+  // core_clk cycle after the first one's release, over the whole flush handshake and the restart of the
+  // write side. Nothing may leave m_axis, and the next header has bit 31 set.
+  localparam int HandshakeSteps = 48;
+
+  task automatic run_handshake_sweep();
+    int mark;
+
+    expect_quiet = 1'b1;
+    for (int first = 0; first < 2; first++)
+      for (int second = 0; second < 3; second++)
+        for (int step = 0; step < HandshakeSteps; step++) begin
+          align_acc(random_fraction());
+          if (first == 0)
+            core_reset(100.0);
+          else
+            acc_reset(100.0);
+          #(core_period * (real'(step) + random_fraction()));
+          if (second == 0)
+            core_reset(100.0);
+          else if (second == 1)
+            acc_reset(100.0);
+          else
+            both_reset(100.0, 100.0, 0.0);
+          wait_acc(80);
+        end
+    expect_quiet = 1'b0;
+
+    mark = log_count;
+    queue_tiles(2);
+    expect_log(mark, -1, -1, 1, 0, 0, "first packet after the handshake sweep");
     wait_settled();
   endtask
 
@@ -1612,10 +1761,11 @@ module rmu_tb;
     if (flag_pending && flag_required)
       fail("no header with bit 31 followed the last core reset");
 
-    // Tiles lost to an acc_clk reset alone must be reported; a core_clk reset may lose tiles silently.
-    if (dropped_reported < lost_acc || dropped_reported > lost_acc + lost_core)
-      fail($sformatf("headers report %0d dropped tiles; %0d were lost to acc_clk resets and %0d to core_clk resets",
-                     dropped_reported, lost_acc, lost_core));
+    // Tiles lost to an acc_clk reset alone must be reported, up to the saturation of the field; a core_clk
+    // reset may lose tiles silently.
+    if (dropped_reported + dropped_unreported < lost_acc || dropped_reported > lost_acc + lost_core)
+      fail($sformatf("headers report %0d dropped tiles (%0d more beyond saturation); %0d were lost to acc_clk resets and %0d to core_clk resets",
+                     dropped_reported, dropped_unreported, lost_acc, lost_core));
 
     for (int epoch = 1; epoch <= core_resets; epoch++) begin
       if (malformed_reported[epoch] > malformed_sent[epoch])
@@ -1691,8 +1841,8 @@ module rmu_tb;
 
     case (test_name)
       "stalls": watchdog_us = 3000.0;
-      "reset_sweep": watchdog_us = 2500.0;
-      "acc_reset": watchdog_us = 3500.0;
+      "reset_sweep": watchdog_us = 3000.0;
+      "acc_reset": watchdog_us = 8000.0;
       default: watchdog_us = 1500.0;
     endcase
     watchdog_us += 30.0 * real'(case_tiles * (copies - 1)) + 40.0 * real'(scene_count);

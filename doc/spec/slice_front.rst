@@ -129,6 +129,9 @@ The scatter drives both banks (write only) until it has drained.
 ``sort_done`` pulses in the second cycle after the edge of the last bank write. From that cycle until the engine's ``done`` the bank inputs select the engine's ``sort_*`` outputs.
 The bank outputs go straight to the engine.
 
+A bank is enabled only in a cycle with an access (a scatter write, an engine read or the write of a rejected edge).
+Between writes the scatter's bank registers keep the last word, so an enable left high would write that word again in every idle cycle.
+
 Clock gating
 ------------
 

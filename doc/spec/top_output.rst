@@ -211,7 +211,7 @@ SETTLE waits because ``hold`` and the write pointer cross on separate synchroniz
 The walk discards one word a cycle by stepping the read pointer.
 Every discarded word with tlast adds one to the carried dropped count.
 If the discarded word is a header, its malformed and dropped fields are added to the carried counts, so counts already written into a header are not lost with it.
-The read side knows whether the head word is a header from ``head_is_header``, which is the tlast of the word last stepped over and follows the pointer reset only.
+The read side knows whether the head word is a header from ``head_is_header``. It takes the tlast of each word stepped over, and it is set from the second cycle of FLUSHED, because the collector writes a header first after every flush. Without this, a walk that ends inside a tile cut by the stop would leave it low over the next header, and a second flush would lose that header's counts.
 The counts of a discarded word are first taken into ``carried_dropped_addend`` and ``carried_malformed_addend`` as the pointer steps, and are added to the carried counts one cycle later.
 The walk is done only when ``advance_pending`` is low, which is the cycle of the last addition, so FLUSHED always sees the final counts.
 The carried counts go into the next header that is loaded and clear when that header is accepted.
@@ -289,7 +289,7 @@ The bench runs each row below with both resets at 100 ns.
 Three further cases need no state of their own.
 
 - If ``hold`` falls at the read side one cycle before ``core_active`` (core_clk reset while FLUSHED), the read side enters RUN for a cycle or two and then DRAIN. The FIFO is empty at that point, so nothing is sent.
-- The registers kept through an acc_clk reset are updated one cycle after the acc_clk logic that decides them, through ``advance_pending``, ``discard_pending``, ``header_clear`` and ``restart_clear``. An acc_clk reset next to a clock edge can leave one of these flops metastable for that cycle. It resolves like a synchronizer flop, and the pointer, head flag and counts behind it then step together or not at all.
+- The registers kept through an acc_clk reset are updated one cycle after the acc_clk logic that decides them, through ``advance_pending``, ``discard_pending``, ``header_clear``, ``restart_clear`` and ``flush_clear``. An acc_clk reset next to a clock edge can leave one of these flops metastable for that cycle. It resolves like a synchronizer flop, and the pointer, head flag and counts behind it then step together or not at all.
 - The pointer reset input is an OR of the two reset pins. If one reset is released as the other is asserted, the gate can give a short low pulse. Each domain is then in reset or in HOLD and WAIT anyway, and the walk moves the read pointer to whatever write pointer results, so the FIFO still restarts empty. Counts held at that moment can be lost, so the two reset inputs should not change in opposite directions within a few nanoseconds of each other.
 
 Review cases
@@ -376,4 +376,5 @@ After every phase it drains the unit, sends one tile to carry the remaining coun
 Over a core_clk reset the check only bounds the loss, because tiles in flight are lost uncounted.
 Bad versions of the RTL were run to see each check fail: the write pointer cleared by a core_clk reset, the collector writing while the FIFO is held, a walk that does not count tlast, an unreset ``m_axis_tvalid``, and a reversed tie order.
 The real slices and front were not part of this bench.
-Dropped-field saturation at 127 was not reached, because at most two tiles are dropped per reset.
+Dropped-field saturation at 127 was not reached there, because at most two tiles are dropped per reset.
+The top testbench reaches it in its ``acc_reset`` run, where 132 back-to-back ``acc_clk`` resets lose 133 tiles between two headers and the next header reports 127. Its reset tests are listed in the interface note.

@@ -72,6 +72,7 @@ module out_fifo_read (
   logic        head_is_header;           // the word at the read pointer starts a packet
   logic        header_clear;
   logic        restart_clear;
+  logic        flush_clear;              // FLUSHED seen in the last cycle
   logic        restart_flag;
   logic [6:0]  carried_dropped;
   logic [7:0]  carried_malformed;
@@ -264,6 +265,7 @@ module out_fifo_read (
       discard_pending          <= 1'b0;
       header_clear             <= 1'b0;
       restart_clear            <= 1'b0;
+      flush_clear              <= 1'b0;
       read_pointer_gray        <= '0;
       read_pointer_gray_next   <= to_gray(5'd1);
       read_count               <= '0;
@@ -280,6 +282,7 @@ module out_fifo_read (
       discard_pending <= walk_step;
       header_clear    <= accept & from_fifo & position_first;
       restart_clear   <= accept & from_fifo & position_first & m_axis_tdata[31] & state_run & core_running;
+      flush_clear     <= state_flushed;
 
       if (advance_pending) begin
         read_pointer_gray      <= read_pointer_gray_next;
@@ -288,6 +291,10 @@ module out_fifo_read (
         read_count_next        <= read_count_next + 5'd1;
         head_select            <= rotate(head_select);
         head_is_header         <= head_word[32];
+      end else if (flush_clear) begin
+        // A walk that ends inside a tile leaves the flag low, and the collector
+        // restarts with a header after every flush.
+        head_is_header         <= 1'b1;
       end
 
       if (!core_running) begin
