@@ -109,6 +109,22 @@ Clocks, resets and test
 - Full scan with sg13g2_sdfrbpq_1. Four chains per slice and four of the top's own flops, each level's chains balanced within 2%. acc_clk flops sit at the tail of top chain 3 behind a lockup latch. Scan ports stand in the RTL with outputs tied low and are inserted by the flow.
 - Clock gating with sg13g2_slgcp_1 behind ``rmu_clock_gate``, with its test enable on ``scan_en``. Gated groups are at least the histogram, each union-find slot, the line buffers, the FIFO words and an idle slice.
 
+Scan shift
+~~~~~~~~~~
+
+Shift is the only test mode in scope. The chains are loaded and unloaded by shifting, and no capture cycle is specified or timed.
+The tester keeps to this protocol for the whole shift:
+
+- ``scan_en`` and ``test_mode`` are high.
+- ``core_clk`` and ``acc_clk`` run at 40 ns (25 MHz), in phase.
+- ``core_rst_n`` and ``acc_rst_n`` are held high. They are released at least one shift period before the first shift edge, and they stay high until after the last one. With ``test_mode`` high they reach the flops past the synchronizers, so a reset edge during shift would not be synchronized.
+- Inputs are driven and outputs sampled with 16 ns outside, on the clock of the flops behind each port.
+
+The shift SDC (``flow/sdc/rmu_shift.sdc``) constrains exactly this. Both clocks are timed together, and the test pins and resets are held by case analysis.
+Every path that a shift cycle captures is timed at every corner: each scan input and output, each chain hop, and the hop of top chain 3 from its last core_clk flop through the lockup latch into its first acc_clk flop.
+That hop is the only shift path between the core_clk and acc_clk trees. The latch is open while core_clk is low, so the hop has half a period in hand against the difference between the trees, in either direction.
+The FIFO's crossings end on the D pins of scan flops, which take the scan input while ``scan_en`` is high, so no shift cycle captures them. Each is named, keeps its functional bound of one core_clk period and has no hold check in shift. No exception in the shift SDC covers a whole clock.
+
 Throughput
 ----------
 
@@ -200,14 +216,14 @@ The rows are offset by half a track (0.21 um) against the reserved pattern, so t
      - size (um)
      - contents
    * - die
-     - 6,435 x 1,839 (3.50:1)
+     - 6,132 x 1,752 (3.50:1)
      -
    * - north strip
-     - full width x 402.2
+     - full width x 402.6
      - tile SRAMs flush with the north edge 3,000 um apart around the s_axis pins; receiver, preprocessor and dispatcher between them; a 63.5 um band under the SRAMs carrying the dispatch lanes, with a register stage above each slice
    * - slice row
-     - 4 x (1,482.24 x 1,285.20), 93.12 um channels
-     - slice origins at x = 93.12 + 1,575.36 i, y = 151.2
+     - 4 x (1,482.24 x 1,198.26), 28.8 um channels
+     - slice origins at x = 58.08 + 1,511.04 i, y = 151.2
    * - south strip
      - full width x 151.2
      - collector, FIFO, acc_clk logic, m_axis pins in the middle of the south edge

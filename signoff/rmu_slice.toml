@@ -16,13 +16,14 @@ name = "shift"
 sdc = ["flow/rmu_slice/shift.sdc"]
 
 # PORT BUDGETS
-# Every slice port is a flop on both sides, so the outside part is the top's
-# launch or capture flop and at most a few hundred micrometres of wire.
+# Every slice port is a flop on both sides. The period less setup uncertainty and
+# the 0.7 ns of skew within core_clk is split evenly, 4.358 ns to each level, and
+# the outside part is the top's share plus that skew.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 5.058]
+output_ns = [0.0, 5.058]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -14,6 +14,12 @@ set_clock_uncertainty -hold 0.050 [get_clocks acc_clk]
 # Scan shift: scan_en and test_mode are high throughout.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
+# RESETS
+# The tester holds both resets inactive from one period before the first shift edge
+# until after the last. With test_mode high they reach the flops past the
+# synchronizers, so a reset edge in shift would be unsynchronized, and none occurs.
+set_case_analysis 1 [get_ports {core_rst_n acc_rst_n}]
+
 # DERATE
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -26,8 +32,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORTS
-# Every port has 16 ns outside in shift, on the clock of the flops behind it. With
-# test_mode high the resets reach the flops directly and are driven by the tester.
+# Every port has 16 ns outside in shift, on the clock of the flops behind it.
 set core_outside [at_mean_arrival core_clk]
 set acc_outside [at_mean_arrival acc_clk]
 set core_inputs [get_ports {core_rst_n s_axis_tdata[*] s_axis_tvalid s_axis_tlast scan_in[*]}]
@@ -44,3 +49,52 @@ set_input_delay {*}$acc_outside -max 16.0 $acc_inputs
 set_input_delay {*}$acc_outside -min 0.0 $acc_inputs
 set_output_delay {*}$acc_outside -max 16.0 $acc_outputs
 set_output_delay {*}$acc_outside -min 0.0 $acc_outputs
+
+# FIFO CROSSINGS
+# The only data between the two trees in shift is scan chain 3, from its last core_clk
+# flop through scan_lockup into the first acc_clk flop, and it stays timed. The
+# functional crossings below end only on D pins of scan flops, which take SCD while
+# scan_en is high, so no shift cycle captures them. Each keeps its func bound of one
+# core_clk period and loses its hold check.
+
+# Gray pointer into its synchronizer, core_clk to acc_clk
+set crossing_from [get_cells {u_fifo.u_write.write_pointer_gray*}]
+set crossing_to [get_pins {u_fifo.u_read.u_write_pointer_sync.meta*/D}]
+set_max_delay 9.708 -ignore_clock_latency -from $crossing_from -to $crossing_to ;# func bound, D not captured in shift
+set_false_path -hold -from $crossing_from -to $crossing_to ;# D not captured with scan_en high
+
+# Flush hold flag into its synchronizer
+set crossing_from [get_cells {u_fifo.u_write.hold*}]
+set crossing_to [get_pins {u_fifo.u_read.u_hold_sync.meta*/D}]
+set_max_delay 9.708 -ignore_clock_latency -from $crossing_from -to $crossing_to ;# func bound, D not captured in shift
+set_false_path -hold -from $crossing_from -to $crossing_to ;# D not captured with scan_en high
+
+# Reset request: core_clk activity flag into its synchronizer
+set crossing_from [get_cells {u_fifo.u_write.core_active*}]
+set crossing_to [get_pins {u_fifo.u_read.u_core_active_sync.meta*/D}]
+set_max_delay 9.708 -ignore_clock_latency -from $crossing_from -to $crossing_to ;# func bound, D not captured in shift
+set_false_path -hold -from $crossing_from -to $crossing_to ;# D not captured with scan_en high
+
+# FIFO words into the m_axis register and the header counts
+set crossing_from [get_cells {u_fifo.u_memory.gen_word*.word*}]
+set crossing_to [get_pins {u_fifo.u_read.m_axis_tdata*/D u_fifo.u_read.m_axis_tlast*/D u_fifo.u_read.head_is_header*/D u_fifo.u_read.carried_dropped*/D u_fifo.u_read.carried_malformed*/D}]
+set_max_delay 9.708 -ignore_clock_latency -from $crossing_from -to $crossing_to ;# func bound, D not captured in shift
+set_false_path -hold -from $crossing_from -to $crossing_to ;# D not captured with scan_en high
+
+# Gray pointer into its synchronizer, acc_clk to core_clk
+set crossing_from [get_cells {u_fifo.u_read.read_pointer_gray*}]
+set crossing_to [get_pins {u_fifo.u_write.u_read_pointer_sync.meta*/D}]
+set_max_delay 9.708 -ignore_clock_latency -from $crossing_from -to $crossing_to ;# func bound, D not captured in shift
+set_false_path -hold -from $crossing_from -to $crossing_to ;# D not captured with scan_en high
+
+# Flushed flag into its synchronizer
+set crossing_from [get_cells {u_fifo.u_read.flushed*}]
+set crossing_to [get_pins {u_fifo.u_write.u_flushed_sync.meta*/D}]
+set_max_delay 9.708 -ignore_clock_latency -from $crossing_from -to $crossing_to ;# func bound, D not captured in shift
+set_false_path -hold -from $crossing_from -to $crossing_to ;# D not captured with scan_en high
+
+# Reset request: acc_clk stop request into its synchronizer
+set crossing_from [get_cells {u_fifo.u_read.stop_request*}]
+set crossing_to [get_pins {u_fifo.u_write.u_stop_sync.meta*/D}]
+set_max_delay 9.708 -ignore_clock_latency -from $crossing_from -to $crossing_to ;# func bound, D not captured in shift
+set_false_path -hold -from $crossing_from -to $crossing_to ;# D not captured with scan_en high
