@@ -17,8 +17,8 @@ FLOORPLAN_SCRIPTS = $(addprefix $(COMMON)/,settings.mk tracks.tcl routing_layers
 	row_offset.tcl pins.tcl scan_swap.tcl macros.tcl rows.tcl reserved.tcl post_pdn.tcl pdn_jumpers.tcl \
 	reserved_tracks.tcl)
 PLACE_SCRIPTS = $(addprefix $(COMMON)/,post_global_place.tcl scan_stitch.tcl post_resize.tcl repair.tcl padding.tcl)
-CTS_SCRIPTS = $(addprefix $(COMMON)/,pre_cts.tcl sram_clocks.tcl post_cts.tcl repair.tcl padding.tcl)
-ROUTE_SCRIPTS = $(addprefix $(COMMON)/,pre_global_route.tcl routing_layers.tcl padding.tcl post_global_route.tcl clock_nets.tcl)
+CTS_SCRIPTS = $(addprefix $(COMMON)/,layer_rc.tcl pre_cts.tcl sram_clocks.tcl post_cts.tcl repair.tcl padding.tcl)
+ROUTE_SCRIPTS = $(addprefix $(COMMON)/,layer_rc.tcl pre_global_route.tcl routing_layers.tcl padding.tcl post_global_route.tcl clock_nets.tcl)
 
 # CHECKS
 # Each check runs in OpenROAD with the level's ORFS settings on CHECK_STAGE's
@@ -73,9 +73,8 @@ $$(eval $$(call stamp,$$($(1)_STAMPS)/floorplan,$$($(1)_CONFIG) $$(FLOORPLAN_SCR
 $$(eval $$(call stamp,$$($(1)_STAMPS)/place,$$(PLACE_SCRIPTS)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/cts,$$(CTS_SCRIPTS)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/route,$$(ROUTE_SCRIPTS)))
-$$(eval $$(call stamp,$$($(1)_STAMPS)/eco,$(COMMON)/eco.tcl $(COMMON)/extract.tcl $(COMMON)/repair.tcl $(COMMON)/padding.tcl))
-$$(eval $$(call stamp,$$($(1)_STAMPS)/eco2,$(COMMON)/eco2.tcl $(COMMON)/extract_stage.tcl $(COMMON)/extract.tcl $(COMMON)/repair.tcl \
-	$(COMMON)/padding.tcl))
+$$(eval $$(call stamp,$$($(1)_STAMPS)/eco,$(addprefix $(COMMON)/,eco.tcl extract_stage.tcl extract.tcl repair.tcl padding.tcl \
+	layer_rc.tcl clock_reroute.tcl clock_nets.tcl)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/views,$(COMMON)/views.tcl $(COMMON)/extract.tcl flow/$$($(1)_DESIGN)/views.sdc \
 	flow/$$($(1)_DESIGN)/func.sdc))
 
@@ -104,28 +103,32 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/route
 	$$($(1)_ORFS) route
 
 # ECO
-# Repair against parasitics extracted from the routed wires, then route the changed
-# nets again (flow/common/eco.tcl). The result stands in for ORFS's fill stage.
+# Two rounds of repair against parasitics extracted from the routed wires, each routing
+# again only the nets that it changes (flow/common/eco.tcl). Each round's input is
+# extracted first in a session of its own (flow/common/extract_stage.tcl), which also
+# logs the flow's extracted timing of each stage.
 $$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/eco
 	rm -f $$@
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  EXTRACT_ODB=5_route.odb EXTRACT_STEM=5_route
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_route ECO_SPEF=5_route ECO_OUTPUT=5_4_eco ECO_CLOCK_ROUNDS=0
 	test -s $$@ || { echo "ECO wrote no $$@"; exit 1; }
 
-# A second round repairs against the first round's own wires and routes again only
-# the nets that it changes (flow/common/eco2.tcl). On the slice it is not part of the
-# chain: in run r09 its result timed 0.63 ns worse than its input, for reasons not
-# yet found, so the slice's final database still comes from the first round.
-$$($(1)_RESULTS)/5_5_eco2.odb: $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_STAMPS)/eco2
+$$($(1)_RESULTS)/5_5_eco2.odb: $$($(1)_RESULTS)/5_4_eco.odb
 	rm -f $$@
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
-	  EXTRACT_ODB=5_4_eco.odb EXTRACT_STEM=5_5_eco2_in
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
+	  EXTRACT_ODB=5_4_eco.odb EXTRACT_STEM=5_4_eco
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
+	  ECO_INPUT=5_4_eco ECO_SPEF=5_4_eco ECO_OUTPUT=5_5_eco2
 	test -s $$@ || { echo "ECO round 2 wrote no $$@"; exit 1; }
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract_out \
+	  EXTRACT_ODB=5_5_eco2.odb EXTRACT_STEM=5_5_eco2
 
 # Sign-off reads the synthesized netlist, the final database and the GDS from out/.
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_4_eco.odb
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_5_eco2.odb
 	$$($(1)_ORFS) clean_finish
-	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_RESULTS)/5_5_eco2.odb $$($(1)_RESULTS)/6_1_fill.odb
 	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_RESULTS)/6_1_fill.sdc
 	$$($(1)_ORFS) do-6_final.sdc do-6_report do-gds
 	mkdir -p $$($(1)_WORK)/out
@@ -179,6 +182,7 @@ $(eval $(call LEVEL,slice))
 
 # TOP LEVEL, CI AND TESTS
 include flow/top/top.mk
+include flow/views/views.mk
 include flow/flat/flat.mk
 include tests/scan/scan.mk
 include tests/ci.mk

@@ -33,7 +33,8 @@ The first floorplan estimate (1,160 x 923 um) assumed 0.30 mm2 of standard cells
      - utilization counts cells and macros over the core, fill excluded
 
 The first routed slice (run r06) held 888,600 um2 of cells and SRAMs in a core of 1,841,600 um2 (48.3%).
-At 52% that is a core of 1,708,800 um2. We keep the width of r06 (1,482.24 um, which sets the pin rows and the top's slice pitch), take the height in whole rows, and add two rows for the 1% that r06 grew between the clock tree and the end of its ECO.
+At 52% that is a core of 1,708,800 um2. We keep the width of r06 (1,482.24 um, which sets the pin rows and the top's slice pitch) and take the height in whole rows with two rows to spare.
+The first route of run r10 then held 894,400 um2 after global routing, 1.1% more than r06 at that stage, because repair with the fitted wire capacitance (``flow/common/layer_rc.tcl``) buffers more. Within the same die, the core therefore reaches 4.8 um from the east and west edges and 7.56 um from the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +44,9 @@ At 52% that is a core of 1,708,800 um2. We keep the width of r06 (1,482.24 um, w
    * - die
      - 1,482.24 x 1,198.26 (1,776,100 um2, goal at most 1,785,000)
    * - core
-     - x 9.60 to 1,472.64, y 11.34 to 1,186.92 (311 rows, 1,719,900 um2)
-   * - utilization at r06's cell area
-     - 51.7%
+     - x 4.80 to 1,477.44, y 11.34 to 1,190.70 (312 rows, 1,736,800 um2)
+   * - utilization after global routing (run r10)
+     - 51.5%
 
 The top's height then follows from its width (top floorplan note), and the north strip keeps the 402.2 um that global routing needed.
 

@@ -50,9 +50,12 @@ proc clock_nets_above_leaves {} {
 # CLOCK GUIDES
 # The global router keeps clock nets above the leaf buffers on Metal4 and Metal5, but
 # its pin tiles reach down to Metal1, and the detailed router then runs pin access
-# on Metal2 and Metal3 across the whole tile. Below Metal4 these nets keep guides over
-# their own cells only, with Metal1 to Metal4 stacked on each cell, and every tile
-# that had lower guides keeps a Metal4 guide, so that pins in one tile join on Metal4.
+# on Metal2 and Metal3 across the whole tile. Below Metal4 these nets keep a stack of
+# Metal1 to Metal4 over each pin only, and every tile that had lower guides keeps a
+# Metal4 guide, so that pins in one tile join on Metal4. The detailed router widens
+# each guide to whole GCells, so stacks over whole cells (12 um for a clock buffer)
+# had joined neighbouring sinks on Metal2 and Metal3. The stack must not be broken:
+# a pin guide that does not reach Metal4 stops the router with DRT-0218.
 proc trim_clock_guides {} {
   set tech [ord::get_db_tech]
   set stack [lmap name {Metal1 Metal2 Metal3 Metal4} {$tech findLayer $name}]
@@ -90,13 +93,13 @@ proc trim_clock_guides {} {
       }
     }
     foreach iterm [$net getITerms] {
-      set cell [[$iterm getInst] getBBox]
+      set pin [$iterm getBBox]
       foreach layer $stack above [concat [lrange $stack 1 end] [list $metal5]] {
         set guide [odb::dbGuide_create $net $layer $above \
-          [odb::new_Rect [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] 0]
+          [odb::new_Rect [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] 0]
         $guide setIsConnectedToTerm 1
       }
     }
   }
-  utl::info FLW 980 "Lower-layer guides of [llength $nets] clock nets above the leaf buffers cut back to their cells"
+  utl::info FLW 980 "Lower-layer guides of [llength $nets] clock nets above the leaf buffers cut back to their pins"
 }

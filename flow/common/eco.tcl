@@ -1,29 +1,47 @@
+# ECO ROUND
+# Repairs a routed database (ECO_INPUT) against parasitics extracted from its own wires
+# in a session of its own (ECO_SPEF, from extract_stage.tcl), and routes again only the
+# nets whose cells were added, resized or moved, so that the rest of the wiring, and
+# with it the extracted timing, stays as it is. Antennas are repaired on the detailed
+# routes. The flow runs two rounds: the second repairs what the first round's routing
+# changed.
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(FLOW_DIR)/common/extract.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
-load_design 5_route.odb 5_route.sdc
+source $::env(FLOW_DIR)/common/clock_reroute.tcl
+load_design $::env(ECO_INPUT).odb 5_route.sdc
 set block [ord::get_db_block]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.04}]
 
-# CONSTRAINTS
+# CONSTRAINTS AND PARASITICS
+# Nets that the repair creates have no extracted parasitics, so they are estimated
+# from placement with the fitted layer RC, and every existing net then takes its
+# extracted values.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-# Both corners are extracted from the routed wires, so that repair sees what sign-off
-# will see rather than the global router's estimate.
-extract_corners $::env(CORNERS) $::env(RESULTS_DIR)/5_4_eco
+source $::env(FLOW_DIR)/common/layer_rc.tcl
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
 # SNAPSHOT
+# A cell counts as changed when its master, place or any pin's net changes, so that
+# pin swaps and buffering also route the affected nets again.
+proc inst_state {inst} {
+  set pins [lmap iterm [$inst getITerms] {
+    expr {[$iterm getNet] eq "NULL" ? [continue] : [list [[$iterm getMTerm] getName] [[$iterm getNet] getName]]}
+  }]
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [inst_state $inst]
 }
 remove_fillers
 global_route -start_incremental
@@ -61,17 +79,32 @@ foreach bterm [$block getBTerms] {
 }
 
 # REPAIR
-# Every wire is routed again below, and on the slice that moved the worst setup slack
-# by 0.38 ns against these parasitics, hence the setup margin.
 repair_design -verbose
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
-if {[remove_rebuffer_strings]} {
-  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering
+# At the top, setup repair on the first round's database has stopped with RSZ-0074 (a
+# net whose global route reaches only some of its pins). What it did is kept.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose} message]} {
+  utl::warn FLW 999 "Setup repair stopped: $message"
+} elseif {[remove_rebuffer_strings]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 }
-# At the top, hold repair on extracted parasitics has stopped with RSZ-3009 on a register
-# output, after part of its work. What it left is kept and judged by sign-off.
-if {[catch {repair_timing -hold -hold_margin 0.04 -verbose} message]} {
-  utl::warn FLW 993 "Hold repair stopped: $message"
+# Hold repair has stopped with RSZ-3009 on a register output whose buffering fails.
+# That driver's net is then kept out of the repair and the repair runs again, up to
+# five times; every net so kept is named in the log.
+set kept {}
+for {set attempt 0} {$attempt < 5} {incr attempt} {
+  if {![catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} break
+  if {![regexp {drvr_pin '([^']+)'} $message -> pin_name]} {
+    utl::warn FLW 995 "Hold repair stopped: $message"
+    break
+  }
+  set pin [get_pins $pin_name]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  $net setDoNotTouch 1
+  lappend kept $net
+  utl::warn FLW 996 "Hold repair stopped on $pin_name; its net [$net getName] is kept out and the repair runs again"
+}
+foreach net $kept {
+  $net setDoNotTouch 0
 }
 foreach buffer [$block getInsts] {
   if {[string match output_buffer_* [$buffer getName]]} {
@@ -80,11 +113,11 @@ foreach buffer [$block getInsts] {
 }
 
 # LEGALIZATION
-# Existing cells are locked, so that only new and resized cells move.
+# Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -94,53 +127,120 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# The legalizer keeps new cells out of a locked cell's padding only loosely. A
-# padding miss is left to the manufacturability script, which lists every one.
 if {[catch {check_placement -verbose} message]} {
   utl::warn FLW 994 "Placement check after legalization: $message"
 }
 
 # ROUTING
-# The resizer can hand part of a routed wire to a net that it creates, and the pieces
-# left behind need not be orthogonal, which stops the detailed router. Every signal
-# wire is therefore routed again, on the updated guides.
-set moved 0
+# Only the nets of new, resized or moved cells, and nets without wires, lose their
+# wires and are routed again.
+set touched {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr moved
+  if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
   }
 }
-utl::info FLW 991 "$moved cells new, resized or moved"
-global_route -end_incremental
-
-# ANTENNAS
-# Diodes go in on the global routes, as in the flow, and the flow's hook then puts
-# them beside padded cells again and trims the clock guides.
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-source $::env(FLOW_DIR)/common/post_global_route.tcl
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+  }
+}
+
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+utl::info FLW 997 "$changed cells new, resized or moved; [dict size $touched] nets routed again"
+global_route -end_incremental
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-check_antennas
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
+foreach {variable flag} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $flag $::env($variable)
+  }
+}
+
+# The router can leave a violation that it keeps rerouting in place. The nets in
+# its report then lose their wires and are routed again, twice at most.
+proc violating_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          dict set nets [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+
+proc route_clean {route_args report} {
+  set block [ord::get_db_block]
+  detailed_route {*}$route_args
+  for {set retry 0} {$retry < 2} {incr retry} {
+    set names [violating_nets $report]
+    if {![llength $names]} break
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 998 "Routing violations on [join $names {, }]; their nets are routed again"
+    detailed_route {*}$route_args
+  }
+}
+
+set drc_report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt
+route_clean $route_args $drc_report
+
+# CLOCK NETS
+# Clock nets above the leaf buffers that still run below Metal4 are routed again on
+# Metal4 and Metal5, in the last round only, since it takes about ten minutes on the
+# slice.
+set clock_rounds [expr {[info exists ::env(ECO_CLOCK_ROUNDS)] ? $::env(ECO_CLOCK_ROUNDS) : 3}]
+if {$clock_rounds > 0} {
+  reroute_clock_nets $route_args $clock_rounds
+}
+
+# ANTENNAS
+# As in the flow's routing stage: diodes on the detailed routes, then routing again.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  route_clean $route_args $drc_report
+  incr rounds
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
 # RESULT
-# The database is written before extraction, which drops the router's patches.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# Extraction drops the router's patches, so it runs on the written database in a
+# session of its own (extract_stage.tcl).
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 if {[catch {check_placement -verbose} message]} {
   utl::warn FLW 994 "Placement check after fill: $message"
 }
-extract_corners $::env(CORNERS) $::env(RESULTS_DIR)/5_4_eco
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators

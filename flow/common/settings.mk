@@ -41,6 +41,9 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/post_resize.tcl
+# The detailed placement optimizer moves cells into the pin-access padding of their
+# neighbours, which the stage's placement check then stops on (run r10).
+export ENABLE_DPO = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/padding.tcl
 export SCAN_FLOP = sg13g2_sdfrbpq_1
 export SCAN_CHAINS = 4

@@ -14,9 +14,11 @@ export MACRO_NAMES = RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm
 
 # FLOORPLAN
 # row_offset.tcl moves the rows 0.63 um down, half a Metal5 track off the reserved pattern.
-# The core holds run r06's 888,600 um2 of cells and SRAMs at 51.7%, below the 52% target with room for the ECO's growth.
+# The core reaches 4.8 um from the east and west die edges and 7.56 um from the north
+# one, so that the cells and SRAMs after global routing (894,400 um2, run r10) fill
+# 51.5% of it, which leaves room for the ECO's growth under the 52% target.
 export DIE_AREA = 0 0 1482.24 1198.26
-export CORE_AREA = 9.6 11.34 1472.64 1186.92
+export CORE_AREA = 4.8 11.34 1477.44 1190.7
 export RESERVED_ORIGIN_Y = 151.2
 export PIN_LAYER = Metal4
 export PIN_PITCH = 1.92

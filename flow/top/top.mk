@@ -15,7 +15,7 @@ TOP_SYNTH_INPUTS = $(TOP_ROOT)/design.json $(TOP_RTL) $(wildcard $(TOP_ROOT)/flo
   $(TOP_ROOT)/flow/top/flow.sdc $(addprefix $(TOP_SLICE_VIEWS)/,rmu_slice.lef rmu_slice_slow.lib rmu_slice_fast.lib rmu_slice_typ.lib)
 TOP_SCRIPTS = $(TOP_ROOT)/flow/top/config.mk $(wildcard $(TOP_ROOT)/flow/top/*.tcl) \
   $(TOP_ROOT)/flow/common/settings.mk \
-  $(filter-out %/eco.tcl %/eco2.tcl %/extract.tcl %/extract_stage.tcl %/views.tcl,$(wildcard $(TOP_ROOT)/flow/common/*.tcl))
+  $(filter-out %/eco.tcl %/extract.tcl %/extract_stage.tcl %/views.tcl %/clock_reroute.tcl,$(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 
 # SLICE VIEWS
 # Until the slice has been through its flow, the top is placed with views written
@@ -55,8 +55,8 @@ top-final: $(TOP_OUT)/final.odb
 
 $(eval $(call stamp,$(TOP_WORK)/stamps/synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call stamp,$(TOP_WORK)/stamps/floorplan,$(TOP_SCRIPTS)))
-$(eval $(call stamp,$(TOP_WORK)/stamps/eco,$(addprefix $(TOP_ROOT)/flow/common/,eco.tcl extract.tcl repair.tcl padding.tcl)))
-$(eval $(call stamp,$(TOP_WORK)/stamps/eco2,$(addprefix $(TOP_ROOT)/flow/common/,eco2.tcl extract_stage.tcl extract.tcl repair.tcl padding.tcl)))
+$(eval $(call stamp,$(TOP_WORK)/stamps/eco,$(addprefix $(TOP_ROOT)/flow/common/,eco.tcl extract_stage.tcl extract.tcl repair.tcl \
+  padding.tcl layer_rc.tcl clock_reroute.tcl clock_nets.tcl)))
 
 $(TOP_OUT)/synth.v: $(TOP_WORK)/stamps/synth
 	$(TOP_ORFS) clean_synth
@@ -82,15 +82,21 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/stamps/eco
 	rm -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  EXTRACT_ODB=5_route.odb EXTRACT_STEM=5_route
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_route ECO_SPEF=5_route ECO_OUTPUT=5_4_eco ECO_CLOCK_ROUNDS=0
 	test -s $@ || { echo "ECO wrote no $@"; exit 1; }
 
-$(TOP_RESULTS)/5_5_eco2.odb: $(TOP_RESULTS)/5_4_eco.odb $(TOP_WORK)/stamps/eco2
+$(TOP_RESULTS)/5_5_eco2.odb: $(TOP_RESULTS)/5_4_eco.odb
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
-	  EXTRACT_ODB=5_4_eco.odb EXTRACT_STEM=5_5_eco2_in
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
+	  EXTRACT_ODB=5_4_eco.odb EXTRACT_STEM=5_4_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
+	  ECO_INPUT=5_4_eco ECO_SPEF=5_4_eco ECO_OUTPUT=5_5_eco2
 	test -s $@ || { echo "ECO round 2 wrote no $@"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract_out \
+	  EXTRACT_ODB=5_5_eco2.odb EXTRACT_STEM=5_5_eco2
 
 $(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_5_eco2.odb
 	$(TOP_ORFS) clean_finish
@@ -111,7 +117,7 @@ TOP_CHECK = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/checks/$(1).tcl RUN_LOG_
 TOP_VERDICT = grep -q "$(2) PASS" $(TOP_LOGS)/check_$(1)_$(CHECK_STAGE).log || \
   { echo "$(TOP_LOGS)/check_$(1)_$(CHECK_STAGE).log has no $(2) PASS"; exit 1; }
 
-.PHONY: top-timing top-gate top-manufacturability
+.PHONY: top-timing top-gate top-floorplan-check top-manufacturability
 top-timing:
 	$(call TOP_CHECK,placed_timing)
 	$(call TOP_VERDICT,placed_timing,PLACED TIMING)
@@ -119,6 +125,10 @@ top-timing:
 top-gate:
 	$(call TOP_CHECK,ci_gate)
 	$(call TOP_VERDICT,ci_gate,CI GATE)
+
+top-floorplan-check:
+	$(call TOP_CHECK,floorplan)
+	$(call TOP_VERDICT,floorplan,FLOORPLAN CHECK)
 
 top-manufacturability:
 	$(call TOP_CHECK,manufacturability)
