@@ -29,6 +29,11 @@ foreach entry $::sram_clocks {
   utl::info FLW 972 "[[$clock getInst] getName] clocked from [$best getName]"
 }
 
+# A leaf that takes an SRAM can end up with a long wire, and run r09 had 199 ps of
+# clock slew at typical on a stage flop, so long clock wires are buffered again.
+estimate_parasitics -placement
+repair_clock_nets
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
