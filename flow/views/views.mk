@@ -1,0 +1,128 @@
+VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# HAND-OFF VIEWS
+# Written from the final databases of both levels into VIEWS_DIR, which is outside
+# the repository. VIEWS_TOP and VIEWS_SLICE can point at the out/ folder of another run.
+VIEWS_TOP ?= build/rmu/out
+VIEWS_SLICE ?= build/rmu_slice/out
+VIEWS_DIR ?= build/views
+VIEWS_THREADS ?= 3
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_CORNERS = slow typ fast
+VIEWS_SCRIPTS = $(VIEWS_ROOT)/flow/views
+
+PYTHON_EXE ?= python3
+VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_STA = sta -no_splash -exit -threads $(VIEWS_THREADS)
+
+# $(call views_run,LOG,COMMAND) runs a step into its log, with its time at the end.
+views_run = /usr/bin/time -f 'elapsed %e s' -a -o $(1) $(2) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
+
+# FLOORPLAN SETTINGS
+# Read from the top's config, which the checks hold the abstract to.
+views_setting = $(strip $(shell sed -n 's/^export $(1) = //p' $(2)))
+VIEWS_TOP_SRAMS = $(call views_setting,MACRO_NAMES,$(VIEWS_ROOT)/flow/top/config.mk)
+VIEWS_SLICE_SRAMS = $(call views_setting,MACRO_NAMES,$(VIEWS_ROOT)/flow/rmu_slice/config.mk)
+
+# LIBRARIES
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEWS_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+VIEWS_CELL_slow = slow_1p08V_125C
+VIEWS_CELL_typ = typ_1p20V_25C
+VIEWS_CELL_fast = fast_1p32V_m40C
+VIEWS_MACRO_slow = slow_1p08V_125C
+VIEWS_MACRO_typ = typ_1p20V_25C
+VIEWS_MACRO_fast = fast_1p32V_m55C
+views_libs = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_$(VIEWS_CELL_$(1)).lib \
+  $(foreach macro,$(2),$(VIEWS_SRAM_DIR)/lib/$(macro)_$(VIEWS_MACRO_$(1)).lib)
+views_top_libs = $(call views_libs,$(1),$(VIEWS_TOP_SRAMS)) $(VIEWS_SLICE)/rmu_slice_$(1).lib
+views_slice_libs = $(call views_libs,$(1),$(VIEWS_SLICE_SRAMS))
+
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rmu_$(corner).lib)
+VIEWS_CONSTRAINTS = $(addprefix $(VIEWS_DIR)/sdc/,rmu_func.sdc rmu_shift.sdc rmu_slice_func.sdc rmu_slice_shift.sdc)
+
+.PHONY: views views-check
+views: $(VIEWS_DIR)/rmu.gds $(VIEWS_DIR)/rmu.lef $(VIEWS_LIBERTY) $(VIEWS_DIR)/rmu_slice.v $(VIEWS_CONSTRAINTS) views-check
+
+# GDS
+# The top's GDS is checked cell by cell against the standard cells, the SRAMs and
+# the slice, and written again from them where it differs.
+$(VIEWS_DIR)/rmu.gds: $(VIEWS_TOP)/final.gds $(VIEWS_SLICE)/final.gds $(VIEWS_SCRIPTS)/gds.py
+	mkdir -p $(VIEWS_WORK)
+	$(call views_run,$(VIEWS_WORK)/gds.log,$(PYTHON_EXE) $(VIEWS_SCRIPTS)/gds.py --top $(VIEWS_TOP)/final.gds --top-cell rmu \
+	  --sources $(VIEWS_PLATFORM)/gds/sg13g2_stdcell.gds \
+	  $(foreach macro,$(VIEWS_TOP_SRAMS) $(VIEWS_SLICE_SRAMS),$(VIEWS_SRAM_DIR)/gds/$(macro).gds) $(VIEWS_SLICE)/final.gds \
+	  --allow-empty '$(call views_setting,GDS_ALLOW_EMPTY,$(VIEWS_PLATFORM)/config.mk)' --output $@)
+
+# ABSTRACT
+$(VIEWS_DIR)/rmu.lef: $(VIEWS_TOP)/final.odb $(VIEWS_SCRIPTS)/abstract.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_TOP)/final.odb VIEWS_LEF=$@ \
+	  $(call views_run,$(VIEWS_WORK)/abstract.log,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/abstract.tcl)
+
+# NETLISTS AND PARASITICS
+# One extraction a level, scaled to each corner (flow/common/extract.tcl).
+$(VIEWS_DIR)/rmu.v: $(VIEWS_TOP)/final.odb $(VIEWS_SCRIPTS)/parasitics.tcl $(VIEWS_ROOT)/flow/common/extract.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_TOP)/final.odb VIEWS_NETLIST=$@ VIEWS_WORK=$(VIEWS_WORK) VIEWS_DIR=$(VIEWS_DIR) \
+	  RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
+	  $(call views_run,$(VIEWS_WORK)/parasitics_rmu.log,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/parasitics.tcl)
+
+$(VIEWS_DIR)/rmu_slice.v: $(VIEWS_SLICE)/final.odb $(VIEWS_SCRIPTS)/parasitics.tcl $(VIEWS_ROOT)/flow/common/extract.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_SLICE)/final.odb VIEWS_NETLIST=$@ VIEWS_WORK=$(VIEWS_WORK) VIEWS_DIR=$(VIEWS_DIR) \
+	  RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
+	  $(call views_run,$(VIEWS_WORK)/parasitics_rmu_slice.log,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/parasitics.tcl)
+
+# TIMING MODEL
+# One corner a session, in func, from an SDC without input drivers (func.sdc).
+$(VIEWS_DIR)/rmu_%.lib: $(VIEWS_DIR)/rmu.v $(VIEWS_SLICE)/rmu_slice_%.lib $(VIEWS_SCRIPTS)/liberty.tcl $(VIEWS_SCRIPTS)/func.sdc \
+  $(VIEWS_ROOT)/flow/sdc/rmu_func.sdc
+	VIEWS_CORNER=$* VIEWS_LIBS="$(call views_top_libs,$*)" VIEWS_ODB=$(VIEWS_TOP)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_SDC=$(VIEWS_SCRIPTS)/func.sdc \
+	  $(call views_run,$(VIEWS_WORK)/liberty_$*.log,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/liberty.tcl)
+	grep -q 'cell ("rmu")' $@ || { echo "$@ holds no rmu cell"; exit 1; }
+
+# CONSTRAINTS
+# Each mode as read on its level's final database, written without the project's
+# helper procedures.
+$(VIEWS_DIR)/sdc/rmu_%.sdc: $(VIEWS_DIR)/rmu.v $(VIEWS_ROOT)/flow/sdc/rmu_%.sdc $(VIEWS_SCRIPTS)/sdc.tcl
+	mkdir -p $(dir $@)
+	VIEWS_LIBS_SLOW="$(call views_top_libs,slow)" VIEWS_LIBS_FAST="$(call views_top_libs,fast)" \
+	  VIEWS_ODB=$(VIEWS_TOP)/final.odb VIEWS_SPEF=$(VIEWS_DIR)/rmu VIEWS_MODE_SDC=$(VIEWS_ROOT)/flow/sdc/rmu_$*.sdc VIEWS_SDC_OUT=$@ \
+	  $(call views_run,$(VIEWS_WORK)/sdc_rmu_$*.log,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/sdc.tcl)
+
+$(VIEWS_DIR)/sdc/rmu_slice_%.sdc: $(VIEWS_DIR)/rmu_slice.v $(VIEWS_ROOT)/flow/rmu_slice/%.sdc $(VIEWS_SCRIPTS)/sdc.tcl
+	mkdir -p $(dir $@)
+	VIEWS_LIBS_SLOW="$(call views_slice_libs,slow)" VIEWS_LIBS_FAST="$(call views_slice_libs,fast)" \
+	  VIEWS_ODB=$(VIEWS_SLICE)/final.odb VIEWS_SPEF=$(VIEWS_DIR)/rmu_slice VIEWS_MODE_SDC=$(VIEWS_ROOT)/flow/rmu_slice/$*.sdc \
+	  VIEWS_SDC_OUT=$@ $(call views_run,$(VIEWS_WORK)/sdc_rmu_slice_$*.log,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/sdc.tcl)
+
+# CHECKS
+# The abstract against the floorplan, and the model's port timing against flat timing
+# of the routed top, one corner a session. Each corner's check writes its verdict to
+# its log, so that every corner is reported before views-check fails.
+VIEWS_TOP_CONFIG = $(VIEWS_ROOT)/flow/top/config.mk
+
+views-check: $(VIEWS_WORK)/abstract_check.log $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/model_check_$(corner).log)
+	grep -q "ABSTRACT CHECK PASS" $(VIEWS_WORK)/abstract_check.log || { echo "no ABSTRACT CHECK PASS"; exit 1; }
+	status=0; for corner in $(VIEWS_CORNERS); do \
+	  grep -h "largest difference\|tolerance\|MODEL CHECK" $(VIEWS_WORK)/model_check_$$corner.log; \
+	  grep -q "MODEL CHECK PASS $$corner" $(VIEWS_WORK)/model_check_$$corner.log || status=1; \
+	done; exit $$status
+
+$(VIEWS_WORK)/abstract_check.log: $(VIEWS_DIR)/rmu.lef $(VIEWS_SCRIPTS)/abstract_check.tcl $(VIEWS_TOP_CONFIG)
+	CHECK_TECH_LEF=$(VIEWS_PLATFORM)/lef/sg13g2_tech.lef CHECK_LEF=$(VIEWS_DIR)/rmu.lef CHECK_DESIGN=rmu \
+	  CHECK_PINS_NORTH='$(call views_setting,PINS_NORTH,$(VIEWS_TOP_CONFIG))' \
+	  CHECK_PINS_SOUTH='$(call views_setting,PINS_SOUTH,$(VIEWS_TOP_CONFIG))' \
+	  CHECK_PIN_CENTRE_NORTH='$(call views_setting,PIN_CENTRE_NORTH,$(VIEWS_TOP_CONFIG))' \
+	  CHECK_PIN_CENTRE_SOUTH='$(call views_setting,PIN_CENTRE_SOUTH,$(VIEWS_TOP_CONFIG))' \
+	  CHECK_PIN_LAYER='$(call views_setting,PIN_LAYER,$(VIEWS_TOP_CONFIG))' \
+	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/abstract_check.tcl > $@ 2>&1 || true
+
+$(VIEWS_WORK)/model_check_%.log: $(VIEWS_DIR)/rmu_%.lib $(VIEWS_SCRIPTS)/model_check.tcl
+	for side in flat model; do \
+	  CHECK_SIDE=$$side CHECK_CORNER=$* CHECK_WORK=$(VIEWS_WORK) CHECK_LIBS="$(call views_top_libs,$*)" \
+	    CHECK_NETLIST=$(VIEWS_DIR)/rmu.v CHECK_SPEF=$(VIEWS_DIR)/rmu_$*.spef CHECK_SDC=$(VIEWS_SCRIPTS)/func.sdc \
+	    CHECK_MODEL=$(VIEWS_DIR)/rmu_$*.lib /usr/bin/time -f 'elapsed %e s' $(VIEWS_STA) $(VIEWS_SCRIPTS)/model_check.tcl || break; \
+	done > $@ 2>&1 || true
