@@ -55,7 +55,7 @@ picture:
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each level (the slice first, since the
 # top's check of levels reads the slice's run), then the project's own scripts on the
-# routed databases. Every step runs, and the target fails if any of them failed.
+# routed databases and the hand-off views. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice-views
@@ -65,6 +65,8 @@ signoff:
 	signoff run signoff/rmu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu || status=1; \
 	$(MAKE) --no-print-directory slice-manufacturability CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory top-manufacturability CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory slice-floorplan-check top-floorplan-check CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory scan-slice scan-top || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_OUT=$(SIGNOFF_OUT)/rmu_slice FLAT_TOP_OUT=$(SIGNOFF_OUT)/rmu || status=1; \
 	exit $$status
