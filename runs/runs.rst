@@ -98,7 +98,7 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - die 6,435 x 1,839
    * - r09
      - rmu
-     - this commit
+     - a6c8fac
      - GDS, flow timing only
      - +0.232 (func, flow)
      - 0 (func, flow)

@@ -177,8 +177,8 @@ The only shift path between the two trees is the hop of top chain 3 from its las
 The latch passes data while core_clk is low, so the hop starts half a period after the core_clk edge and ends at the next acc_clk edge, and it takes almost half a period of difference between the trees either way.
 The FIFO's crossings and the raw resets, which missed hold and removal in shift by up to 2.14 ns in run r08, are not shift paths: the crossings end on D pins that ``scan_en`` deselects, and the tester holds the resets inactive.
 
-The flow of run r09 still puts a chain of 25 ``sg13g2_buf_4`` at the acc_clk root after the tree is built, which brings the acc_clk registers to the mean arrival of the core_clk register tree, and one ``sg13g2_dlygate4sd3_1`` on the data input of each FIFO synchronizer's first stage and on each reset port (``flow/top/post_cts.tcl``).
-With the shift SDC above, none of these serves a shift path.
+The flow of run r09 put a chain of 25 ``sg13g2_buf_4`` at the acc_clk root after the tree was built, which brings the acc_clk registers to the mean arrival of the core_clk register tree, and one ``sg13g2_dlygate4sd3_1`` on the data input of each FIFO synchronizer's first stage and on each reset port (``flow/top/post_cts.tcl``).
+With the shift SDC above, none of these serves a shift path, and the chain costs 0.33 ns of setup on ``m_axis_tready`` (table below), so the flow no longer adds them (from run r10).
 We timed the routed top of run r09 (second ECO round, corner-extracted parasitics) with the chain, as sign-off does, and again with the chain removed in the timing session only, which leaves the acc_clk port net without parasitics, so those figures are estimates.
 The routed top of run r08, built without the chain, gives sign-off's own timing of a top without it, with the shift SDC above.
 
@@ -273,9 +273,9 @@ The top runs OpenROAD-flow-scripts into ``build/rmu`` with four threads (``flow/
    * - ``top-floorplan``, ``top-place``, ``top-cts``, ``top-route``
      - each stage's database in ``build/rmu/results``
    * - ``5_4_eco.odb``
-     - first ECO round on the routed database (``flow/common/eco.tcl``): repair against extracted parasitics, every signal wire routed again
+     - first ECO round on the routed database (``flow/common/eco.tcl``): the input extracted in a session of its own (``extract_stage.tcl``), repair against those parasitics, only the nets of changed cells routed again, antenna repair on the detailed routes
    * - ``5_5_eco2.odb``
-     - second ECO round (``flow/common/eco2.tcl``): repair against the first round's extracted wires, and only the nets of changed cells routed again, with antenna repair on the detailed routes
+     - second ECO round, the same script on the first round's database, which also routes the clock nets that still run below Metal4 again (``flow/common/clock_reroute.tcl``)
    * - ``top-final``
      - ``build/rmu/out/final.odb`` and ``final.gds``
    * - ``top-slice-early-views``

@@ -14,14 +14,13 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.04}]
 
 # CONSTRAINTS AND PARASITICS
-# Nets that the repair creates have no extracted parasitics, so they are estimated
-# from placement with the fitted layer RC, and every existing net then takes its
-# extracted values.
+# Placement estimates cannot stand beside the extracted values (EST-0104 in repair),
+# so nets that the repair creates go without parasitics until the next round's
+# extraction, which is why the flow runs two rounds.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/common/layer_rc.tcl
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
 }
@@ -80,12 +79,12 @@ foreach bterm [$block getBTerms] {
 
 # REPAIR
 repair_design -verbose
-# At the top, setup repair on the first round's database has stopped with RSZ-0074 (a
-# net whose global route reaches only some of its pins). What it did is kept.
+# Setup repair has stopped with RSZ-0074 at the top, on a net whose global route
+# reaches only some of its pins. What it did is kept. With extracted parasitics the
+# repair can resize and swap pins but not buffer (RSZ-0075), so it leaves no buffer
+# strings, and removing buffers here stops the incremental router (GRT-0703).
 if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose} message]} {
   utl::warn FLW 999 "Setup repair stopped: $message"
-} elseif {[remove_rebuffer_strings]} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 }
 # Hold repair has stopped with RSZ-3009 on a register output whose buffering fails.
 # That driver's net is then kept out of the repair and the repair runs again, up to

@@ -94,11 +94,10 @@ utl::info FLW 975 "$inserted nets across the slice row buffered at a channel"
 detailed_placement
 global_connect
 
-# SOUTH STRIP CAPACITY
-# The FIFO's sixteen gated word clocks run on Metal4 and Metal5 only, as every clock
-# net above the leaves, and in the middle of the south strip they overflowed Metal5
-# by one track a tile (34 tiles, early run of r10). Metal5 keeps its reserved tracks
-# as blockages, so the strip's Metal5 capacity is reduced by 5% only.
-set_global_routing_region_adjustment \
-  [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
-    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns $row_bottom]] -layer Metal5 -adjustment 0.05
+# CLOCK LEAVES
+# The FIFO's sixteen gated word clocks fill the middle of the south strip with leaf
+# nets, and with every clock net held to Metal4 and Metal5 they overflowed Metal5 there
+# by a track a tile (34 tiles, first global route of run r10). Leaf nets may use any
+# layer, and trim_clock_guides (post_global_route.tcl) still keeps the nets above the
+# leaf buffers on Metal4 and Metal5.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
