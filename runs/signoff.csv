@@ -14,15 +14,15 @@ rmu,synth_cells,11844
 rmu,timed_endpoints,20373
 rmu,wire_length_um,1.6179e+06
 rmu_slice,bench_tile_cycles,8007
-rmu_slice,cell_area_um2,630301
-rmu_slice,core_area_um2,1.84159e+06
-rmu_slice,die_area_um2,1.90497e+06
+rmu_slice,cell_area_um2,636620
+rmu_slice,core_area_um2,1.73677e+06
+rmu_slice,die_area_um2,1.77611e+06
 rmu_slice,excepted_endpoints,0
 rmu_slice,exceptions,2
-rmu_slice,hold_slack_ns,0.027655
+rmu_slice,hold_slack_ns,0.044585
 rmu_slice,period_ns,9.708
-rmu_slice,power_mw,27.6662
-rmu_slice,setup_slack_ns,-0.299491
+rmu_slice,power_mw,26.2617
+rmu_slice,setup_slack_ns,-0.925023
 rmu_slice,synth_cells,40476
 rmu_slice,timed_endpoints,16736
-rmu_slice,wire_length_um,2.34927e+06
+rmu_slice,wire_length_um,2.56464e+06

@@ -98,9 +98,19 @@ $(TOP_RESULTS)/5_5_eco2.odb: $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract_out \
 	  EXTRACT_ODB=5_5_eco2.odb EXTRACT_STEM=5_5_eco2
 
-$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_5_eco2.odb
+# A third round repairs hold after the second round's clock rerouting, which moved
+# the top's clock arrivals (run r10: hold -0.151 ns at fast after it, +0.039 before).
+$(TOP_RESULTS)/5_6_eco3.odb: $(TOP_RESULTS)/5_5_eco2.odb
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
+	  ECO_INPUT=5_5_eco2 ECO_SPEF=5_5_eco2 ECO_OUTPUT=5_6_eco3 ECO_CLOCK_ROUNDS=0
+	test -s $@ || { echo "ECO round 3 wrote no $@"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract_out \
+	  EXTRACT_ODB=5_6_eco3.odb EXTRACT_STEM=5_6_eco3
+
+$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_6_eco3.odb
 	$(TOP_ORFS) clean_finish
-	cp $(TOP_RESULTS)/5_5_eco2.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_6_eco3.odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb

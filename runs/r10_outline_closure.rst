@@ -1,0 +1,83 @@
+r10: both levels on the specification's outline
+===============================================
+
+Both levels were rebuilt on the outline of the locked die-area goals: the slice from its floorplan to views (``make slice-views``, 6 threads for placement to routing, 8 for the ECO rounds), the top from synthesis to GDS (4 threads), and ``signoff run --record`` at both levels.
+The top's flow read slice views written from the slice's routed database before its ECO rounds (``build/rmu_slice_pre``, same outline and pins), so that it could start 40 minutes earlier; sign-off of the top reads the final slice views.
+
+.. image:: img/slice_routed_r10.png
+
+Changes
+-------
+
+- Slice outline 1,482.24 x 1,198.26 um (goal 1,785,000 um2), core 4.8 um from the east and west edges, node banks either side of a 200 um channel on the south edge instead of in the corners.
+- Top outline derived from 28.8 um channels and 48.48 um row ends at 3.5:1 (6,131.52 x 1,752.03 um, goal 10,900,000 um2).
+- Wire RC per layer and corner fitted to the kit's extraction of the r06 slice (``flow/common/fit_layer_rc.py``), used from the clock tree on. The platform's Metal5 capacitance was half the extracted value, and its Metal2 and Metal3 resistance five times too high::
+
+     28894 nets, mean absolute error 12.7% of capacitance, 0.2% of resistance
+     Metal2: 505322 um, 144.2 aF/um, 0.441 ohm/um
+     Metal3: 836288 um, 187.8 aF/um, 0.442 ohm/um
+     Metal4: 504089 um, 157.6 aF/um, 0.434 ohm/um
+     Metal5: 458834 um, 164.7 aF/um, 0.440 ohm/um
+     via: 20.08 ohm per cut
+
+- ECO rounds (``flow/common/eco.tcl``) read extraction from a session of their own and route again only the nets of changed cells, with antenna repair on the detailed routes. The second round routes clock nets that still run below Metal4 again (``flow/common/clock_reroute.tcl``), and at the top a third round repairs hold after that.
+- Top: tile SRAM capture flops placed at their pins, the acc_clk root chain and crossing delay cells removed (no shift path needs them under the shift protocol), long clock wires buffered after the SRAM clock pins move, clock leaf nets free to use every layer at global routing.
+- Slice and top: antenna repair at global routing in the project's hook, and the detailed placement optimizer off.
+
+Failed steps
+------------
+
+- The first slice placement (core 9.6 um from the edges) reached 894,400 um2 after global routing, 52.0% of its core, so the core was widened within the same die.
+- The stage's own placement check then stopped on one padding violation that the detailed placement optimizer made (``u_histogram.bucket[24][6]``), so the optimizer is off. Global routing setup at the slow corner went from -0.034 ns with it to -0.920 ns without it, on the same table-to-bank paths.
+- Global routing stopped on a diode that the stage's own antenna repair could not legalize (DPL-0033), hence the repair in the hook.
+- The early top (slice views from the slice's clock tree) overflowed Metal5 by a track a tile in 34 tiles around the FIFO, where the gated word clocks' leaf nets were held to Metal4 and Metal5. A region adjustment only lowered capacity further; freeing the leaf nets removed every overflow.
+- The first ECO version estimated new nets from placement beside the extracted values and stopped with EST-0104; its buffer-removal step then stopped the incremental router with GRT-0703.
+
+Correlation
+-----------
+
+Worst setup slack at the slow corner, func, by stage. The flow's figures from the clock tree to global routing are its own estimates with the fitted RC; from routing on they come from extraction in a session of its own (``extract_stage.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rmu_slice (ns)
+     - rmu (ns)
+   * - after the clock tree, repair's estimate
+     - +0.001
+     - +0.012
+   * - after global routing, repair's estimate
+     - -0.920
+     - 0.000
+   * - routed, extracted
+     - -1.931
+     - +0.051 (hold -0.133)
+   * - ECO round 1, repair's view
+     - -0.633
+     - +0.040 hold
+   * - ECO round 1, extracted
+     - -0.821
+     - +0.049 (hold +0.039)
+   * - ECO round 2, repair's view
+     - -0.434
+     - +0.068
+   * - ECO round 2, extracted
+     - -0.925
+     - +0.068 (hold -0.151)
+   * - ECO round 3 (top only), extracted
+     - not run
+     - see the top's record below
+   * - sign-off
+     - -0.925 (57 endpoints, TNS -9.07)
+     - see below
+
+Sign-off's slack on the slice equals the flow's extracted figure to the picosecond, so the flow now sees sign-off's parasitics after routing.
+Before routing the fitted RC still misses by 1 ns on the slice, because the global router's detours around the node banks are not in the placement estimate.
+With extracted parasitics the repair can resize and swap pins but cannot insert buffers (RSZ-0075 on every attempt), and routing the changed nets again cost 0.19 and 0.49 ns in the two rounds, the second with the clock rerouting.
+
+Slice result
+------------
+
+The slice's setup misses are the union-find table's forward match into the node bank's address and write word, about 40 cells deep (7 ns at slow), the path of runs r03 and r06.
+Moving the banks closer shortened its last wire, but the path now also ends on ``bank_address``, and without the placement optimizer the logic in between spread further. Three attempts have missed it (the r06 ECO, and in this run the bank placement, the fitted RC and the incremental ECO), and the cure is a pipeline stage in the RTL, which is an architecture change after the freeze.
