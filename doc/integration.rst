@@ -6,13 +6,12 @@ It takes tiles on a 32-bit AXI4-Stream on ``core_clk`` and returns labels on a s
 Inside, four copies of the hardened segmentation slice (``rmu_slice``) sit in one row between a north strip with the input side and a south strip with the output side.
 What is seen at the ports, the packet formats and the reset rules are specified in the interface note (doc/interface.rst).
 
-The design is not signed off. The figures below come from the last full sign-off of each level (run r06 for the slice, run r08 for the top) unless another run is named, and each is marked with its run.
-Every figure of r08 belongs to the earlier outline of 6,435.10 x 1,838.60 um.
+The design is not signed off. The open misses below come from the full sign-off of both levels in run r10, on the outline given here. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
 
 Outline
 -------
 
-The outline follows the slice's size. The values below are those of the current flow settings (``flow/rmu_slice/config.mk`` and ``flow/top/config.mk``), and no routed run has been made on them yet.
+The outline follows the slice's size. The values below are those of the flow settings (``flow/rmu_slice/config.mk`` and ``flow/top/config.mk``), routed in run r10, where the floorplan script measured them on both final databases.
 
 .. list-table::
    :header-rows: 1
@@ -306,12 +305,12 @@ The model has these known limits:
 
 The model is compared at each corner with timing of the block's netlist and SPEF (``flow/views/model_check.tcl``). The comparison takes the worst slack at every port for each check, edge and capturing clock, and each clock's minimum and maximum insertion delay, with and without the derate.
 A difference of more than 0.010 ns fails. The reset ports are left out of the comparison, because the two sides time their ``set_max_delay`` bound differently.
-The comparison has not been run yet.
+In run r10 outputs agree within 3.3 ps, while input setup and hold and clock insertion differ by up to 0.349 ns at slow.
 
 Open misses
 -----------
 
-These misses stand in ``signoff/pending`` and are the next work. A figure from run r09 is from the flow's own timing only.
+These misses stand in ``signoff/pending`` and are the next work (run r10).
 
 .. list-table::
    :header-rows: 1
@@ -319,69 +318,33 @@ These misses stand in ``signoff/pending`` and are the next work. A figure from r
    * - level
      - check
      - figure
-     - run
-   * - slice
-     - die area goal (1,785,000 um2)
-     - 1,904,975 um2 at 1,482.24 x 1,285.20 um (the settings give 1,776,109 um2)
-     - r06
    * - slice
      - setup, func, slow
-     - -0.299 ns on 13 of 7,921 endpoints (TNS -1.167 ns), union-find table into the node bank's write word
-     - r06
-   * - slice
-     - antenna
-     - 3 nets over the ratio of 200 (205.1, 204.9, 282.0)
-     - r06
+     - -0.925 ns on 57 of 7,921 endpoints (TNS -9.07 ns), the union-find table into the node banks' address and write word
    * - slice
      - clock nets on Metal4 and Metal5 only (manufacturability script)
-     - 77 segments below Metal4 on 47 of 427 nets, longest 27.5 um
-     - r06
+     - 25 segments below Metal4 on 17 of 326 nets, longest 11.2 um
    * - top
-     - die area goal (10,900,000 um2)
-     - 11,831,575 um2 at 6,435.10 x 1,838.60 um (the settings give 10,742,607 um2)
-     - r08
+     - clock pin slew at typical (150 ps)
+     - 409 ps on 2 of 4,433 pins, a flop on a 2 mm register-tree trunk
+   * - top
+     - port-register skew within core_clk (0.5 ns)
+     - 0.909 ns slow, 0.766 ns typical, 0.649 ns fast on 1 of 254 registers
    * - top
      - mutants (26 of 30 needed)
      - 25 of 30, control 19 of 20, with no survivor visible at the ports
-     - bench at commit c92192f
-   * - top
-     - SRAM output load (64 fF)
-     - up to 86.3 fF on 10 pins at slow, and 1 pin at 70 fF in the r09 flow check
-     - r08
-   * - top
-     - hold, func, fast
-     - -0.010 ns on 13 of 9,090 endpoints, and +0.022 ns in the r09 flow
-     - r08
-   * - top
-     - removal, shift
-     - -1.69 ns slow, -1.18 ns typical, -0.90 ns fast, ``acc_rst_n`` into the FIFO pointer reset (r09 with placement parasitics: +0.12 ns at fast)
-     - r08
-   * - top
-     - hold, shift
-     - -2.14 ns slow, -1.44 ns typical, -1.06 ns fast, FIFO synchronizers between the two trees (r09 with placement parasitics: 0.00 ns at fast)
-     - r08
-   * - top
-     - clock pin slew at typical (150 ps)
-     - 166 ps on 2 of 4,432 pins
-     - r08
-   * - top
-     - static IR drop of the top grid (1.0%)
-     - VSS 1.82%, VDD 1.16%
-     - r08
    * - top
      - levels
      - the slice's own run does not pass
-     - r06
    * - both
      - flat skew within core_clk (0.7 ns)
-     - 3.02 ns slow, 1.40 ns fast, with flat setup -0.299 ns and flat hold -0.010 ns in func and -2.14 ns in shift
-     - r08
+     - 1.573 ns slow, 0.979 ns fast; flat setup -0.925 ns (inside the slices), flat hold +0.002 ns
    * - top
      - clock nets on Metal4 and Metal5 only (manufacturability script)
-     - 245 segments below Metal4 on 104 of 722 nets, longest 43.9 um
-     - r08
-
-The removal miss in shift is timed on a release of ``acc_rst_n`` while ``test_mode`` is high. Under the shift protocol no reset changes during shift, but the miss stays listed until sign-off passes.
+     - 514 segments below Metal4
+   * - top
+     - timing model against flat timing (0.010 ns)
+     - up to 0.349 ns on input setup and 0.203 ns on clock insertion at slow, because the model carries no derate inside the block
 
 Views
 -----
@@ -406,4 +369,4 @@ Views
    * - SDC
      - one file for each mode, func and shift
 
-No view set has been built from a routed run yet, so the model's figures and its comparison with the netlist's timing do not exist.
+The views of run r10 were built by ``make views``. The abstract check passes, and the model check fails as listed above.

@@ -67,10 +67,10 @@ Worst setup slack at the slow corner, func, by stage. The flow's figures from th
      - +0.068 (hold -0.151)
    * - ECO round 3 (top only), extracted
      - not run
-     - see the top's record below
+     - +0.069 (hold +0.002)
    * - sign-off
      - -0.925 (57 endpoints, TNS -9.07)
-     - see below
+     - +0.069 (hold +0.002)
 
 Sign-off's slack on the slice equals the flow's extracted figure to the picosecond, so the flow now sees sign-off's parasitics after routing.
 Before routing the fitted RC still misses by 1 ns on the slice, because the global router's detours around the node banks are not in the placement estimate.
@@ -81,3 +81,62 @@ Slice result
 
 The slice's setup misses are the union-find table's forward match into the node bank's address and write word, about 40 cells deep (7 ns at slow), the path of runs r03 and r06.
 Moving the banks closer shortened its last wire, but the path now also ends on ``bank_address``, and without the placement optimizer the logic in between spread further. Three attempts have missed it (the r06 ECO, and in this run the bank placement, the fitted RC and the incremental ECO), and the cure is a pipeline stage in the RTL, which is an architecture change after the freeze.
+
+Top result
+----------
+
+.. image:: img/top_routed_r10.png
+
+Sign-off's slack at the top equals the flow's extracted figure after the third round (+0.069 ns setup at slow, +0.002 ns hold at fast).
+The second round's clock rerouting had moved the clock arrivals and left hold at -0.151 ns, which the third round, without clock rerouting, repaired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r08 sign-off
+     - r10 sign-off
+   * - setup, func, slow (ns)
+     - +0.218
+     - +0.069
+   * - hold, func and shift, fast (ns)
+     - -0.010 func, -2.14 shift
+     - +0.002 both
+   * - tile SRAM outputs over 64 fF
+     - 10 pins
+     - none (electrical passes)
+   * - static IR drop of the top grid (limit 1.0%)
+     - 1.82%
+     - 0.89%
+   * - clock pin slew at typical (limit 150 ps)
+     - 166 ps, 2 pins
+     - 409 ps, 2 pins
+   * - port-register skew, core_clk, slow (limit 0.5 ns)
+     - pass
+     - 0.909 ns, 1 register
+   * - flat skew within core_clk, slow and fast (limit 0.7 ns)
+     - 3.02, 1.40
+     - 1.573, 0.979
+   * - clock segments below Metal4 (manufacturability script)
+     - 245
+     - 514
+   * - die area (goal 10,900,000 um2)
+     - 11,831,575
+     - 10,742,607
+
+The new clock misses have one cause. The channel buffering at global routing (``flow/top/pre_global_route.tcl``) also buffers clock nets, and it put an ``sg13g2_buf_16`` at the north end of the middle channel on a register-tree trunk whose loads are in the south strip, so 2.0 mm of wire hangs on it.
+A flop on that trunk (``u_collector.write_data[0]``) sees 409 ps of slew, and the south strip's core_clk registers arrive up to 0.91 ns after the mean.
+Clock nets belong to the tree builder and should be left out of that buffering, which also takes most of the flat skew; this was found after the run and is not yet tried.
+
+The clock segments below Metal4 rose because the leaf nets were freed to every layer at global routing, and nets above the leaves were then routed low before their guides were trimmed; three rounds of rerouting took 131 such nets down to 109.
+
+Checks of the run
+-----------------
+
+- ``signoff run --record``: the slice fails setup, and antenna and goals fail only because their pending rows had nothing left under them (those rows are removed); 26 other checks pass. The top fails clocks (slew, port skew), mutants (25 of 30) and levels stay open, and ir, slack, electrical and goals fail only on pending rows that now have nothing under them (removed); 23 checks pass, drc in 3,138 s.
+- ``make slice-floorplan-check`` and ``make top-floorplan-check`` on the final databases: pass (utilization 51.5%, channels 28.8 um, row ends 48.48 um, aspect 3.4997:1).
+- ``make slice-manufacturability`` and ``make top-manufacturability``: 25 and 514 clock segments below Metal4, no reserved-track or padding miss.
+- ``make scan-slice scan-top``: pass on all 20 chains.
+- ``make flat-timing``: skew 1.573 ns slow and 0.979 ns fast against 0.7 ns, setup -0.925 ns (inside the slices), hold +0.002 ns.
+- ``make views``: all views written, abstract check passes, model check fails at every corner (input setup up to 0.349 ns and clock insertion up to 0.203 ns off flat timing at slow), because ``write_timing_model`` sets the 5% derate aside and stops the insertion at the slices' clock pins.
+- Not run: ``make signoff`` from a clean checkout at one commit. The levels were built stage by stage while the flow changed, and the top's flow read slice views from before the slice's ECO rounds.

@@ -106,3 +106,23 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - not run
      - die 6,435 x 1,839
+   * - r10
+     - rmu_slice
+     - 335adc2
+     - GDS, full sign-off
+     - -0.925
+     - -9.068
+     - +0.045
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 1,482.24 x 1,198.26, 51.5%
+   * - r10
+     - rmu
+     - 47434dd
+     - GDS, full sign-off
+     - +0.069 (func)
+     - 0 (func)
+     - +0.002
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03

@@ -1,18 +1,18 @@
 name,figure,value
 rmu,bench_tile_cycles,8007
-rmu,cell_area_um2,483779
-rmu,core_area_um2,1.16638e+07
-rmu,die_area_um2,1.18316e+07
-rmu,excepted_endpoints,148
-rmu,exceptions,20
-rmu,hold_slack_ns,-2.14231
+rmu,cell_area_um2,468306
+rmu,core_area_um2,1.06512e+07
+rmu,die_area_um2,1.07426e+07
+rmu,excepted_endpoints,272
+rmu,exceptions,35
+rmu,hold_slack_ns,0.001599
 rmu,max_delays_ns,9.708
 rmu,period_ns,9.708
-rmu,power_mw,142.438
-rmu,setup_slack_ns,0.218325
-rmu,synth_cells,11844
-rmu,timed_endpoints,20373
-rmu,wire_length_um,1.6179e+06
+rmu,power_mw,136.448
+rmu,setup_slack_ns,0.068862
+rmu,synth_cells,11895
+rmu,timed_endpoints,19312
+rmu,wire_length_um,1.56594e+06
 rmu_slice,bench_tile_cycles,8007
 rmu_slice,cell_area_um2,636620
 rmu_slice,core_area_um2,1.73677e+06

@@ -226,28 +226,26 @@ The floorplan check holds the design and the settings to this note: utilization,
 Status
 ------
 
-On the slice RTL we have run synthesis, the floorplan, placement, the clock tree and routing.
+Run r10 took the slice on this outline through routing, two ECO rounds, views and ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
-   * - CI gate and floorplan check after global placement
+     - result (run r10)
+   * - floorplan check on the final database
+     - pass: utilization 51.5%, die area 1,776,109 um2 against 1,785,000, every macro, pin, reserved track and scan chain item
+   * - setup at the slow corner, sign-off
+     - -0.925 ns on 57 of 7,921 endpoints, the table's forward match into the node bank's address and write word
+   * - hold, sign-off
+     - +0.045 ns at fast
+   * - static IR drop (limit 2.0%)
+     - 0.28%
+   * - antenna, drc, lvs, electrical, clocks
      - pass
-   * - placed setup at the slow corner (limit -0.485 ns)
-     - -0.20 ns on 35 endpoints, pass
-   * - static drop estimate (limit 2.0%)
-     - 0.37% on VDD, 0.45% on VSS
-   * - worst slack after the tree and 250 hold buffers, estimated parasitics
-     - setup -0.001 ns slow, hold 0.044 ns slow and -0.023 ns fast
-   * - registers' clock arrival spread, slow corner
-     - 0.35 ns, SRAM clock pins within it
-   * - detailed routing
-     - no violation, 48.0% utilization
-   * - manufacturability check on the routed design
-     - reserved tracks and padding clean, 88 clock segments below Metal4 outside their cells (54 of 427 nets, at most 19.9 um)
+   * - manufacturability check
+     - 25 clock segments below Metal4 outside their cells on 17 nets (at most 11.2 um), reserved tracks and padding clean
+   * - scan shift simulation
+     - 4 chains of 971 flops, pass
 
-The clock-layer rule is therefore not met yet. The detailed router still leaves its guides for short Metal2 and Metal3 runs between neighbouring cells of a clock net.
-The abstract and the three Liberty views have been written from the routed design, each corner in a session of its own. They still come from the flow's SDC with its driving cell on every input, which the views count into every arc.
-Timing has not been judged on extracted parasitics.
+The setup miss and the clock segments are listed in ``signoff/pending`` with their causes, and the run record ``runs/r10_outline_closure.rst`` gives the flow's slack at each stage against sign-off's.

@@ -289,6 +289,5 @@ The tile SRAMs' outputs allow 64 fF at the slow corner. Their longest nets came 
 Status
 ------
 
-Run r09 rebuilt the top with the clock, grid and ECO changes above and was judged with the flow's own extracted timing only (setup +0.232 ns, hold +0.022 ns in func); sign-off was not repeated on it.
-
-The routed top of run r08 meets setup in func at every corner (+0.228 ns on core_clk, +0.218 ns on acc_clk at slow) and misses hold by 0.010 ns at fast. Its other failures, in shift mode, on the SRAM outputs, the grid's drop and the flat skew, are listed in ``signoff/pending`` and in the run record.
+Run r10 built the top on the outline above and ran the full sign-off. Setup (+0.069 ns at slow), hold (+0.002 ns at fast, func and shift), the tile SRAM loads, the top grid's drop (0.89%), antenna, drc, lvs and the die-area goal pass.
+Clock pin slew (409 ps on 2 pins) and one port register's skew (0.909 ns) fail, because the channel buffering also buffers a register-tree trunk into the south strip, and the flat skew within core_clk is 1.573 ns at slow against 0.7 ns. These and the other misses are listed in ``signoff/pending`` and in the run record.

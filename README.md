@@ -4,46 +4,51 @@ Sarpsborg-RMU is the graph-based region-merging unit of a robot vision SoC, buil
 It takes 32 x 16-pixel RGB888 tiles on a 32-bit AXI4-Stream, smooths them, weighs the edges between neighbouring pixels, and segments each tile in one of four identical slices (a hardened partition placed four times) by sorting the edges and merging regions with a union-find engine.
 Labels leave behind a tile header on a second AXI4-Stream, on its own clock, through an asynchronous FIFO.
 
-![routed top, run r08](runs/img/top_routed_r08.png)
+![routed top, run r10](runs/img/top_routed_r10.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have been through the full `signoff run` (runs r06 and r08); every failure is listed in `signoff/pending` and summarized below.
+The design is **not signed off**. Run r10 built both levels on the specification's outline (slice 1,482.24 x 1,198.26 um, top 6,131.52 x 1,752.03 um with 28.8 um channels) and ran the full `signoff run --record` at each level. Every failure is listed in `signoff/pending` with its cause and summarized below.
 
 | level | checks that fail, with figures in `signoff/pending` |
 |---|---|
-| rmu_slice | setup -0.299 ns at slow (13 endpoints), 3 antenna ratios over 200; mutants now pass (27 of 30, c92192f) |
-| rmu | hold -0.010 ns in func and -2.14 ns in shift, removal in shift, SRAM output capacitance, clock slew on 2 pins, IR drop of the top grid, levels (the slice is not signed off), mutants 25 of 30; drc and lvs pass. Run r09 rebuilt the top with fixes for these, judged by the flow's timing only (runs/r09_top_closure.rst) |
-| own checks | flat skew 3.02 ns against 0.7 ns, clock segments below Metal4 at both levels |
+| rmu_slice | setup -0.925 ns at slow on 57 endpoints, the union-find table into the node banks, missed by three attempts; everything else passes, the die-area goal included |
+| rmu | clock pin slew 409 ps at typical on 2 pins and port-register skew 0.909 ns at slow on 1 register, both from a 2 mm clock trunk that the channel buffering drives into the south strip; mutants 25 of 30 (26 needed); setup, hold, IR drop, SRAM loads, antenna, drc, lvs and the die-area goal pass; levels (the slice is not signed off) |
+| own checks | flat skew 1.573 ns slow and 0.979 ns fast against 0.7 ns; clock segments below Metal4 on 17 slice and about 100 top clock nets; the top Liberty model off flat timing by up to 0.35 ns (no derate inside the block). The floorplan script passes at both levels, and the scan shift simulation passes on all 20 chains |
 
-The manufacturability script, flat timing and the scan shift simulation are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
+The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
+Release 1.0 has not been made, since the design is not signed off and the last full `make signoff` from a clean checkout has not been run at one commit (run r10 was built stage by stage, see its record).
 
 ## RTL freeze
 
-The RTL is frozen at commit 0cd8334, the last commit that changed `rtl/`. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit 0cd8334. One change followed, at d775b2d: the FIFO read side sets its header flag after every flush (design review row S5, found by the bench's reset sweeps and reviewed).
 
 ## Targets and results
 
-| target | limit | measured | commit, run |
-|---|---|---|---|
-| tile_cycles, workload | 8,500 or fewer | 8,007 | 137dc66, `signoff run signoff/rmu.toml --only bench` |
-| bench runs | all pass | 12 of 12 | c9e1d92, r06 full run |
-| RTL coverage, lines and branches, top | 90% | 99.4% and 98.8% | 0d7a575, `--only coverage` |
-| RTL coverage, slice | 90% | pass (`--only coverage` in the full run) | c9e1d92, r06 |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 | CI run of 0cd8334, open |
-| mutants caught, slice draw | 26 of 30, 14 of 20 in control | 25 of 30 | r06 full run, open |
-| slice setup slack, slow, after extraction | 0 | -0.299 ns, 13 endpoints | c9e1d92, r06 |
-| slice hold slack, fast | 0 | +0.028 ns | c9e1d92, r06 |
-| top setup slack, func, slow | 0 | +0.228 ns core_clk, +0.218 ns acc_clk | c9e1d92, r08 |
-| top hold slack, func, fast | 0 | -0.010 ns, 13 endpoints (shift: -2.14 ns) | c9e1d92, r08 |
-| flat skew within core_clk, top and all slices | 0.7 ns | 3.02 ns slow, 1.40 ns fast | c9e1d92, r08, `make flat-timing` |
-| static IR drop, slice | 2.0% | 0.26% | r06 |
-| static IR drop, top grid | 1.0% | 1.82% VSS, 1.16% VDD | r08 |
-| scan chains, slice | 4, balanced within 2% | 4 x 971 flops, shift simulation passes | r06 |
-| scan chains, top | 4, balanced within 2% | 1,107 to 1,108 flops; shift simulation passes on all 20 chains | r08 |
-| manufacturability script, routed | no violation | clock segments below Metal4: 77 (slice), 245 (top); no reserved-track or padding miss | r06, r08 |
-| slice cells | about 15,000 planned, 30,000 ceiling | 31,875 logic cells (8,696 buffers and 2 ties apart) | 137dc66, r03 |
-| outline | 3.5:1 | 6,435 x 1,839 um | r08, derived from the slice's size |
+Figures of run r10: `signoff run --record` at both levels (rows in `runs/signoff.csv`), the slice's on the files of commit 335adc2 and the top's on those of 47434dd, and the project's scripts on the same databases.
 
-The slice is about twice the planned size, so the slice and the die are larger than the plan's first estimate. The derivation is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`.
+| target | limit | measured | run |
+|---|---|---|---|
+| tile_cycles, workload | 8,500 or fewer | 8,007 | r10, bench |
+| bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r10 |
+| RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r10 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 25 of 30 and 19 of 20; slice 27 of 30 and 17 of 20 | r10 |
+| slice setup slack, slow | 0 | -0.925 ns, 57 endpoints | r10 |
+| slice hold slack, fast | 0 | +0.045 ns | r10 |
+| top setup slack, func, slow | 0 | +0.069 ns | r10 |
+| top hold slack, func and shift, fast | 0 | +0.002 ns | r10 |
+| flat skew within core_clk, top and all slices | 0.7 ns | 1.573 ns slow, 0.979 ns fast | r10, `make flat-timing` |
+| clock pin slew, typical | 150 ps | slice 105 ps, top 409 ps on 2 pins | r10 |
+| static IR drop, slice | 2.0% | 0.28% | r10 |
+| static IR drop, top grid | 1.0% | 0.89% | r10 |
+| die area, slice | 1,785,000 um2 | 1,776,109 um2 (1,482.24 x 1,198.26) | r10 |
+| die area, top | 10,900,000 um2 | 10,742,607 um2 (6,131.52 x 1,752.03) | r10 |
+| slice utilization | 52% | 51.5% | r10, floorplan script |
+| channels between slices, row ends | 30 um, 50 um | 28.8 um, 48.48 um | r10, floorplan script |
+| outline | 3.5:1 | 3.4997:1 | r10, floorplan script |
+| scan chains | 4 a level, balanced within 2% | slice 4 x 971, top 1,107 to 1,108; shift simulation passes on all 20 chains | r10 |
+| manufacturability script, routed | no violation | clock segments below Metal4: 25 (slice), 514 (top); no reserved-track or padding miss | r10 |
+| hand-off views | abstract and model checks pass | abstract check passes; model check fails (0.35 ns) | r10, `make views` |
+
+The derivation of the outline is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`, and the run record `runs/r10_outline_closure.rst` gives the flow's slack at each stage against sign-off's.
 
 ## Layout of the repository
 
@@ -55,7 +60,7 @@ The slice is about twice the planned size, so the slice and the die are larger t
 | `tests/` | model tests, engine-level test, four-state check, bench cases (`tests/cases/`, generated by `model/gen_cases.py` and `tests/engine/gen_engine.py`), scan shift simulation (`tests/scan/`) |
 | `flow/` | constraints by level and mode, OpenROAD-flow-scripts settings and Tcl hooks, the ECO stage, the project's own checks, flat timing (`flow/flat/`) |
 | `signoff/` | sign-off configurations and the pending list |
-| `doc/` | specification (`spec.rst`), interface, design review |
+| `doc/` | specification (`spec.rst`), interface, integration notes (`integration.rst`), design review |
 | `runs/` | run table (`runs.rst`), run records and `signoff.csv`, the figures that the sign-off command compares against |
 
 ## Tools
@@ -68,11 +73,13 @@ The project needs the tools of this machine's `chip` image: Yosys with read_slan
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only lock,design,bench` at both levels, mutants at the top, the slice flow through global placement with its CI gate and floorplan check, and `signoff run --early` on each level |
-| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run` on the slice and then the top, the manufacturability script on both routed databases, the scan shift simulation of every chain at both levels, and flat timing across the levels |
+| `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only lock,design,bench` at both levels, mutants at the top, the slice flow through global placement with its CI gate and floorplan check, the outline check of the settings, and `signoff run --early` on each level |
+| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run` on the slice and then the top, the manufacturability script on both routed databases, the floorplan script on both routed databases, the scan shift simulation of every chain at both levels, the hand-off views and flat timing across the levels |
 | `make slice-final`, `make slice-views`, `make top-final` | a level to GDS in `build/`, or the slice's LEF and Liberty views |
 | `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift simulation of a level's routed database, and its check on planted faults |
 | `make flat-timing`, `make flat-timing-bad` | flat timing from both levels' sign-off outputs, and its check on bad inputs |
+| `make views` | the hand-off views from the routed databases into `build/views/`: merged top GDS, top LEF abstract, Liberty model at three corners, netlists, SPEF and mode SDCs, with the abstract and model checks |
+| `make slice-floorplan-check`, `make top-floorplan-check`, `make outline-check` | the floorplan script on a level's database, and CI's check of the outline settings |
 | `make model` | the Murphi models of the union-find engine (outside CI) |
 
 `build/` should be a link to a folder under `/var/cache`, made by hand.
