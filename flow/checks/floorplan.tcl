@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/reserved.tcl
 source $::env(FLOW_DIR)/checks/wires.tcl
+source $::env(FLOW_DIR)/checks/limits.tcl
 read_db $::env(CHECK_ODB)
 load_patches
 set block [ord::get_db_block]
@@ -58,27 +59,7 @@ if {$top} {
 # DIE AREA
 # The goal is the die_area_um2 entry of the level's locked limits.
 set limits [file join [file dirname $::env(FLOW_DIR)] signoff $::env(DESIGN_NAME).limits.toml]
-set goal ""
-if {[file readable $limits]} {
-  set tables {}
-  set stream [open $limits]
-  while {[gets $stream line] >= 0} {
-    set line [string trim [regsub {#.*} $line {}]]
-    if {[string match {\[*} $line]} {
-      lappend tables [list $line {}]
-    } elseif {[llength $tables] && [regexp {^(\w+)\s*=\s*"?([^"]*)"?$} $line -> key value]} {
-      lset tables end 1 [dict replace [lindex $tables end 1] $key $value]
-    }
-  }
-  close $stream
-  foreach table $tables {
-    lassign $table header entries
-    if {$header eq {[[goal]]} && [dict exists $entries figure] && [dict get $entries figure] eq "die_area_um2" \
-        && [dict exists $entries max]} {
-      set goal [string map {_ {}} [dict get $entries max]]
-    }
-  }
-}
+set goal [die_area_goal_in $limits]
 set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
 if {![string is double -strict $goal]} {
   record 0 [format "die area %.0f um2, no die_area_um2 goal in %s" $die_area $limits]

@@ -1,5 +1,6 @@
 lassign $argv work placed_report
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+source [file join $root flow checks limits.tcl]
 set failures 0
 
 proc record {ok message} {
@@ -54,23 +55,9 @@ proc die_area_goal {design} {
   if {![file readable $limits]} {
     give_up "no limits file $limits"
   }
-  set tables {}
-  set stream [open $limits]
-  while {[gets $stream line] >= 0} {
-    set line [string trim [regsub {#.*} $line {}]]
-    if {[string match {\[*} $line]} {
-      lappend tables [list $line {}]
-    } elseif {[llength $tables] && [regexp {^(\w+)\s*=\s*"?([^"]*)"?$} $line -> key value]} {
-      lset tables end 1 [dict replace [lindex $tables end 1] $key $value]
-    }
-  }
-  close $stream
-  foreach table $tables {
-    lassign $table header entries
-    if {$header eq {[[goal]]} && [dict exists $entries figure] && [dict get $entries figure] eq "die_area_um2" \
-        && [dict exists $entries max] && [string is double -strict [string map {_ {}} [dict get $entries max]]]} {
-      return [string map {_ {}} [dict get $entries max]]
-    }
+  set goal [die_area_goal_in $limits]
+  if {$goal ne ""} {
+    return $goal
   }
   give_up "no die_area_um2 goal in $limits"
 }
