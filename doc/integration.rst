@@ -128,7 +128,7 @@ Clocks
 The only paths between the two clocks in func are the FIFO's Gray pointers, its flush handshake, the FIFO words under the synchronized pointer and the reset synchronizers. Each is bounded by ``set_max_delay`` of one core_clk period with no hold check, so the chip needs no relation between the two clocks.
 
 The chip's launching and capturing flops at each interface should be clocked at the block's insertion delay, since the budgets count from the mean arrival at the port registers.
-The table gives that mean, and the largest distance of one port register from it, as the r08 sign-off measured them in func.
+The table gives that mean, and the largest distance of one port register from it, as the r10 sign-off measured them in func.
 
 .. list-table::
    :header-rows: 1
@@ -138,29 +138,27 @@ The table gives that mean, and the largest distance of one port register from it
      - typical (ns)
      - fast (ns)
    * - core_clk, registers on port paths (254), mean
-     - 3.585
-     - 2.309
-     - 1.614
+     - 3.166
+     - 2.059
+     - 1.449
    * - core_clk, largest distance from the mean
-     - 0.401
-     - 0.265
-     - 0.181
+     - 0.909
+     - 0.766
+     - 0.649
    * - acc_clk, registers on port paths (75), mean
-     - 0.864
+     - 0.862
      - 0.556
-     - 0.390
+     - 0.391
    * - acc_clk, largest distance from the mean
-     - 0.039
-     - 0.025
-     - 0.017
+     - 0.035
+     - 0.023
+     - 0.015
 
-In shift, with the slices' scan ports among the port registers, the core_clk spread is 0.802 ns at slow (r08, 930 registers).
 
-Run r09 added a chain of 25 buffers at the acc_clk root, so that both trees arrive together in shift. By the flow's own figures on the tree database, acc_clk's mean register arrival is now 0.234 ns later than that of the core_clk register tree at slow and 0.120 ns earlier at fast.
-By the same flow figures acc_clk arrives about 3.2 ns later at slow and 1.3 ns later at fast than in r08, and sign-off has not measured its absolute value. The chip should take both clocks' insertion delays from the timing model of the final run, not from this table.
+The core_clk distance is one register in the south strip (``u_fifo.u_write.release_count[0]``), clocked through a 2 mm trunk, and it is an open miss. Run r09's chain of buffers at the acc_clk root is gone from run r10, since no shift path needs it under the shift protocol.
 
 Skew within core_clk is limited to 0.7 ns over the top and all four slices, measured flat across both levels (``make flat-timing``).
-Run r08 gave 3.017 ns at slow and 1.400 ns at fast, because the tile SRAMs were clocked from shallow leaves of the slices' macro tree. Run r09 moves them onto leaves of the top's register tree, and its flat skew has not been measured yet.
+Run r08 gave 3.017 ns at slow and 1.400 ns at fast, because the tile SRAMs were clocked from shallow leaves of the slices' macro tree. With the SRAMs on leaves of the top's register tree, run r10 gives 1.573 ns at slow and 0.979 ns at fast, still over the limit because of the south strip's trunk.
 
 Resets
 ------
