@@ -124,9 +124,9 @@ The second round's clock rerouting had moved the clock arrivals and left hold at
      - 11,831,575
      - 10,742,607
 
-The new clock misses have one cause. The channel buffering at global routing (``flow/top/pre_global_route.tcl``) also buffers clock nets, and it put an ``sg13g2_buf_16`` at the north end of the middle channel on a register-tree trunk whose loads are in the south strip, so 2.0 mm of wire hangs on it.
-A flop on that trunk (``u_collector.write_data[0]``) sees 409 ps of slew, and the south strip's core_clk registers arrive up to 0.91 ns after the mean.
-Clock nets belong to the tree builder and should be left out of that buffering, which also takes most of the flat skew; this was found after the run and is not yet tried.
+The new clock misses sit on one register-tree trunk into the south strip. The channel buffering at global routing (``flow/top/pre_global_route.tcl``) put an ``sg13g2_buf_16`` at the north end of the middle channel on that trunk, and the trunk net then carries 2.0 mm of wire to three leaf buffers spread over 300 um of the south strip and to one flop (``u_collector.write_data[0]``) that the tree builder hung on the trunk itself.
+That flop sees 409 ps of slew, and the south strip's core_clk registers arrive up to 0.91 ns after the mean.
+A second buffer at the channel's south end, tried after the run on the early top at global routing, moved the flop's slew at slow only from 354 to 340 ps (placement estimate), so the channel length is not the cause. The flop on the trunk and the trunk's spread in the south strip are, and the next attempt is a clock tree for the south strip built from its own channel entry point. The trial is not part of the committed flow.
 
 The clock segments below Metal4 rose because the leaf nets were freed to every layer at global routing, and nets above the leaves were then routed low before their guides were trimmed; three rounds of rerouting took 131 such nets down to 109.
 
