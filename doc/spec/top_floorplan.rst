@@ -290,4 +290,4 @@ Status
 ------
 
 Run r10 built the top on the outline above and ran the full sign-off. Setup (+0.069 ns at slow), hold (+0.002 ns at fast, func and shift), the tile SRAM loads, the top grid's drop (0.89%), antenna, drc, lvs and the die-area goal pass.
-Clock pin slew (409 ps on 2 pins) and one port register's skew (0.909 ns) fail, because the channel buffering also buffers a register-tree trunk into the south strip, and the flat skew within core_clk is 1.573 ns at slow against 0.7 ns. These and the other misses are listed in ``signoff/pending`` and in the run record.
+Clock pin slew (409 ps on 2 pins) and one port register's skew (0.909 ns) fail on a register-tree trunk of 2 mm into the south strip, on which the tree builder hung a flop, and the flat skew within core_clk is 1.573 ns at slow against 0.7 ns. These and the other misses are listed in ``signoff/pending`` and in the run record.

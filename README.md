@@ -11,7 +11,7 @@ The design is **not signed off**. Run r10 built both levels on the specification
 | level | checks that fail, with figures in `signoff/pending` |
 |---|---|
 | rmu_slice | setup -0.925 ns at slow on 57 endpoints, the union-find table into the node banks, missed by three attempts; everything else passes, the die-area goal included |
-| rmu | clock pin slew 409 ps at typical on 2 pins and port-register skew 0.909 ns at slow on 1 register, both from a 2 mm clock trunk that the channel buffering drives into the south strip; mutants 25 of 30 (26 needed); levels (the slice is not signed off). Setup, hold, IR drop, SRAM loads, antenna, drc, lvs and the die-area goal pass |
+| rmu | clock pin slew 409 ps at typical on 2 pins and port-register skew 0.909 ns at slow on 1 register, both on a register-tree trunk of 2 mm into the south strip, on which the tree builder hung a flop; mutants 25 of 30 (26 needed); levels (the slice is not signed off). Setup, hold, IR drop, SRAM loads, antenna, drc, lvs and the die-area goal pass |
 | own checks | flat skew 1.573 ns slow and 0.979 ns fast against 0.7 ns; clock segments below Metal4 on 17 slice and about 100 top clock nets; the top Liberty model off flat timing by up to 0.35 ns (no derate inside the block). The floorplan script passes at both levels, and the scan shift simulation passes on all 20 chains |
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
