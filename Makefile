@@ -1,4 +1,6 @@
 NUM_CORES ?= 4
+# Threads of every OpenROAD stage, pinned, since a run repeats exactly only at a fixed count.
+FLOW_THREADS = 8
 FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := ci
 
@@ -45,7 +47,7 @@ $(1)_RESULTS = $$($(1)_WORK)/results/ihp-sg13g2/$$($(1)_DESIGN)/base
 $(1)_LOGS = $$($(1)_WORK)/logs/ihp-sg13g2/$$($(1)_DESIGN)/base
 $(1)_REPORTS = $$($(1)_WORK)/reports/ihp-sg13g2/$$($(1)_DESIGN)/base
 $(1)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$($(1)_CONFIG) \
-	WORK_HOME=$$(abspath $$($(1)_WORK)) NUM_CORES=$$(NUM_CORES) DESIGN_JSON=$$($(1)_JSON)
+	WORK_HOME=$$(abspath $$($(1)_WORK)) NUM_CORES=$$(FLOW_THREADS) DESIGN_JSON=$$($(1)_JSON)
 $(1)_RTL = $$(shell jq -r '.files[]' $$($(1)_JSON))
 $(1)_CHECK = $$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/checks/$$(1).tcl RUN_LOG_NAME_STEM=check_$$(1)_$$(CHECK_STAGE) \
 	CHECK_ODB=$$(abspath $$($(1)_RESULTS))/$$(CHECK_STAGE).odb \

@@ -55,18 +55,34 @@ picture:
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each level (the slice first, since the
 # top's check of levels reads the slice's run), then the project's own scripts on the
-# routed databases and the hand-off views. Every step runs, and the target fails if any of them failed.
-.PHONY: signoff
+# routed databases and the hand-off views. The slice's sign-off and checks run beside
+# the top's flow, and the top's checks and views beside its sign-off. Every step runs,
+# and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff signoff-slice signoff-top signoff-top-checks
 signoff:
 	$(MAKE) --no-print-directory slice-views
-	$(MAKE) --no-print-directory top-final
 	status=0; \
-	signoff run signoff/rmu_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu_slice || status=1; \
-	signoff run signoff/rmu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu || status=1; \
-	$(MAKE) --no-print-directory slice-manufacturability CHECK_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory top-manufacturability CHECK_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory slice-floorplan-check top-floorplan-check CHECK_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory scan-slice scan-top || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-slice top-final || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-top signoff-top-checks || status=1; \
 	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_OUT=$(SIGNOFF_OUT)/rmu_slice FLAT_TOP_OUT=$(SIGNOFF_OUT)/rmu || status=1; \
+	exit $$status
+
+signoff-slice:
+	status=0; \
+	signoff run signoff/rmu_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rmu_slice || status=1; \
+	$(MAKE) --no-print-directory slice-manufacturability CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory slice-floorplan-check CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory scan-slice || status=1; \
+	exit $$status
+
+signoff-top:
+	signoff run signoff/rmu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rmu
+
+signoff-top-checks:
+	status=0; \
+	$(MAKE) --no-print-directory top-manufacturability CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory top-floorplan-check CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory scan-top || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

@@ -29,6 +29,55 @@ foreach entry $::sram_clocks {
   utl::info FLW 972 "[[$clock getInst] getName] clocked from [$best getName]"
 }
 
+# SINKS ON TRUNKS
+# A clock pin on a net that also drives clock buffers sees the trunk's slew: in run r10
+# the tree builder hung u_collector.write_data[0] on a 2 mm trunk (409 ps at typical).
+# Each such pin gets a buffer of its own beside it, one stage like its neighbours. A
+# buffer that drives nothing (the tree builder's dummy load) makes no trunk.
+estimate_parasitics -placement
+set clock_pins [get_pins [all_registers -clock_pins]]
+set clock_nets {}
+set register_pins {}
+foreach pin $clock_pins {
+  dict set register_pins [get_full_name $pin] 1
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set clock_nets [get_full_name $net] 1
+  }
+}
+set stray 0
+foreach name [dict keys $clock_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      # A buffer with nothing on its output is the tree builder's dummy load.
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+          incr buffers
+        }
+      }
+    } elseif {![$master isBlock] && [dict exists $register_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {!$buffers} continue
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clk_stray_$stray -net_name clk_stray_net_$stray
+    utl::info FLW 993 "[get_full_name $pin] on trunk net $name now behind clk_stray_$stray"
+    incr stray
+  }
+}
+utl::info FLW 994 "$stray clock pins on trunk nets given a buffer of their own"
+
 # A leaf that takes an SRAM can end up with a long wire, and run r09 had 199 ps of
 # clock slew at typical on a stage flop, so long clock wires are buffered again.
 estimate_parasitics -placement

@@ -88,6 +88,14 @@ foreach net [$block getNets] {
   insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pins \
     -location [list [expr {double($best) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name channel_buffer_$inserted -net_name channel_net_$inserted
+  # A clock net gets a second buffer at the far mouth, so that its far leaf buffers are
+  # driven over a short wire and not at the end of the channel's 1.2 mm.
+  if {$clock} {
+    set far_y [expr {$driver_north ? $row_bottom - round(8 * $dbu) : $row_top + round(4 * $dbu)}]
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr {double($best) / $dbu}] [expr {double($far_y) / $dbu}]] \
+      -buffer_name channel_far_buffer_$inserted -net_name channel_far_net_$inserted
+  }
   incr inserted
 }
 utl::info FLW 975 "$inserted nets across the slice row buffered at a channel"

@@ -3,7 +3,7 @@ TOP_WORK ?= $(TOP_ROOT)/build/rmu
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rmu/base
 TOP_OUT := $(TOP_WORK)/out
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
-  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=4 $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
 
 # STAGE INPUTS
 # Synthesis follows the RTL, the SDCs and the slice's views. Every floorplan and
