@@ -70,14 +70,14 @@ signoff:
 
 signoff-slice:
 	status=0; \
-	signoff run signoff/rmu_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rmu_slice || status=1; \
+	signoff run signoff/rmu_slice.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rmu_slice || status=1; \
 	$(MAKE) --no-print-directory slice-manufacturability CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory slice-floorplan-check CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory scan-slice || status=1; \
 	exit $$status
 
 signoff-top:
-	signoff run signoff/rmu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rmu
+	signoff run signoff/rmu.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rmu
 
 signoff-top-checks:
 	status=0; \
