@@ -1,7 +1,7 @@
 Run table
 =========
 
-Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corners, 4 threads. Figures at placement (r01 to r05) are the flow's, with ideal clocks and placement parasitics, and their overflow is global placement's estimate. From r06 on, slack is sign-off's (``signoff run``, extracted, worst over modes and corners), overflow is the global router's, and DRC is sign-off's drc check. ``signoff.csv`` holds the figures of the last recorded full run of each level.
+Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corners, 4 to 8 threads (8 from r11). Figures at placement (r01 to r05) are the flow's, with ideal clocks and placement parasitics, and their overflow is global placement's estimate. From r06 on, slack is sign-off's (``signoff run``, extracted, worst over modes and corners) unless the row says otherwise, overflow is the global router's, and DRC is sign-off's drc check. ``signoff.csv`` holds the figures of the last recorded full run of each level.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +126,13 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass), 0 router violations
      - die 6,131.52 x 1,752.03
+   * - r11
+     - rmu_slice
+     - f6a6908
+     - first ECO round (stopped), make signoff
+     - -0.940 (routed, flow's extraction)
+     - -52.7 (routed, flow's extraction)
+     - +0.011 (routed, flow's extraction)
+     - 0
+     - 8 router violations in the ECO, not sign-off
+     - die 1,482.24 x 1,198.26

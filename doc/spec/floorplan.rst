@@ -220,6 +220,8 @@ The flow is OpenROAD-flow-scripts with the project's hooks, run from the top Mak
    * - ``make slice-views``
      - the abstract and one Liberty view for each of slow, typical and fast, each written in a session of its own, in ``build/rmu_slice/out``
 
+Cells with five or more signal pins keep one free site on each side for pin access. The detailed placement optimizer ignores that padding (in run r10 it moved one cell into a neighbour's padding, which stopped the stage's placement check), so every call of it is followed by a legalization with the padding (``flow/common/padding.tcl``). Without the optimizer, the table-to-bank paths of run r10 missed setup at global routing by 0.920 ns; with it, the same paths of run r11 missed by 0.398 ns.
+
 The CI gate fails on an unconstrained endpoint, an SDC query that matches nothing, an illegal macro or an unconnected supply.
 The floorplan check holds the design and the settings to this note: utilization, keep-outs, pin edges, macro orientation, reserved-track blockages, routing layers and the scan chains.
 

@@ -172,6 +172,11 @@ The tile SRAMs' clock pins are taken off before the tree and hung afterwards on 
 In run r08 that search also found the slices' macro tree, so both SRAMs were clocked 1.4 ns early at the fast corner and the flat skew within core_clk was 3.0 ns at slow, against 0.7 ns.
 At the top the search now keeps to leaf nets of the register tree with no slice among their sinks (``flow/top/post_cts.tcl``).
 
+The tree builder can leave a flop on a net that also drives clock buffers. In run r10 it hung ``u_collector.write_data[0]`` on a trunk of 2 mm into the south strip, where the flop saw 409 ps of clock slew at typical.
+After the tree, every register clock pin on such a net gets a ``sg13g2_buf_4`` of its own beside it (``flow/top/post_cts.tcl``), and a buffer whose output drives nothing (the tree builder's dummy load) does not count as a branch.
+The tree builder also reaches the south strip by about a dozen core_clk nets that cross the slice row, each from a buffer just north of it.
+The channel buffering before global routing gives each of them a ``sg13g2_buf_16`` at both mouths of its channel, so that the south leaf buffers are driven over a short wire and not at the end of the channel's 1.2 mm.
+
 In shift both clocks come from the tester in phase (specification, scan shift).
 The only shift path between the two trees is the hop of top chain 3 from its last core_clk flop through ``scan_lockup`` into the first acc_clk flop.
 The latch passes data while core_clk is low, so the hop starts half a period after the core_clk edge and ends at the next acc_clk edge, and it takes almost half a period of difference between the trees either way.

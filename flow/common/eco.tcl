@@ -194,9 +194,13 @@ proc violating_nets {report} {
 proc route_clean {route_args report} {
   set block [ord::get_db_block]
   detailed_route {*}$route_args
+  # Run r11 kept the same 8 spacing faults against VDD through every retry, at 25
+  # minutes a route, so a retry that leaves the same nets in violation ends the loop.
+  set previous {}
   for {set retry 0} {$retry < 2} {incr retry} {
-    set names [violating_nets $report]
-    if {![llength $names]} break
+    set names [lsort [violating_nets $report]]
+    if {![llength $names] || $names eq $previous} break
+    set previous $names
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {

@@ -15,7 +15,7 @@ The design is **not signed off**. Run r10 built both levels on the specification
 | own checks | flat skew 1.573 ns slow and 0.979 ns fast against 0.7 ns; clock segments below Metal4 on 17 slice and about 100 top clock nets; the top Liberty model off flat timing by up to 0.35 ns (no derate inside the block). The floorplan script passes at both levels, and the scan shift simulation passes on all 20 chains |
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
-Release 1.0 has not been made, since the design is not signed off and the last full `make signoff` from a clean checkout has not been run at one commit (run r10 was built stage by stage, see its record).
+Release 1.0 has not been made. The design is not signed off, and the first full `make signoff` from a clean checkout (run r11, at f6a6908 and ccc4c27, which differ only in the target's `--record`) did not finish: the slice's first ECO round spent over two hours in detailed routing on 8 Metal2 spacing faults against `VDD` that rerouting the signal nets cannot clear, and the session ended before either level reached `signoff run`. The figures below are therefore still those of run r10, which was built stage by stage. Run r11's own figures up to routing (slice setup -0.940 ns routed and extracted, against -1.931 ns in r10) are in `runs/r11_signoff_attempt.rst`.
 
 ## RTL freeze
 
@@ -74,7 +74,7 @@ The project needs the tools of this machine's `chip` image: Yosys with read_slan
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only lock,design,bench` at both levels, mutants at the top, the slice flow through global placement with its CI gate and floorplan check, the outline check of the settings, and `signoff run --early` on each level |
-| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run` on the slice and then the top, the manufacturability script on both routed databases, the floorplan script on both routed databases, the scan shift simulation of every chain at both levels, the hand-off views and flat timing across the levels |
+| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run --record` on the slice beside the top's flow and then on the top, the manufacturability script, the floorplan script and the scan shift simulation on both routed databases, the hand-off views beside the top's sign-off, and flat timing across the levels (about four hours at 8 threads, estimated from the stage times of run r10) |
 | `make slice-final`, `make slice-views`, `make top-final` | a level to GDS in `build/`, or the slice's LEF and Liberty views |
 | `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift simulation of a level's routed database, and its check on planted faults |
 | `make flat-timing`, `make flat-timing-bad` | flat timing from both levels' sign-off outputs, and its check on bad inputs |
