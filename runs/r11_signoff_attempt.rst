@@ -3,7 +3,7 @@ r11: the first make signoff from a clean checkout
 
 Run r11 was ``make signoff`` in a clean clone of commit f6a6908, with ``build/`` linked to an empty folder under ``/var/cache``, 8 threads for every OpenROAD stage.
 Before any sign-off step the clone was moved on to ccc4c27, which changes only ``tests/ci.mk`` (both ``signoff run`` calls of the target gain ``--record``), so the flow's inputs are those of f6a6908.
-The run did not finish. The slice's first ECO round was still in detailed routing after two hours (see below), and the session ended before the top's flow started, so neither level reached ``signoff run`` in r11, and no figure of the README comes from it.
+The run did not finish. The slice's first ECO round was still in detailed routing after 2 hours 50 minutes (see below), when it was stopped, since the top's flow and both sign-off runs could no longer follow within the session. Neither level reached ``signoff run`` in r11, and no figure of the README comes from it.
 
 .. image:: img/slice_routed_r11.png
 
@@ -46,7 +46,7 @@ With the optimizer the table-to-bank logic stays closer together, and the routed
 The worst paths still start in the union-find table (``u_table.pending``, ``u_table.forward_match``) and end on the node bank's address and write word, with about 20 cells and a final net of some 185 fF to the bank's input flops.
 The fix at its cause remains a pipeline stage in the RTL.
 
-The ECO round's detailed routing kept 8 Metal2 spacing violations between two signal nets and ``VDD`` (``net9988`` at x 1,090.7, y 602.2 um and ``_13939_`` at x 675.3, y 283.4 um)::
+The ECO round's detailed routing kept 8 Metal2 spacing violations (12 in its last routes) between signal nets and ``VDD`` (``net9988`` at x 1,090.7, y 602.2 um and ``_13939_`` at x 675.3, y 283.4 um)::
 
     violation type: Metal Spacing
         srcs: net:net9988 net:VDD
@@ -69,4 +69,4 @@ These ran on trial tops built in the working tree from slice views of early slic
 Not run
 -------
 
-- ``signoff run`` at either level, the manufacturability, floorplan and scan scripts on final databases, the views and flat timing: the run stopped in the slice's ECO.
+- ``signoff run`` at either level, the manufacturability, floorplan and scan scripts on final databases, the views and flat timing: the run was stopped in the slice's ECO.
