@@ -66,6 +66,67 @@ These ran on trial tops built in the working tree from slice views of early slic
 - Leaf balance after the tree (buffers ahead of every leaf more than 0.15 ns early against the 90th percentile): 991 buffers on 462 leaves took the bulk to 3.11 to 3.85 ns, but 25 registers to 4.2 and 4.79 ns, so the placement estimate is no basis for it, and it was dropped.
 - Leaf clock nets typed as signals during global routing, so that only the nets above the leaves keep Metal4 and Metal5: the router gave the nets above the leaves lower-layer guides in the same tiles (7,475 against 7,336), so it was dropped.
 
+Trial top on pre-ECO slice views
+--------------------------------
+
+After the clean run was stopped, the top was built in the working tree as in run r10: from slice views written one corner a session from the slice's routed database before any ECO round (``make top-slice-early-views SLICE_EARLY_STAGE=5_route``), through routing and three ECO rounds, with the committed flow of f6a6908 and the ECO retry rule above.
+The slice's first ECO round was built again beside it with that rule, and its routing again held 4 violations through every iteration for 50 minutes, so it was stopped as well.
+
+.. image:: img/top_trial_r11.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's extraction, slow setup and fast hold)
+     - setup (ns)
+     - hold (ns)
+   * - routed
+     - +0.046
+     - -0.089
+   * - ECO round 1
+     - +0.095
+     - +0.044
+   * - ECO round 2 (clock nets rerouted)
+     - +0.098
+     - -0.063
+   * - ECO round 3
+     - +0.202
+     - +0.037
+
+At global routing the top's core_clk registers arrived between 2.68 and 3.53 ns at slow, and the slice views give 1.65 to 2.05 ns of insertion behind slice pins that arrive at 1.16 to 1.18 ns, so the flat spread at that stage was about 0.85 ns before extraction.
+No trunk net carried a register clock pin on this tree (``FLW-0994 0 clock pins``), and 26 nets were led through channels before global routing.
+
+``signoff run signoff/rmu.toml --only clocks,slack`` on the third ECO round's database, with the pre-ECO slice views in ``build/rmu_slice/out``, is a partial run on a trial database and no sign-off::
+
+    PASS  slack        36 of 36 items passed, 31 s
+    OPEN  clocks       12 of 16 items passed, 54 s
+      fail port_skew/func/slow_1p08V_125C/core_clk: 0.69359 ns (at most 0.5), u_fifo.u_write.release_count[0]$_DFF_PN0_/CLK at 4.133, mean 3.44; 125 of 254 port registers over
+      fail slew/func/typ_1p20V_25C: 156.9 ps (at most 150), u_collector.write_data[0]$_DFFE_PP_/CLK; 1 of 4433 pins over
+      fail port_skew/func/typ_1p20V_25C/core_clk: 0.57001 ns (at most 0.5), u_fifo.u_write.release_count[0]$_DFF_PN0_/CLK at 2.799, mean 2.229; 1 of 254 port registers over
+    figures: period_ns=9.708 setup_slack_ns=0.19664 hold_slack_ns=0.043971
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r10 sign-off
+     - r11 trial top, partial run
+   * - setup, slow (ns)
+     - +0.069
+     - +0.197
+   * - hold, fast (ns)
+     - +0.002
+     - +0.044
+   * - clock pin slew at typical, worst (limit 150 ps)
+     - 409 ps, 2 pins
+     - 156.9 ps, 1 pin
+   * - core_clk port-register skew, slow, typical, fast (limit 0.5 ns)
+     - 0.909, 0.766, 0.649
+     - 0.694, 0.570, 0.468
+
+The far-mouth buffers took the worst clock slew from 409 to 157 ps and the port-register skew down by a quarter, and both still miss.
+The worst pin and the worst port register are the same as in r10, both in the south strip. At the slow corner the tool counts 125 of the 254 port registers over, against 1 at typical, which we have not yet broken down by region. The next step is to balance the leaves where their arrival is measured after routing, not on the placement estimate.
+
 Not run
 -------
 
