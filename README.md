@@ -15,7 +15,7 @@ The design is **not signed off**. Run r10 built both levels on the specification
 | own checks | flat skew 1.573 ns slow and 0.979 ns fast against 0.7 ns; clock segments below Metal4 on 17 slice and about 100 top clock nets; the top Liberty model off flat timing by up to 0.35 ns (no derate inside the block). The floorplan script passes at both levels, and the scan shift simulation passes on all 20 chains |
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
-Release 1.0 has not been made. The design is not signed off, and the first full `make signoff` from a clean checkout (run r11, at f6a6908 and ccc4c27, which differ only in the target's `--record`) did not finish: the slice's first ECO round spent almost three hours in detailed routing on 8 to 12 Metal2 spacing faults against `VDD` that rerouting the signal nets did not clear, and the run was stopped before either level reached `signoff run`. The figures below are therefore still those of run r10, which was built stage by stage. Run r11's own figures up to routing (slice setup -0.940 ns routed and extracted, against -1.931 ns in r10) are in `runs/r11_signoff_attempt.rst`.
+Release 1.0 has not been made. The design is not signed off, and the first full `make signoff` from a clean checkout (run r11, at f6a6908 and ccc4c27, which differ only in the target's `--record`) did not finish: the slice's first ECO round spent almost three hours in detailed routing on 8 to 12 Metal2 spacing faults against `VDD` that rerouting the signal nets did not clear, and the run was stopped before either level reached `signoff run`. The figures below are therefore still those of run r10, which was built stage by stage. Run r11's own figures up to routing (slice setup -0.940 ns routed and extracted, against -1.931 ns in r10) and a partial `signoff run --only clocks,slack` on a trial top built from pre-ECO slice views (slack passes, worst clock slew 157 ps, core_clk port-register skew 0.694 ns at slow) are in `runs/r11_signoff_attempt.rst`.
 
 ## RTL freeze
 
