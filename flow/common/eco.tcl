@@ -229,9 +229,40 @@ if {$clock_rounds > 0} {
 
 # ANTENNAS
 # As in the flow's routing stage: diodes on the detailed routes, then routing again.
+# Run r11's first round placed two diodes under the supply's Metal2 jumpers
+# (pdn_jumpers.tcl), where their Metal1 pin has no access that keeps Metal2 spacing to
+# the jumper, and the router kept those spacing faults through 64 iterations. The
+# diodes are therefore placed with a placement blockage over each Metal2 shape of the
+# supply nets, one site wider on each side, which is removed again after the repair.
+proc supply_metal2_keepouts {} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set blockages {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal2"} continue
+        lappend blockages [odb::dbBlockage_create $block [expr {[$sbox xMin] - $site_width}] [$sbox yMin] \
+          [expr {[$sbox xMax] + $site_width}] [$sbox yMax]]
+      }
+    }
+  }
+  return $blockages
+}
+proc repair_antennas_clear_of_supply {} {
+  set blockages [supply_metal2_keepouts]
+  utl::info FLW 989 "Diodes kept off [llength $blockages] Metal2 supply shapes"
+  set status [catch {repair_antennas} message]
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  if {$status} {
+    error $message
+  }
+}
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  repair_antennas_clear_of_supply
   route_clean $route_args $drc_report
   incr rounds
 }
