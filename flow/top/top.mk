@@ -13,7 +13,8 @@ TOP_SLICE_VIEWS = $(if $(SLICE_VIEWS),$(SLICE_VIEWS),$(TOP_ROOT)/build/rmu_slice
 TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell jq -r '.files[]' $(TOP_ROOT)/design.json))
 TOP_SYNTH_INPUTS = $(TOP_ROOT)/design.json $(TOP_RTL) $(wildcard $(TOP_ROOT)/flow/sdc/rmu_*.sdc) \
   $(TOP_ROOT)/flow/top/flow.sdc $(addprefix $(TOP_SLICE_VIEWS)/,rmu_slice.lef rmu_slice_slow.lib rmu_slice_fast.lib rmu_slice_typ.lib)
-TOP_SCRIPTS = $(TOP_ROOT)/flow/top/config.mk $(wildcard $(TOP_ROOT)/flow/top/*.tcl) \
+TOP_ECO_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,eco3.tcl clock_eco.tcl)
+TOP_SCRIPTS = $(TOP_ROOT)/flow/top/config.mk $(filter-out $(TOP_ECO_SCRIPTS),$(wildcard $(TOP_ROOT)/flow/top/*.tcl)) \
   $(TOP_ROOT)/flow/common/settings.mk \
   $(filter-out %/eco.tcl %/extract.tcl %/extract_stage.tcl %/views.tcl %/clock_reroute.tcl,$(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 
@@ -56,7 +57,7 @@ top-final: $(TOP_OUT)/final.odb
 $(eval $(call stamp,$(TOP_WORK)/stamps/synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call stamp,$(TOP_WORK)/stamps/floorplan,$(TOP_SCRIPTS)))
 $(eval $(call stamp,$(TOP_WORK)/stamps/eco,$(addprefix $(TOP_ROOT)/flow/common/,eco.tcl extract_stage.tcl extract.tcl repair.tcl \
-  padding.tcl layer_rc.tcl clock_reroute.tcl clock_nets.tcl)))
+  padding.tcl layer_rc.tcl clock_reroute.tcl clock_nets.tcl) $(TOP_ECO_SCRIPTS)))
 
 $(TOP_OUT)/synth.v: $(TOP_WORK)/stamps/synth
 	$(TOP_ORFS) clean_synth
@@ -100,10 +101,13 @@ $(TOP_RESULTS)/5_5_eco2.odb: $(TOP_RESULTS)/5_4_eco.odb
 
 # A third round repairs hold after the second round's clock rerouting, which moved
 # the top's clock arrivals (run r10: hold -0.151 ns at fast after it, +0.039 before).
+# It first mends the port registers' clock arrivals and the clock pins' slew on the
+# routed clock tree (flow/top/eco3.tcl, flow/top/clock_eco.tcl).
 $(TOP_RESULTS)/5_6_eco3.odb: $(TOP_RESULTS)/5_5_eco2.odb
 	rm -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
-	  ECO_INPUT=5_5_eco2 ECO_SPEF=5_5_eco2 ECO_OUTPUT=5_6_eco3 ECO_CLOCK_ROUNDS=0
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco3.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
+	  ECO_INPUT=5_5_eco2 ECO_SPEF=5_5_eco2 ECO_OUTPUT=5_6_eco3 ECO_CLOCK_ROUNDS=0 \
+	  TOP_CLOCK_ECO=$(TOP_ROOT)/flow/top/clock_eco.tcl
 	test -s $@ || { echo "ECO round 3 wrote no $@"; exit 1; }
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract_out \
 	  EXTRACT_ODB=5_6_eco3.odb EXTRACT_STEM=5_6_eco3
