@@ -46,7 +46,7 @@ $(1)_CONFIG := $(CURDIR)/flow/$$($(1)_DESIGN)/config.mk
 $(1)_RESULTS = $$($(1)_WORK)/results/ihp-sg13g2/$$($(1)_DESIGN)/base
 $(1)_LOGS = $$($(1)_WORK)/logs/ihp-sg13g2/$$($(1)_DESIGN)/base
 $(1)_REPORTS = $$($(1)_WORK)/reports/ihp-sg13g2/$$($(1)_DESIGN)/base
-$(1)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$($(1)_CONFIG) \
+$(1)_ORFS = $$(MAKE) -j1 --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$($(1)_CONFIG) \
 	WORK_HOME=$$(abspath $$($(1)_WORK)) NUM_CORES=$$(FLOW_THREADS) DESIGN_JSON=$$($(1)_JSON)
 $(1)_RTL = $$(shell jq -r '.files[]' $$($(1)_JSON))
 $(1)_CHECK = $$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/checks/$$(1).tcl RUN_LOG_NAME_STEM=check_$$(1)_$$(CHECK_STAGE) \

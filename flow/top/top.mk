@@ -2,7 +2,7 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK ?= $(TOP_ROOT)/build/rmu
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rmu/base
 TOP_OUT := $(TOP_WORK)/out
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
 
 # STAGE INPUTS
@@ -28,7 +28,7 @@ TOP_SCRIPTS = $(TOP_ROOT)/flow/top/config.mk $(filter-out $(TOP_ECO_SCRIPTS),$(w
 SLICE_EARLY_STAGE ?= 2_floorplan
 SLICE_EARLY_WORK := $(TOP_WORK)/slice_early
 SLICE_EARLY_COPY := $(SLICE_EARLY_WORK)/results/ihp-sg13g2/rmu_slice/base
-SLICE_EARLY_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/rmu_slice/config.mk \
+SLICE_EARLY_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/rmu_slice/config.mk \
   WORK_HOME=$(SLICE_EARLY_WORK) FLOW_VARIANT=base NUM_CORES=4 ABSTRACT_SOURCE=$(SLICE_EARLY_STAGE)
 
 .PHONY: top-slice-early-views
