@@ -6,12 +6,12 @@ It takes tiles on a 32-bit AXI4-Stream on ``core_clk`` and returns labels on a s
 Inside, four copies of the hardened segmentation slice (``rmu_slice``) sit in one row between a north strip with the input side and a south strip with the output side.
 What is seen at the ports, the packet formats and the reset rules are specified in the interface note (doc/interface.rst).
 
-The design is not signed off. The open misses below come from the full sign-off of both levels in run r10, on the outline given here. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
+The design is not signed off. Release 1.0 is run r12, one ``make signoff`` from a clean checkout (flow inputs of commit 5127228), and the open misses below come from its full sign-off of both levels, on the outline given here. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
 
 Outline
 -------
 
-The outline follows the slice's size. The values below are those of the flow settings (``flow/rmu_slice/config.mk`` and ``flow/top/config.mk``), routed in run r10, where the floorplan script measured them on both final databases.
+The outline follows the slice's size. The values below are those of the flow settings (``flow/rmu_slice/config.mk`` and ``flow/top/config.mk``), routed in runs r10 and r12, where the floorplan script measured them on both final databases.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ Clocks
 The only paths between the two clocks in func are the FIFO's Gray pointers, its flush handshake, the FIFO words under the synchronized pointer and the reset synchronizers. Each is bounded by ``set_max_delay`` of one core_clk period with no hold check, so the chip needs no relation between the two clocks.
 
 The chip's launching and capturing flops at each interface should be clocked at the block's insertion delay, since the budgets count from the mean arrival at the port registers.
-The table gives that mean, and the largest distance of one port register from it, as the r10 sign-off measured them in func.
+The table gives that mean, and the largest distance of one port register from it, as the r12 sign-off measured them in func.
 
 .. list-table::
    :header-rows: 1
@@ -137,28 +137,28 @@ The table gives that mean, and the largest distance of one port register from it
      - slow (ns)
      - typical (ns)
      - fast (ns)
-   * - core_clk, registers on port paths (254), mean
-     - 3.166
-     - 2.059
-     - 1.449
+   * - core_clk, registers on port paths (254), mean of all core_clk registers
+     - 3.219
+     - 2.092
+     - 1.470
    * - core_clk, largest distance from the mean
-     - 0.909
-     - 0.766
-     - 0.649
-   * - acc_clk, registers on port paths (75), mean
-     - 0.862
-     - 0.556
-     - 0.391
+     - 0.483
+     - 0.444
+     - 0.397
+   * - acc_clk, registers on port paths (75), mean of all acc_clk registers
+     - 0.860
+     - 0.554
+     - 0.388
    * - acc_clk, largest distance from the mean
-     - 0.035
-     - 0.023
-     - 0.015
+     - 0.039
+     - 0.026
+     - 0.018
 
 
-The core_clk distance is one register in the south strip (``u_fifo.u_write.release_count[0]``), clocked through a 2 mm trunk, and it is an open miss. Run r09's chain of buffers at the acc_clk root is gone from run r10, since no shift path needs it under the shift protocol.
+The core_clk distance is ``u_front.u_receiver.buffer_gains[25]``, on a leaf that the top's last ECO round delayed to bring the stream's input registers towards the mean; it is within the 0.5 ns of sign-off, by 17 ps at slow. The same round moved the end of top chain 2 off the late south strip (``doc/spec/top_floorplan.rst``, Clock). Run r09's chain of buffers at the acc_clk root is gone from run r10, since no shift path needs it under the shift protocol.
 
 Skew within core_clk is limited to 0.7 ns over the top and all four slices, measured flat across both levels (``make flat-timing``).
-Run r08 gave 3.017 ns at slow and 1.400 ns at fast, because the tile SRAMs were clocked from shallow leaves of the slices' macro tree. With the SRAMs on leaves of the top's register tree, run r10 gives 1.573 ns at slow and 0.979 ns at fast, still over the limit because of the south strip's trunk.
+Run r08 gave 3.017 ns at slow and 1.400 ns at fast, because the tile SRAMs were clocked from shallow leaves of the slices' macro tree. With the SRAMs on leaves of the top's register tree, run r10 gave 1.573 ns at slow and 0.979 ns at fast, and run r12 gives 1.479 ns and 0.907 ns, still over the limit: the slices' registers lie between 2.98 and 3.42 ns at slow, and the spread is the top's own registers, from 2.823 ns (``u_core_reset_sync.meta``) to 4.302 ns (``u_collector.write_data[21]``, south strip).
 
 Resets
 ------
@@ -249,23 +249,23 @@ The static IR drop limit of 3% per rail is shared between the two levels, since 
      - run
    * - slice grid
      - 2.0%
-     - 0.26%
-     - 0.25%
-     - r06
+     - 0.27%
+     - 0.28%
+     - r12
    * - top grid
      - 1.0%
-     - 1.16%
-     - 1.82%
-     - r08
+     - 0.68%
+     - 0.59%
+     - r12
    * - total
      - 3%
-     - 1.42%
-     - 2.07%
+     - 0.95%
+     - 0.87%
      -
 
-Sign-off takes every TopMetal2 pin shape as an ideal supply (219 shapes a net in r08), so the chip must feed every stripe.
-The two levels' shares take the whole 3%, so none of it is left for the chip. The drop of the chip's own grid up to the block's TopMetal2 pins comes on top of it and belongs to the chip's budget.
-The top grid is over its share in r08. Run r09 adds 134 Metal2 jumpers to the rails beside the slice row, where the worst drop was found, and its drop has not been measured by sign-off.
+Sign-off takes every TopMetal2 pin shape as an ideal supply (219 shapes a net in r08; the figure of r12 was not read), so the chip must feed every stripe.
+The two levels' shares take the whole 3%, so none of it is left for the chip. Their measured drops in r12 add to 0.95% on VDD and 0.87% on VSS. The drop of the chip's own grid up to the block's TopMetal2 pins comes on top of it and belongs to the chip's budget.
+The top grid was over its share in r08 (1.16% on VDD, 1.82% on VSS). With the Metal2 jumpers on the rails beside the slice row (from run r09) it is within it in r12.
 
 Reserved Metal5 tracks
 ----------------------
@@ -303,12 +303,12 @@ The model has these known limits:
 
 The model is compared at each corner with timing of the block's netlist and SPEF (``flow/views/model_check.tcl``). The comparison takes the worst slack at every port for each check, edge and capturing clock, and each clock's minimum and maximum insertion delay, with and without the derate.
 A difference of more than 0.010 ns fails. The reset ports are left out of the comparison, because the two sides time their ``set_max_delay`` bound differently.
-In run r10 outputs agree within 3.3 ps, while input setup and hold and clock insertion differ by up to 0.349 ns at slow.
+In run r12 outputs agree within 3.2 ps, while input setup and hold differ by up to 0.373 ns and clock insertion by up to 1.285 ns (early) at slow.
 
 Open misses
 -----------
 
-These misses stand in ``signoff/pending`` and are the next work (run r10).
+These misses stand in ``signoff/pending`` and are the next work (run r12, release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -318,16 +318,19 @@ These misses stand in ``signoff/pending`` and are the next work (run r10).
      - figure
    * - slice
      - setup, func, slow
-     - -0.925 ns on 57 of 7,921 endpoints (TNS -9.07 ns), the union-find table into the node banks' address and write word
+     - -0.774 ns on 48 of 7,921 endpoints (TNS -9.63 ns), the union-find table into the node banks' address and write word
+   * - slice
+     - electrical, slow
+     - slew 2.518 ns against 2.507 ns on one net; 66.1 fF against 64 fF on one SRAM output
    * - slice
      - clock nets on Metal4 and Metal5 only (manufacturability script)
-     - 25 segments below Metal4 on 17 of 326 nets, longest 11.2 um
+     - 66 segments below Metal4 on 35 nets, longest 19.4 um
    * - top
-     - clock pin slew at typical (150 ps)
-     - 409 ps on 2 of 4,433 pins, a flop on a 2 mm register-tree trunk
+     - setup, func, slow
+     - -0.120 ns on 9 of 9,110 endpoints, the ISP stream's inputs behind hold delay cells of the ECO rounds
    * - top
-     - port-register skew within core_clk (0.5 ns)
-     - 0.909 ns slow, 0.766 ns typical, 0.649 ns fast on 1 of 254 registers
+     - electrical, slow
+     - 314.6 fF against 300 fF on one hold delay cell
    * - top
      - mutants (26 of 30 needed)
      - 25 of 30, control 19 of 20, with no survivor visible at the ports
@@ -336,13 +339,13 @@ These misses stand in ``signoff/pending`` and are the next work (run r10).
      - the slice's own run does not pass
    * - both
      - flat skew within core_clk (0.7 ns)
-     - 1.573 ns slow, 0.979 ns fast; flat setup -0.925 ns (inside the slices), flat hold +0.002 ns
+     - 1.479 ns slow, 0.907 ns fast; flat setup -0.774 ns (inside the slices), flat hold +0.008 ns
    * - top
      - clock nets on Metal4 and Metal5 only (manufacturability script)
-     - 514 segments below Metal4
+     - 853 segments below Metal4
    * - top
      - timing model against flat timing (0.010 ns)
-     - up to 0.349 ns on input setup and 0.203 ns on clock insertion at slow, because the model carries no derate inside the block
+     - up to 0.373 ns on input setup and 1.285 ns on early clock insertion at slow, because the model carries no derate inside the block and stops the insertion at the slices' clock pins
 
 Views
 -----
@@ -367,4 +370,4 @@ Views
    * - SDC
      - one file for each mode, func and shift
 
-The views of run r10 were built by ``make views``. The abstract check passes, and the model check fails as listed above.
+The views of run r12 were built by ``make views``. The abstract check passes, and the model check fails as listed above.

@@ -136,3 +136,33 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 8 router violations in the ECO, not sign-off
      - die 1,482.24 x 1,198.26
+   * - r11
+     - rmu
+     - f6a6908
+     - trial top on pre-ECO slice views, three ECO rounds, partial sign-off (clocks, slack)
+     - +0.197 (partial run)
+     - 0 (partial run)
+     - +0.044 (partial run)
+     - 0
+     - not run
+     - die 6,131.52 x 1,752.03
+   * - r12
+     - rmu_slice
+     - 5127228
+     - GDS, full sign-off, make signoff (release 1.0)
+     - -0.774
+     - -9.631
+     - +0.047
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 1,482.24 x 1,198.26, 51.6%
+   * - r12
+     - rmu
+     - 5127228
+     - GDS, full sign-off, make signoff (release 1.0)
+     - -0.120 (func)
+     - -0.789 (func)
+     - +0.008
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03

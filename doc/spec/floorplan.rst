@@ -228,26 +228,37 @@ The floorplan check holds the design and the settings to this note: utilization,
 Status
 ------
 
-Run r10 took the slice on this outline through routing, two ECO rounds, views and ``signoff run --record``.
+Run r12, the release run (``make signoff`` from a clean checkout), took the slice on this outline through routing, two ECO rounds, views and ``signoff run --record``; run r10 did the same stage by stage.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result (run r10)
+     - run r10
+     - run r12
    * - floorplan check on the final database
-     - pass: utilization 51.5%, die area 1,776,109 um2 against 1,785,000, every macro, pin, reserved track and scan chain item
+     - pass: utilization 51.5%, die area 1,776,109 um2 against 1,785,000
+     - pass: utilization 51.6%, die area 1,776,109 um2 against 1,785,000, every macro, pin, reserved track and scan chain item
    * - setup at the slow corner, sign-off
-     - -0.925 ns on 57 of 7,921 endpoints, the table's forward match into the node bank's address and write word
+     - -0.925 ns on 57 of 7,921 endpoints
+     - -0.774 ns on 48 of 7,921 endpoints, the table's forward match into the node bank's address and write word
    * - hold, sign-off
      - +0.045 ns at fast
+     - +0.047 ns at fast
    * - static IR drop (limit 2.0%)
      - 0.28%
-   * - antenna, drc, lvs, electrical, clocks
+     - 0.28%
+   * - electrical
+     - pass
+     - fail: slew 2.518 ns against 2.507 ns on one net, 66.1 fF against 64 fF on one SRAM output
+   * - antenna, drc, lvs, clocks
+     - pass
      - pass
    * - manufacturability check
-     - 25 clock segments below Metal4 outside their cells on 17 nets (at most 11.2 um), reserved tracks and padding clean
+     - 25 clock segments below Metal4 on 17 nets (at most 11.2 um)
+     - 66 clock segments below Metal4 on 35 nets (at most 19.4 um); reserved tracks and padding clean
    * - scan shift simulation
      - 4 chains of 971 flops, pass
+     - 4 chains of 971 flops, pass
 
-The setup miss and the clock segments are listed in ``signoff/pending`` with their causes, and the run record ``runs/r10_outline_closure.rst`` gives the flow's slack at each stage against sign-off's.
+The misses are listed in ``signoff/pending`` with their causes, and the run records ``runs/r10_outline_closure.rst`` and ``runs/r12_release.rst`` give the flow's slack at each stage against sign-off's.

@@ -177,6 +177,16 @@ After the tree, every register clock pin on such a net gets a ``sg13g2_buf_4`` o
 The tree builder also reaches the south strip by about a dozen core_clk nets that cross the slice row, each from a buffer just north of it.
 The channel buffering before global routing gives each of them a ``sg13g2_buf_16`` at both mouths of its channel, so that the south leaf buffers are driven over a short wire and not at the end of the channel's 1.2 mm.
 
+Port registers are held within 0.5 ns of the mean clock arrival over all registers of their clock, the figure that the port budgets count from.
+On run r11's trial top two groups missed it at slow: the stream's input registers, on shallow leaves up to 0.67 ns ahead of the mean, and the ends of top chains 0 to 2, which the chain walk leaves in the south strip up to 0.69 ns after it (in func a chain's last flop is a port register, since ``scan_out`` keeps the stream's budget).
+Both are mended on the routed tree, in the top's last ECO round, ahead of its hold repair (``flow/top/clock_eco.tcl``, run by ``flow/top/eco3.tcl``), from the second round's extracted arrivals:
+
+- a chain end more than 0.35 ns from the mean changes places in its chain with the flop within 600 um of its ``scan_out`` buffer whose clock is nearest the mean, if that gains 0.15 ns; a first synchronizer stage, a flop that drives one, and the flop just ahead of the end are never taken, and chain lengths stay as they are;
+- a leaf that clocks a port register more than 0.35 ns ahead of the mean gets ``sg13g2_buf_8`` in series ahead of its leaf buffer, about 0.1 ns each, enough to bring its earliest port register to 0.25 ns ahead of the mean, but never so many that a port register on it comes more than 0.3 ns after the mean;
+- a register clock pin over 0.17 ns of slew at slow (about 140 ps at typical) gets a ``sg13g2_buf_4`` of its own beside it.
+
+On the r11 trial top this moved two chain ends, put 87 buffers ahead of 24 leaves and gave two clock pins their own buffer, and ``signoff run --only clocks,slack`` then passed port skew at every corner and clock slew, with setup +0.119 ns and hold +0.009 ns (run record ``runs/r12_release.rst``).
+
 In shift both clocks come from the tester in phase (specification, scan shift).
 The only shift path between the two trees is the hop of top chain 3 from its last core_clk flop through ``scan_lockup`` into the first acc_clk flop.
 The latch passes data while core_clk is low, so the hop starts half a period after the core_clk edge and ends at the next acc_clk edge, and it takes almost half a period of difference between the trees either way.
@@ -296,3 +306,4 @@ Status
 
 Run r10 built the top on the outline above and ran the full sign-off. Setup (+0.069 ns at slow), hold (+0.002 ns at fast, func and shift), the tile SRAM loads, the top grid's drop (0.89%), antenna, drc, lvs and the die-area goal pass.
 Clock pin slew (409 ps on 2 pins) and one port register's skew (0.909 ns) fail on a register-tree trunk of 2 mm into the south strip, on which the tree builder hung a flop, and the flat skew within core_clk is 1.573 ns at slow against 0.7 ns. These and the other misses are listed in ``signoff/pending`` and in the run record.
+Run r12, the release run, built the top again from a clean checkout with the clock fixes of the last ECO round above. Hold (+0.008 ns), clocks (port-register skew 0.483 ns at slow, worst clock pin slew 108.3 ps), the top grid's drop (0.68%), antenna, drc, lvs and the die-area goal pass. Setup misses by 0.120 ns on 9 of the ISP stream's input paths, which carry hold delay cells of the ECO rounds, one delay cell drives 314.6 fF against 300 fF, and flat skew within core_clk is 1.479 ns at slow, spread over the top's own registers (``runs/r12_release.rst``).

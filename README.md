@@ -4,18 +4,21 @@ Sarpsborg-RMU is the graph-based region-merging unit of a robot vision SoC, buil
 It takes 32 x 16-pixel RGB888 tiles on a 32-bit AXI4-Stream, smooths them, weighs the edges between neighbouring pixels, and segments each tile in one of four identical slices (a hardened partition placed four times) by sorting the edges and merging regions with a union-find engine.
 Labels leave behind a tile header on a second AXI4-Stream, on its own clock, through an asynchronous FIFO.
 
-![routed top, run r10](runs/img/top_routed_r10.png)
+![routed top, run r12](runs/img/top_routed_r12.png)
 
-The design is **not signed off**. Run r10 built both levels on the specification's outline (slice 1,482.24 x 1,198.26 um, top 6,131.52 x 1,752.03 um with 28.8 um channels) and ran the full `signoff run --record` at each level. Every failure is listed in `signoff/pending` with its cause and summarized below.
+## Release 1.0
 
-| level | checks that fail, with figures in `signoff/pending` |
+Release 1.0 is the tag `v1.0`. It is **not signed off**: `signoff run` gives SIGNOFF FAIL at both levels, and every failure is listed in `signoff/pending` with its figure and cause.
+Its figures come from run r12, one `make signoff` in a clean clone whose flow inputs are those of commit 5127228 (`runs/r12_release.rst`, which also says how the clone moved from 1003afc through 8bcbace to 5127228 before the top's flow began, and why `make signoff` was invoked twice in it).
+The release commit adds only the run's records, `runs/signoff.csv` as the run wrote it, `signoff/pending` and the documents to 5127228.
+
+| level | what fails at release 1.0 (figures in `signoff/pending`) |
 |---|---|
-| rmu_slice | setup -0.925 ns at slow on 57 endpoints, the union-find table into the node banks, missed by three attempts; everything else passes, the die-area goal included |
-| rmu | clock pin slew 409 ps at typical on 2 pins and port-register skew 0.909 ns at slow on 1 register, both on a register-tree trunk of 2 mm into the south strip, on which the tree builder hung a flop; mutants 25 of 30 (26 needed); levels (the slice is not signed off). Setup, hold, IR drop, SRAM loads, antenna, drc, lvs and the die-area goal pass |
-| own checks | flat skew 1.573 ns slow and 0.979 ns fast against 0.7 ns; clock segments below Metal4 on 17 slice and about 100 top clock nets; the top Liberty model off flat timing by up to 0.35 ns (no derate inside the block). The floorplan script passes at both levels, and the scan shift simulation passes on all 20 chains |
+| rmu_slice | setup -0.774 ns at slow on 48 endpoints, the union-find table into the node banks (three attempts missed it; the cure is an RTL pipeline stage); slew 2.518 ns against 2.507 ns on one net and 66.1 fF against 64 fF on one SRAM output. Everything else passes, the die-area goal included |
+| rmu | setup -0.120 ns at slow on 9 ISP stream inputs, behind hold delay cells of the ECO rounds; 314.6 fF against 300 fF on one hold delay cell; mutants 25 of 30 (26 needed); levels (the slice is not signed off). Hold, clocks (port skew and clock slew, both open in r10), IR drop, antenna, lvs and the die-area goal pass |
+| own checks | flat core_clk skew 1.479 ns at slow and 0.907 ns at fast against 0.7 ns (flat setup is the slice's -0.774 ns, flat hold +0.008 ns); clock segments below Metal4, 66 on 35 slice clock nets and 853 at the top; the top Liberty model off flat timing by up to 0.37 ns on inputs and 1.29 ns on early clock insertion. The floorplan script passes at both levels, the scan shift simulation passes on all 20 chains, and the abstract check passes |
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
-Release 1.0 has not been made. The design is not signed off, and the first full `make signoff` from a clean checkout (run r11, at f6a6908 and ccc4c27, which differ only in the target's `--record`) did not finish: the slice's first ECO round spent almost three hours in detailed routing on 8 to 12 Metal2 spacing faults against `VDD` that rerouting the signal nets did not clear, and the run was stopped before either level reached `signoff run`. The figures below are therefore still those of run r10, which was built stage by stage. Run r11's own figures up to routing (slice setup -0.940 ns routed and extracted, against -1.931 ns in r10) and a partial `signoff run --only clocks,slack` on a trial top built from pre-ECO slice views (slack passes, worst clock slew 157 ps, core_clk port-register skew 0.694 ns at slow) are in `runs/r11_signoff_attempt.rst`.
 
 ## RTL freeze
 
@@ -23,32 +26,35 @@ The RTL was frozen at commit 0cd8334. One change followed, at d775b2d: the FIFO 
 
 ## Targets and results
 
-Figures of run r10: `signoff run --record` at both levels (rows in `runs/signoff.csv`), the slice's on the files of commit 335adc2 and the top's on those of 47434dd, and the project's scripts on the same databases.
+Figures of run r12 (`make signoff` from a clean checkout, flow inputs of 5127228): `signoff run --record` at both levels (rows in `runs/signoff.csv`) and the project's scripts on the same databases.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile_cycles, workload | 8,500 or fewer | 8,007 | r10, bench |
-| bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r10 |
-| RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r10 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 25 of 30 and 19 of 20; slice 27 of 30 and 17 of 20 | r10 |
-| slice setup slack, slow | 0 | -0.925 ns, 57 endpoints | r10 |
-| slice hold slack, fast | 0 | +0.045 ns | r10 |
-| top setup slack, func, slow | 0 | +0.069 ns | r10 |
-| top hold slack, func and shift, fast | 0 | +0.002 ns | r10 |
-| flat skew within core_clk, top and all slices | 0.7 ns | 1.573 ns slow, 0.979 ns fast | r10, `make flat-timing` |
-| clock pin slew, typical | 150 ps | slice 105 ps, top 409 ps on 2 pins | r10 |
-| static IR drop, slice | 2.0% | 0.28% | r10 |
-| static IR drop, top grid | 1.0% | 0.89% | r10 |
-| die area, slice | 1,785,000 um2 | 1,776,109 um2 (1,482.24 x 1,198.26) | r10 |
-| die area, top | 10,900,000 um2 | 10,742,607 um2 (6,131.52 x 1,752.03) | r10 |
-| slice utilization | 52% | 51.5% | r10, floorplan script |
-| channels between slices, row ends | 30 um, 50 um | 28.8 um, 48.48 um | r10, floorplan script |
-| outline | 3.5:1 | 3.4997:1 | r10, floorplan script |
-| scan chains | 4 a level, balanced within 2% | slice 4 x 971, top 1,107 to 1,108; shift simulation passes on all 20 chains | r10 |
-| manufacturability script, routed | no violation | clock segments below Metal4: 25 (slice), 514 (top); no reserved-track or padding miss | r10 |
-| hand-off views | abstract and model checks pass | abstract check passes; model check fails (0.35 ns) | r10, `make views` |
+| tile_cycles, workload | 8,500 or fewer | 8,007 | r12, bench |
+| bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r12 |
+| RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r12 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 25 of 30 and 19 of 20; slice 27 of 30 and 17 of 20 | r12 |
+| slice setup slack, slow | 0 | -0.774 ns, 48 endpoints | r12 |
+| slice hold slack, fast | 0 | +0.047 ns | r12 |
+| slice electrical (slew, capacitance) | Liberty and SDC limits | slew 2.518 ns against 2.507 ns on one net, 66.1 fF against 64 fF on one SRAM output | r12 |
+| top setup slack, func, slow | 0 | -0.120 ns, 9 endpoints | r12 |
+| top hold slack, func and shift, fast | 0 | +0.008 ns | r12 |
+| top electrical | Liberty and SDC limits | 314.6 fF against 300 fF on one hold delay cell | r12 |
+| flat skew within core_clk, top and all slices | 0.7 ns | 1.479 ns slow, 0.907 ns fast | r12, `make flat-timing` |
+| clock pin slew, typical | 150 ps | slice 121.8 ps, top 108.3 ps | r12 |
+| port-register skew, core_clk | 0.5 ns | top 0.483 ns slow, 0.444 ns typical, 0.397 ns fast; slice 0.148 ns slow | r12 |
+| static IR drop, slice | 2.0% | 0.28% | r12 |
+| static IR drop, top grid | 1.0% | 0.68% | r12 |
+| die area, slice | 1,785,000 um2 | 1,776,109 um2 (1,482.24 x 1,198.26) | r12 |
+| die area, top | 10,900,000 um2 | 10,742,607 um2 (6,131.52 x 1,752.03) | r12 |
+| slice utilization | 52% | 51.6% | r12, floorplan script |
+| channels between slices, row ends | 30 um, 50 um | 28.8 um, 48.48 um | r12, floorplan script |
+| outline | 3.5:1 | 3.4997:1 | r12, floorplan script |
+| scan chains | 4 a level, balanced within 2% | slice 4 x 971, top 4 x 1,108; shift simulation passes on all 20 chains | r12 |
+| manufacturability script, routed | no violation | clock segments below Metal4: 66 (slice), 853 (top); no reserved-track or padding miss | r12 |
+| hand-off views | abstract and model checks pass | abstract check passes; model check fails (0.37 ns on inputs, 1.29 ns on early clock insertion at slow) | r12, `make views` |
 
-The derivation of the outline is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`, and the run record `runs/r10_outline_closure.rst` gives the flow's slack at each stage against sign-off's.
+The derivation of the outline is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`. The run record `runs/r12_release.rst` gives the flow's slack at each stage against sign-off's, and `runs/runs.rst` lists every run.
 
 ## Layout of the repository
 
@@ -74,7 +80,7 @@ The project needs the tools of this machine's `chip` image: Yosys with read_slan
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only lock,design,bench` at both levels, mutants at the top, the slice flow through global placement with its CI gate and floorplan check, the outline check of the settings, and `signoff run --early` on each level |
-| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run --record` on the slice beside the top's flow and then on the top, the manufacturability script, the floorplan script and the scan shift simulation on both routed databases, the hand-off views beside the top's sign-off, and flat timing across the levels (about four hours at 8 threads, estimated from the stage times of run r10) |
+| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run --record` on the slice beside the top's flow and then on the top, the manufacturability script, the floorplan script and the scan shift simulation on both routed databases, the hand-off views beside the top's sign-off, and flat timing across the levels (run r12: 1 h 28 min for the slice to its views, then 2 h 10 min for the rest, at 8 threads) |
 | `make slice-final`, `make slice-views`, `make top-final` | a level to GDS in `build/`, or the slice's LEF and Liberty views |
 | `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift simulation of a level's routed database, and its check on planted faults |
 | `make flat-timing`, `make flat-timing-bad` | flat timing from both levels' sign-off outputs, and its check on bad inputs |
