@@ -70,13 +70,14 @@ $(1)-final: $$($(1)_RESULTS)/6_final.odb
 # the stages after it.
 $(1)_STAMPS = $$($(1)_WORK)/stamps
 $(1)_SDC = $$(filter-out %/views.sdc,$$(wildcard flow/$$($(1)_DESIGN)/*.sdc))
-$$(eval $$(call stamp,$$($(1)_STAMPS)/synth,$$($(1)_JSON) $$($(1)_RTL) $$($(1)_SDC)))
+$$(eval $$(call stamp,$$($(1)_STAMPS)/synth,$$($(1)_JSON) $$($(1)_RTL) $$($(1)_SDC) flow/sdc/port_budget.tcl \
+	$(COMMON)/port_offsets.tcl))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/floorplan,$$($(1)_CONFIG) $$(FLOORPLAN_SCRIPTS) flow/$$($(1)_DESIGN)/pdn.tcl))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/place,$$(PLACE_SCRIPTS)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/cts,$$(CTS_SCRIPTS)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/route,$$(ROUTE_SCRIPTS)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/eco,$(addprefix $(COMMON)/,eco.tcl extract_stage.tcl extract.tcl repair.tcl padding.tcl \
-	layer_rc.tcl clock_reroute.tcl clock_nets.tcl)))
+	layer_rc.tcl clock_reroute.tcl clock_nets.tcl repeaters.tcl)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/views,$(COMMON)/views.tcl $(COMMON)/extract.tcl flow/$$($(1)_DESIGN)/views.sdc \
 	flow/$$($(1)_DESIGN)/func.sdc))
 
@@ -122,15 +123,25 @@ $$($(1)_RESULTS)/5_5_eco2.odb: $$($(1)_RESULTS)/5_4_eco.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
 	  EXTRACT_ODB=5_4_eco.odb EXTRACT_STEM=5_4_eco
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
-	  ECO_INPUT=5_4_eco ECO_SPEF=5_4_eco ECO_OUTPUT=5_5_eco2
+	  ECO_INPUT=5_4_eco ECO_SPEF=5_4_eco ECO_OUTPUT=5_5_eco2 ECO_REPEATER_SPAN=0
 	test -s $$@ || { echo "ECO round 2 wrote no $$@"; exit 1; }
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract_out \
 	  EXTRACT_ODB=5_5_eco2.odb EXTRACT_STEM=5_5_eco2
 
+# A last round buffers the nets that the second round's extraction shows over a slew
+# or capacitance limit, and writes its input unchanged when there are none.
+$$($(1)_RESULTS)/5_6_electrical.odb: $$($(1)_RESULTS)/5_5_eco2.odb
+	rm -f $$@
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_6_electrical \
+	  ECO_INPUT=5_5_eco2 ECO_SPEF=5_5_eco2 ECO_OUTPUT=5_6_electrical ECO_CLOCK_ROUNDS=0 ECO_MODE=electrical
+	test -s $$@ || { echo "The electrical round wrote no $$@"; exit 1; }
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_6_electrical_extract_out \
+	  EXTRACT_ODB=5_6_electrical.odb EXTRACT_STEM=5_6_electrical
+
 # Sign-off reads the synthesized netlist, the final database and the GDS from out/.
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_5_eco2.odb
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_6_electrical.odb
 	$$($(1)_ORFS) clean_finish
-	cp $$($(1)_RESULTS)/5_5_eco2.odb $$($(1)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_RESULTS)/5_6_electrical.odb $$($(1)_RESULTS)/6_1_fill.odb
 	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_RESULTS)/6_1_fill.sdc
 	$$($(1)_ORFS) do-6_final.sdc do-6_report do-gds
 	mkdir -p $$($(1)_WORK)/out

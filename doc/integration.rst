@@ -293,17 +293,53 @@ Timing model
 The timing model is a Liberty view of the top at each of the slow (slow_1p08V_125C), typical and fast (fast_1p32V_m40C) corners. Each corner is written in an OpenROAD session of its own, because with several corners loaded every view gets the slow corner's clock-to-output.
 It is written from the final database and its SPEF at that corner in func mode, with the clocks propagated, and it carries each clock's insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``). The functional SDC is read without its driving cells, since the tool would otherwise count the driving cell into every arc.
 
+The input setup and hold checks and the clock tree paths carry the block's 5% derate (0.95 early, 1.05 late). write_timing_model sets the SDC's derate aside and ends the insertion delay at the slices' clock pins, and a chip's STA derates neither checks nor clock tree paths of a model. ``flow/views/liberty.tcl`` therefore takes these figures again from the routed top with the derate in force, by the tool's own rule (data delay minus capture clock delay plus the check time, worst over the endpoints), and writes them over the tool's. The insertion delay then reaches the registers inside the slices. The clock-to-output arcs keep the tool's figures without derate.
+
+The chip should time the model as follows:
+
+- Derate the model's delay arcs as the chip's own cells (5% early and late), because its output arcs carry none.
+- Never derate its timing checks (``set_timing_derate -cell_check``), because the block's derate is already inside them.
+- Take ``min_clock_tree_path`` and ``max_clock_tree_path`` as derated figures and add no derate to them.
+
 The model has these known limits:
 
 - It holds only the port arcs of func mode. Scan shift is timed with the shift SDC, the netlists and the SPEF.
 - Paths inside the block, the crossings between the two clocks and the slices' own paths are not in it.
-- It carries no derate, because write_timing_model sets the SDC's derates aside. The chip times it with the 5% derate of the block's own sign-off.
 - The reset ports are bounded by ``set_max_delay`` in the SDC, which a Liberty arc cannot express, so their arcs are checks against the clock pins.
 - It gives one insertion delay for each clock and corner. The spread of the port registers around it (see Clocks) shows only in the arcs.
+- The slices' own models carry no derate inside the slices, so the slice part of an insertion delay is taken without derate. At slow that part is 1.336 to 1.664 ns, and 5% of it is 0.067 ns early and 0.083 ns late. Only the early insertion on the falling edge of core_clk ends in a slice (u_slice0), so that figure is up to 0.067 ns later than a derated slice model would give.
+- OpenSTA counts the slices' clock pins among the sinks of the falling edge of core_clk only. On the rising edge the earliest slice register is 0.083 ns (slow), 0.090 ns (typical) and 0.074 ns (fast) later than the earliest top register, so the rising figures are not changed by this.
+- The clock-to-output arcs differ from flat timing by up to 3.2 ps. The m_axis outputs are driven by small buffers over long nets (m_axis_tdata[1] has 0.140 pF and 0.89 ns slew at slow), and the difference stays at 3.7 ps with the load on a table point (0.0234 pF), so it is not the table interpolation.
 
-The model is compared at each corner with timing of the block's netlist and SPEF (``flow/views/model_check.tcl``). The comparison takes the worst slack at every port for each check, edge and capturing clock, and each clock's minimum and maximum insertion delay, with and without the derate.
+The model is compared at each corner with timing of the block's netlist and SPEF (``flow/views/model_check.tcl``). The comparison takes the worst slack at every port for each check, edge and capturing clock, and each clock's minimum and maximum insertion delay, with the SDC's derate on both sides.
 A difference of more than 0.010 ns fails. The reset ports are left out of the comparison, because the two sides time their ``set_max_delay`` bound differently.
-In run r12 outputs agree within 3.2 ps, while input setup and hold differ by up to 0.373 ns and clock insertion by up to 1.285 ns (early) at slow.
+Note that the input checks of the model are taken from the same STA session type that times the flat side, so for inputs the comparison proves the writing and the Liberty round trip rather than an independent calculation.
+
+On run r12's databases the models as the tool writes them differ by up to 0.373 ns on input setup, 0.325 ns on input hold and 1.285 ns on the early insertion at slow. The derate accounts for all of it except the early falling insertion, where the tool stops at u_slice0's clock pin (1.233 ns) and leaves out the slice's own 1.347 ns. With the derated figures written in, every figure agrees at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - outputs
+     - insertion
+   * - slow
+     - 0.0001 ns
+     - 0.0001 ns
+     - 0.0032 ns
+     - 0.0000 ns
+   * - typical
+     - 0.0001 ns
+     - 0.0001 ns
+     - 0.0028 ns
+     - 0.0001 ns
+   * - fast
+     - 0.0001 ns
+     - 0.0001 ns
+     - 0.0029 ns
+     - 0.0000 ns
 
 Open misses
 -----------

@@ -222,6 +222,14 @@ The flow is OpenROAD-flow-scripts with the project's hooks, run from the top Mak
 
 Cells with five or more signal pins keep one free site on each side for pin access. The detailed placement optimizer ignores that padding (in run r10 it moved one cell into a neighbour's padding, which stopped the stage's placement check), so every call of it is followed by a legalization with the padding (``flow/common/padding.tcl``). Without the optimizer, the table-to-bank paths of run r10 missed setup at global routing by 0.920 ns; with it, the same paths of run r11 missed by 0.398 ns.
 
+After routing, ECO rounds repair the routed database against parasitics extracted from its own wires (``flow/common/eco.tcl``), and route again only the nets of the cells that they change.
+Each round reads the parasitics before the constraints, as sign-off does, because the SDC takes each port's reference register from the clock arrivals when it is read.
+A flow session loads the slow and the fast corner together, where sign-off loads one a run, so the flow adds to each port delay the difference between the reference register that it finds and the one that sign-off takes at the slow corner (setup) or the fast one (hold) (``flow/common/port_offsets.tcl`` through ``flow/sdc/port_budget.tcl``; sign-off adds nothing).
+With extracted parasitics the setup repair can resize but not buffer, so in the first round, after the repair, each net on the worst path of an endpoint that still fails, driven by a cell below drive strength 8 over more than 300 um (half perimeter of its pins), gets an sg13g2_buf_8 halfway to its loads (``flow/common/repeaters.tcl``), which the second round then times on its extracted wires.
+The path from the union-find table into the node bank's address had two such nets in run r12, each about 0.85 ns at slow.
+On run r12's final slice database, two such rounds took setup at slow from -0.768 to -0.179 ns by the flow's extraction (trial on that database, recorded with run r13).
+A last round (``5_6_electrical``) only buffers the nets that the second round's extraction shows over a slew or capacitance limit.
+
 The CI gate fails on an unconstrained endpoint, an SDC query that matches nothing, an illegal macro or an unconnected supply.
 The floorplan check holds the design and the settings to this note: utilization, keep-outs, pin edges, macro orientation, reserved-track blockages, routing layers and the scan chains.
 

@@ -291,13 +291,20 @@ The top runs OpenROAD-flow-scripts into ``build/rmu`` with four threads (``flow/
      - first ECO round on the routed database (``flow/common/eco.tcl``): the input extracted in a session of its own (``extract_stage.tcl``), repair against those parasitics, only the nets of changed cells routed again, antenna repair on the detailed routes
    * - ``5_5_eco2.odb``
      - second ECO round, the same script on the first round's database, which also routes the clock nets that still run below Metal4 again (``flow/common/clock_reroute.tcl``)
+   * - ``5_6_eco3.odb``
+     - third ECO round, which first mends the port registers' clock arrivals and the clock pins' slew (``flow/top/eco3.tcl``, ``flow/top/clock_eco.tcl``), then repairs hold after the second round's clock rerouting
+   * - ``5_7_electrical.odb``
+     - last round, which only buffers the nets that the third round's extraction shows over a slew or capacitance limit, and writes its input unchanged when there are none
    * - ``top-final``
      - ``build/rmu/out/final.odb`` and ``final.gds``
    * - ``top-slice-early-views``
      - slice views from an early slice database, one corner a session, in ``build/rmu/slice_early/out``
 
 The slice's views are read from ``build/rmu_slice/out`` unless ``SLICE_VIEWS`` names another folder.
-The flow's SDC is the functional one with ``scan_en`` and ``test_mode`` free and timed on core_clk with no share outside. It reads the crossing exceptions only after the scan swap, because an exception loses every flop that is replaced after it has been read.
+The flow's SDC is the functional one with ``scan_en`` and ``test_mode`` free and timed on core_clk with no share outside.
+Every ECO round reads its parasitics before the SDC, and the flow adds to each port delay the difference between the reference register that its two-corner session finds and the ones that sign-off takes at the slow and the fast corner (``flow/common/port_offsets.tcl``, as for the slice).
+Run r12 read them the other way round: its ECO rounds timed the ISP inputs against a register 0.146 ns earlier at slow than sign-off's, and their hold delay cells left 9 input paths 0.120 ns short at sign-off.
+Long wires on failing paths get repeaters as in the slice's rounds. It reads the crossing exceptions only after the scan swap, because an exception loses every flop that is replaced after it has been read.
 
 The tile SRAMs' outputs allow 64 fF at the slow corner. Their longest nets came out about a quarter above the placement estimate once extracted (86 fF on ``A_DOUT[2]`` in run r08), so repair_design at the top runs with a capacitance margin of 30% (``CAP_MARGIN``).
 

@@ -4,10 +4,12 @@
 # nets whose cells were added, resized or moved, so that the rest of the wiring, and
 # with it the extracted timing, stays as it is. Antennas are repaired on the detailed
 # routes. The flow runs two rounds: the second repairs what the first round's routing
-# changed.
+# changed. A last round (ECO_MODE = electrical) buffers only what is left over a slew
+# or capacitance limit.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/common/clock_reroute.tcl
+source $::env(FLOW_DIR)/common/repeaters.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
 set block [ord::get_db_block]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
@@ -16,18 +18,89 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 # CONSTRAINTS AND PARASITICS
 # Placement estimates cannot stand beside the extracted values (EST-0104 in repair),
 # so nets that the repair creates go without parasitics until the next round's
-# extraction, which is why the flow runs two rounds.
+# extraction, which is why the flow runs two rounds. The parasitics are read before
+# the constraints, as sign-off reads them, because the SDCs take each port's
+# reference register from the clock arrivals when they are read: on run r12's top,
+# read the other way round, the reference was 0.146 ns early at slow against
+# sign-off's (flow/common/port_offsets.tcl).
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/common/layer_rc.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
 }
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
+
+# ELECTRICAL VIOLATORS
+# repair_design left two nets of run r12's slice over their limits after both rounds,
+# though the second round's extraction showed them: 2.518 ns of slew on a nor4_2 that
+# drives four gates 320 to 420 um away, and 66.1 fF on an SRAM output. Every net that
+# still breaks a slew or capacitance limit after the repair gets a buffer beside its
+# driver that takes over all its loads. Clock nets are left to the tree.
+proc electrical_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      error "electrical_violator_nets: no pin or port $name in the violator report"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
+    dict set nets [$db_net getName] $db_net
+  }
+  return [dict values $nets]
+}
+proc buffer_electrical_violators {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [electrical_violator_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::warn FLW 985 "Net [$net getName] breaks a limit and has no driving cell; left as it is"
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    set name [string map {[ _ ] _ . _ / _ \\ _} [$net getName]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name electrical_buffer_$name -net_name ${name}_buffered
+    utl::info FLW 986 "Net [$net getName] over a slew or capacitance limit: buffer electrical_buffer_$name beside [[$driver getInst] getName]"
+    incr count
+  }
+  utl::info FLW 987 "$count nets over a slew or capacitance limit buffered"
+}
+
+# The last round of each level runs with ECO_MODE = electrical: it only buffers the
+# nets that the previous round left over a limit, as its extraction shows them, and
+# writes its input again unchanged when there are none.
+set electrical_only [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "electrical"}]
+if {$electrical_only && ![llength [electrical_violator_nets]]} {
+  utl::info FLW 984 "No net over a slew or capacitance limit; the database is written unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  exit
+}
 
 # SNAPSHOT
 # A cell counts as changed when its master, place or any pin's net changes, so that
@@ -78,32 +151,47 @@ foreach bterm [$block getBTerms] {
 }
 
 # REPAIR
-repair_design -verbose
-# Setup repair has stopped with RSZ-0074 at the top, on a net whose global route
-# reaches only some of its pins. What it did is kept. With extracted parasitics the
-# repair can resize and swap pins but not buffer (RSZ-0075), so it leaves no buffer
-# strings, and removing buffers here stops the incremental router (GRT-0703).
-if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose} message]} {
-  utl::warn FLW 999 "Setup repair stopped: $message"
-}
-# Hold repair has stopped with RSZ-3009 on a register output whose buffering fails.
-# That driver's net is then kept out of the repair and the repair runs again, up to
-# five times; every net so kept is named in the log.
-set kept {}
-for {set attempt 0} {$attempt < 5} {incr attempt} {
-  if {![catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} break
-  if {![regexp {drvr_pin '([^']+)'} $message -> pin_name]} {
-    utl::warn FLW 995 "Hold repair stopped: $message"
-    break
+if {$electrical_only} {
+  buffer_electrical_violators
+} else {
+  repair_design -verbose
+  buffer_electrical_violators
+  # Setup repair has stopped with RSZ-0074 at the top, on a net whose global route
+  # reaches only some of its pins. What it did is kept. With extracted parasitics the
+  # repair can resize and swap pins but not buffer (RSZ-0075), so it leaves no buffer
+  # strings, and removing buffers here stops the incremental router (GRT-0703).
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose} message]} {
+    utl::warn FLW 999 "Setup repair stopped: $message"
   }
-  set pin [get_pins $pin_name]
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  $net setDoNotTouch 1
-  lappend kept $net
-  utl::warn FLW 996 "Hold repair stopped on $pin_name; its net [$net getName] is kept out and the repair runs again"
-}
-foreach net $kept {
-  $net setDoNotTouch 0
+  # Long wires on the paths that still fail get repeaters (flow/common/repeaters.tcl),
+  # since the setup repair cannot buffer here; the next round times and sizes them on
+  # their extracted wires. Ahead of the setup repair, on run r12's slice, the repair
+  # then worked on repeater nets without parasitics, and two rounds ended at -0.324 ns;
+  # after it, -0.179 ns. ECO_REPEATER_SPAN is in um, and 0 leaves them out, as in the
+  # rounds that no other round follows with a repair.
+  set repeater_span [expr {[info exists ::env(ECO_REPEATER_SPAN)] ? $::env(ECO_REPEATER_SPAN) : 300}]
+  if {$repeater_span > 0} {
+    insert_path_repeaters slow $repeater_span 500
+  }
+  # Hold repair has stopped with RSZ-3009 on a register output whose buffering fails.
+  # That driver's net is then kept out of the repair and the repair runs again, up to
+  # five times; every net so kept is named in the log.
+  set kept {}
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    if {![catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} break
+    if {![regexp {drvr_pin '([^']+)'} $message -> pin_name]} {
+      utl::warn FLW 995 "Hold repair stopped: $message"
+      break
+    }
+    set pin [get_pins $pin_name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    $net setDoNotTouch 1
+    lappend kept $net
+    utl::warn FLW 996 "Hold repair stopped on $pin_name; its net [$net getName] is kept out and the repair runs again"
+  }
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
 }
 foreach buffer [$block getInsts] {
   if {[string match output_buffer_* [$buffer getName]]} {

@@ -7,12 +7,15 @@ load_design $::env(EXTRACT_ODB) 5_route.sdc
 extract_corners $::env(CORNERS) $::env(RESULTS_DIR)/$::env(EXTRACT_STEM)
 
 # EXTRACTED TIMING
+# The parasitics go first, as in sign-off and the ECO rounds, because the SDCs take
+# each port's reference register from the clock arrivals when they are read.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(EXTRACT_STEM)_$corner.spef
 }
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -30,14 +30,16 @@ set_load 0.020 [all_outputs]
 # the 0.7 ns skew allowed within core_clk, each side gets half (4.358 ns). The outside
 # share plus that skew is 5.058 ns. Hold is left to flat timing across the levels.
 set outside [at_mean_arrival core_clk]
+source [file join [file dirname [info script]] ../sdc/port_budget.tcl]
+set offsets [port_offsets core_clk]
 set boundary_inputs [get_ports {core_rst_n t_valid t_type[*] t_data[*] l_credit scan_in[*]}]
 set boundary_outputs [get_ports {t_credit t_done l_request l_valid l_data[*] l_last scan_out[*]}]
 
 # TILE STREAM, LABEL STREAM, RESET AND SCAN PORTS
-set_input_delay {*}$outside -max 5.058 $boundary_inputs
-set_input_delay {*}$outside -min 0.0 $boundary_inputs
-set_output_delay {*}$outside -max 5.058 $boundary_outputs
-set_output_delay {*}$outside -min 0.0 $boundary_outputs
+set_input_delay {*}$outside -max [budget $offsets input_max 5.058] $boundary_inputs
+set_input_delay {*}$outside -min [budget $offsets input_min 0.0] $boundary_inputs
+set_output_delay {*}$outside -max [budget $offsets output_max 5.058] $boundary_outputs
+set_output_delay {*}$outside -min [budget $offsets output_min 0.0] $boundary_outputs
 
 # SCAN ENABLE AND TEST MODE IN THE FLOW
 # Both are static in functional use and have 24 ns in shift. The flow times them

@@ -27,33 +27,40 @@ set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# PORT BUDGETS
+# Each port delay below counts from the register nearest the clock's mean arrival;
+# port_budget.tcl adds the flow's corrections in a flow session and nothing in sign-off.
+source [file join [file dirname [info script]] port_budget.tcl]
+
 # ISP STREAM (CORE_CLK)
 set core_outside [at_mean_arrival core_clk]
+set core_offsets [port_offsets core_clk]
 set isp_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$core_outside -max 3.9 $isp_inputs
-set_input_delay {*}$core_outside -min 0.0 $isp_inputs
-set_output_delay {*}$core_outside -max 3.9 [get_ports s_axis_tready]
-set_output_delay {*}$core_outside -min 0.0 [get_ports s_axis_tready]
+set_input_delay {*}$core_outside -max [budget $core_offsets input_max 3.9] $isp_inputs
+set_input_delay {*}$core_outside -min [budget $core_offsets input_min 0.0] $isp_inputs
+set_output_delay {*}$core_outside -max [budget $core_offsets output_max 3.9] [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min [budget $core_offsets output_min 0.0] [get_ports s_axis_tready]
 
 # ACCELERATOR STREAM (ACC_CLK)
 set acc_outside [at_mean_arrival acc_clk]
+set acc_offsets [port_offsets acc_clk]
 set accelerator_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_input_delay {*}$acc_outside -max 5.4 [get_ports m_axis_tready]
-set_input_delay {*}$acc_outside -min 0.0 [get_ports m_axis_tready]
-set_output_delay {*}$acc_outside -max 5.4 $accelerator_outputs
-set_output_delay {*}$acc_outside -min 0.0 $accelerator_outputs
+set_input_delay {*}$acc_outside -max [budget $acc_offsets input_max 5.4] [get_ports m_axis_tready]
+set_input_delay {*}$acc_outside -min [budget $acc_offsets input_min 0.0] [get_ports m_axis_tready]
+set_output_delay {*}$acc_outside -max [budget $acc_offsets output_max 5.4] $accelerator_outputs
+set_output_delay {*}$acc_outside -min [budget $acc_offsets output_min 0.0] $accelerator_outputs
 
 # SCAN PORTS
 # Chains run only in shift. In func the ports keep the figure of their clock's
 # stream: chain 3 ends in the acc_clk flops, every other chain in core_clk flops.
 set scan_inputs [get_ports {scan_in[*]}]
 set core_scan_outputs [lmap port [get_ports {scan_out[*]}] {expr {[get_name $port] eq "scan_out\[3\]" ? [continue] : $port}}]
-set_input_delay {*}$core_outside -max 3.9 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max 3.9 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_output_delay {*}$acc_outside -max 5.4 [get_ports {scan_out[3]}]
-set_output_delay {*}$acc_outside -min 0.0 [get_ports {scan_out[3]}]
+set_input_delay {*}$core_outside -max [budget $core_offsets input_max 3.9] $scan_inputs
+set_input_delay {*}$core_outside -min [budget $core_offsets input_min 0.0] $scan_inputs
+set_output_delay {*}$core_outside -max [budget $core_offsets output_max 3.9] $core_scan_outputs
+set_output_delay {*}$core_outside -min [budget $core_offsets output_min 0.0] $core_scan_outputs
+set_output_delay {*}$acc_outside -max [budget $acc_offsets output_max 5.4] [get_ports {scan_out[3]}]
+set_output_delay {*}$acc_outside -min [budget $acc_offsets output_min 0.0] [get_ports {scan_out[3]}]
 
 # RESETS
 # Both resets assert asynchronously and release through two-flop synchronizers.

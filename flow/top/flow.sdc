@@ -6,6 +6,7 @@ set scan_free 1
 # while plain flops remain, and post_floorplan.tcl reads this file again after the
 # swap.
 set crossings_deferred [llength [get_cells -quiet -filter "ref_name == sg13g2_dfrbpq_1" *]]
+source $::env(FLOW_DIR)/common/port_offsets.tcl
 source $::env(FLOW_DIR)/sdc/rmu_func.sdc
 
 # TEST PINS

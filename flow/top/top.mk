@@ -12,11 +12,12 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_
 TOP_SLICE_VIEWS = $(if $(SLICE_VIEWS),$(SLICE_VIEWS),$(TOP_ROOT)/build/rmu_slice/out)
 TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell jq -r '.files[]' $(TOP_ROOT)/design.json))
 TOP_SYNTH_INPUTS = $(TOP_ROOT)/design.json $(TOP_RTL) $(wildcard $(TOP_ROOT)/flow/sdc/rmu_*.sdc) \
+  $(TOP_ROOT)/flow/sdc/port_budget.tcl \
   $(TOP_ROOT)/flow/top/flow.sdc $(addprefix $(TOP_SLICE_VIEWS)/,rmu_slice.lef rmu_slice_slow.lib rmu_slice_fast.lib rmu_slice_typ.lib)
 TOP_ECO_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,eco3.tcl clock_eco.tcl)
 TOP_SCRIPTS = $(TOP_ROOT)/flow/top/config.mk $(filter-out $(TOP_ECO_SCRIPTS),$(wildcard $(TOP_ROOT)/flow/top/*.tcl)) \
   $(TOP_ROOT)/flow/common/settings.mk \
-  $(filter-out %/eco.tcl %/extract.tcl %/extract_stage.tcl %/views.tcl %/clock_reroute.tcl,$(wildcard $(TOP_ROOT)/flow/common/*.tcl))
+  $(filter-out %/eco.tcl %/extract.tcl %/extract_stage.tcl %/views.tcl %/clock_reroute.tcl %/repeaters.tcl,$(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 
 # SLICE VIEWS
 # Until the slice has been through its flow, the top is placed with views written
@@ -57,7 +58,7 @@ top-final: $(TOP_OUT)/final.odb
 $(eval $(call stamp,$(TOP_WORK)/stamps/synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call stamp,$(TOP_WORK)/stamps/floorplan,$(TOP_SCRIPTS)))
 $(eval $(call stamp,$(TOP_WORK)/stamps/eco,$(addprefix $(TOP_ROOT)/flow/common/,eco.tcl extract_stage.tcl extract.tcl repair.tcl \
-  padding.tcl layer_rc.tcl clock_reroute.tcl clock_nets.tcl) $(TOP_ECO_SCRIPTS)))
+  padding.tcl layer_rc.tcl clock_reroute.tcl clock_nets.tcl repeaters.tcl) $(TOP_ECO_SCRIPTS)))
 
 $(TOP_OUT)/synth.v: $(TOP_WORK)/stamps/synth
 	$(TOP_ORFS) clean_synth
@@ -94,7 +95,7 @@ $(TOP_RESULTS)/5_5_eco2.odb: $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
 	  EXTRACT_ODB=5_4_eco.odb EXTRACT_STEM=5_4_eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
-	  ECO_INPUT=5_4_eco ECO_SPEF=5_4_eco ECO_OUTPUT=5_5_eco2
+	  ECO_INPUT=5_4_eco ECO_SPEF=5_4_eco ECO_OUTPUT=5_5_eco2 ECO_REPEATER_SPAN=0
 	test -s $@ || { echo "ECO round 2 wrote no $@"; exit 1; }
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract_out \
 	  EXTRACT_ODB=5_5_eco2.odb EXTRACT_STEM=5_5_eco2
@@ -106,15 +107,25 @@ $(TOP_RESULTS)/5_5_eco2.odb: $(TOP_RESULTS)/5_4_eco.odb
 $(TOP_RESULTS)/5_6_eco3.odb: $(TOP_RESULTS)/5_5_eco2.odb
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco3.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
-	  ECO_INPUT=5_5_eco2 ECO_SPEF=5_5_eco2 ECO_OUTPUT=5_6_eco3 ECO_CLOCK_ROUNDS=0 \
+	  ECO_INPUT=5_5_eco2 ECO_SPEF=5_5_eco2 ECO_OUTPUT=5_6_eco3 ECO_CLOCK_ROUNDS=0 ECO_REPEATER_SPAN=0 \
 	  TOP_CLOCK_ECO=$(TOP_ROOT)/flow/top/clock_eco.tcl
 	test -s $@ || { echo "ECO round 3 wrote no $@"; exit 1; }
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract_out \
 	  EXTRACT_ODB=5_6_eco3.odb EXTRACT_STEM=5_6_eco3
 
-$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_6_eco3.odb
+# A last round buffers the nets that the third round's extraction shows over a slew
+# or capacitance limit, and writes its input unchanged when there are none.
+$(TOP_RESULTS)/5_7_electrical.odb: $(TOP_RESULTS)/5_6_eco3.odb
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_7_electrical \
+	  ECO_INPUT=5_6_eco3 ECO_SPEF=5_6_eco3 ECO_OUTPUT=5_7_electrical ECO_CLOCK_ROUNDS=0 ECO_MODE=electrical
+	test -s $@ || { echo "The electrical round wrote no $@"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract_stage.tcl RUN_LOG_NAME_STEM=5_7_electrical_extract_out \
+	  EXTRACT_ODB=5_7_electrical.odb EXTRACT_STEM=5_7_electrical
+
+$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_7_electrical.odb
 	$(TOP_ORFS) clean_finish
-	cp $(TOP_RESULTS)/5_6_eco3.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_7_electrical.odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb

@@ -147,8 +147,8 @@ proc insertion {} {
 
 # MEASURE
 # Both sides keep the SDC's derate. On the model it applies to the output arcs only,
-# as it will in integration, because write_timing_model sets derates aside and the
-# SDC derates no timing check.
+# as it will in integration. The model's checks and clock tree paths already carry
+# the derate (liberty.tcl), and the SDC derates neither.
 set figures [dict merge [port_figures] [insertion]]
 
 set figures_file $work/flat_$corner.txt
