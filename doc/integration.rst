@@ -315,7 +315,7 @@ The model is compared at each corner with timing of the block's netlist and SPEF
 A difference of more than 0.010 ns fails. The reset ports are left out of the comparison, because the two sides time their ``set_max_delay`` bound differently.
 Note that the input checks of the model are taken from the same STA session type that times the flat side, so for inputs the comparison proves the writing and the Liberty round trip rather than an independent calculation.
 
-On run r12's databases the models as the tool writes them differ by up to 0.373 ns on input setup, 0.325 ns on input hold and 1.285 ns on the early insertion at slow. The derate accounts for all of it except the early falling insertion, where the tool stops at u_slice0's clock pin (1.233 ns) and leaves out the slice's own 1.347 ns. With the derated figures written in, every figure agrees at every corner:
+On run r12's databases the models as the tool writes them differ by up to 0.373 ns on input setup, 0.325 ns on input hold and 1.285 ns on the early insertion at slow. The derate accounts for all of it except the early falling insertion, where the tool stops at u_slice0's clock pin (1.233 ns) and leaves out the slice's own 1.347 ns. With the derated figures written in (commit 784124b, views built from r12's databases outside a full run, ``runs/r13_eco_trials.rst``), every figure agrees at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +381,7 @@ These misses stand in ``signoff/pending`` and are the next work (run r12, releas
      - 853 segments below Metal4
    * - top
      - timing model against flat timing (0.010 ns)
-     - up to 0.373 ns on input setup and 1.285 ns on early clock insertion at slow, because the model carries no derate inside the block and stops the insertion at the slices' clock pins
+     - up to 0.373 ns on input setup and 1.285 ns on early clock insertion at slow in run r12, because the model carried no derate inside the block and stopped the insertion at the slices' clock pins; with commit 784124b the check passes at every corner on r12's databases (views built outside a full run)
 
 Views
 -----

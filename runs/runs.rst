@@ -166,3 +166,23 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass), 0 router violations
      - die 6,131.52 x 1,752.03
+   * - r13
+     - rmu_slice
+     - 784124b
+     - trials on r12's final database: electrical round, then two ECO rounds with repeaters after the setup repair in the first (flow's extraction, equal to sign-off at the slice in r12)
+     - -0.179 (flow's extraction)
+     - -0.609 (flow's extraction)
+     - +0.049 (after the electrical round)
+     - not run
+     - not run
+     - r12's outline
+   * - r13
+     - rmu
+     - 784124b
+     - trial on r12's second-round database: third round and electrical round, partial sign-off (slack, electrical, clocks)
+     - +0.188 (partial run)
+     - 0 (partial run)
+     - +0.007 (partial run)
+     - not run
+     - not run
+     - r12's outline

@@ -18,6 +18,15 @@ The release commit adds only the run's records, `runs/signoff.csv` as the run wr
 | rmu | setup -0.120 ns at slow on 9 ISP stream inputs, behind hold delay cells of the ECO rounds; 314.6 fF against 300 fF on one hold delay cell; mutants 25 of 30 (26 needed); levels (the slice is not signed off). Hold, clocks (port skew and clock slew, both open in r10), IR drop, antenna, lvs and the die-area goal pass |
 | own checks | flat core_clk skew 1.479 ns at slow and 0.907 ns at fast against 0.7 ns (flat setup is the slice's -0.774 ns, flat hold +0.008 ns); clock segments below Metal4, 66 on 35 slice clock nets and 853 at the top; the top Liberty model off flat timing by up to 0.37 ns on inputs and 1.29 ns on early clock insertion. The floorplan script passes at both levels, the scan shift simulation passes on all 20 chains, and the abstract check passes |
 
+### After release 1.0
+
+Commit 784124b changes the ECO rounds and the top's timing model. It has not been through a full run; trials on run r12's databases (`runs/r13_eco_trials.rst`) gave these figures, which are not the release's:
+
+- The rounds read the parasitics before the SDC and, in their two-corner sessions, count the port delays from the registers that sign-off takes at each corner (`flow/common/port_offsets.tcl`). The flow's timing of r12's ISP inputs then equals sign-off's (-0.1197 ns). A third round and a last electrical round with these scripts on r12's second-round top passed `signoff run --only slack,electrical,clocks` with setup +0.188 ns and hold +0.007 ns.
+- Repeaters on long wires of failing paths after the first round's setup repair (`flow/common/repeaters.tcl`) took r12's final slice from -0.768 to -0.179 ns by the flow's extraction in two rounds; the rest is logic depth.
+- A last round buffers every net that the previous round's extraction shows over a slew or capacitance limit; on r12's slice it buffered both nets of the release's electrical misses.
+- The top's Liberty model carries the derate on its input checks and its insertion down to every register; the model check then passes at all three corners on r12's databases.
+
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
 
 ## RTL freeze
