@@ -106,6 +106,39 @@ On r12's final slice database (``5_5_eco2`` and its extraction; flow's extractio
      - -0.609
      -
 
+The flow of 784124b runs these rounds from the routed database, not from r12's final one. The same chain from r12's routed slice (``5_route`` and its extraction), as the Makefile runs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's extraction)
+     - changed
+     - setup at slow (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - routed (r12)
+     -
+     - -0.940
+     - -52.689
+     -
+   * - round 1 (repair, then repeaters)
+     - 2 nets buffered for limits, 14 repeaters, 293 cells, 851 nets
+     - -0.773
+     - -11.127
+     -
+   * - round 2 (repair, no repeaters, clock nets on Metal4 and Metal5 again)
+     - 88 cells, 171 nets
+     - -0.640
+     - -14.971
+     - +0.003
+   * - electrical round
+     - no net over a slew or capacitance limit; database written unchanged
+     - -0.640
+     - -14.971
+     - +0.003
+
+r12's rounds on the same routed database gave -0.964 and -0.774 ns.
+
 Ahead of the repair, the repair worked on repeater nets that had no parasitics yet and ended at -0.541 ns by its own view against -0.273 ns extracted; 784124b places them after it.
 r12's worst path had about 45 stages, and two of its nets, each a nand2_2 driving one load 490 to 660 um away (214 and 245 fF), took 0.83 and 0.87 ns.
 After the first round the worst path (-0.273 ns) had no net over 0.16 pF; what remains is the logic depth from the table's forward match to the bank address, which the pipeline stage in the RTL listed in ``signoff/pending`` would remove.

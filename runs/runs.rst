@@ -169,10 +169,10 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
    * - r13
      - rmu_slice
      - 784124b
-     - trials on r12's final database: electrical round, then two ECO rounds with repeaters after the setup repair in the first (flow's extraction, equal to sign-off at the slice in r12)
-     - -0.179 (flow's extraction)
-     - -0.609 (flow's extraction)
-     - +0.049 (after the electrical round)
+     - trials: the ECO rounds of 784124b from r12's routed database (and, from r12's final database, -0.179 ns after two rounds); flow's extraction, equal to sign-off at the slice in r12
+     - -0.640 (flow's extraction)
+     - -14.971 (flow's extraction)
+     - +0.003 (flow's extraction)
      - not run
      - not run
      - r12's outline

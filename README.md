@@ -23,7 +23,7 @@ The release commit adds only the run's records, `runs/signoff.csv` as the run wr
 Commit 784124b changes the ECO rounds and the top's timing model. It has not been through a full run; trials on run r12's databases (`runs/r13_eco_trials.rst`) gave these figures, which are not the release's:
 
 - The rounds read the parasitics before the SDC and, in their two-corner sessions, count the port delays from the registers that sign-off takes at each corner (`flow/common/port_offsets.tcl`). The flow's timing of r12's ISP inputs then equals sign-off's (-0.1197 ns). A third round and a last electrical round with these scripts on r12's second-round top passed `signoff run --only slack,electrical,clocks` with setup +0.188 ns and hold +0.007 ns.
-- Repeaters on long wires of failing paths after the first round's setup repair (`flow/common/repeaters.tcl`) took r12's final slice from -0.768 to -0.179 ns by the flow's extraction in two rounds; the rest is logic depth.
+- Repeaters on long wires of failing paths after the first round's setup repair (`flow/common/repeaters.tcl`) took r12's final slice from -0.768 to -0.179 ns by the flow's extraction in two rounds. The rounds as the flow runs them, from r12's routed slice, ended at -0.640 ns against r12's -0.774 ns. The rest is logic depth.
 - A last round buffers every net that the previous round's extraction shows over a slew or capacitance limit; on r12's slice it buffered both nets of the release's electrical misses.
 - The top's Liberty model carries the derate on its input checks and its insertion down to every register; the model check then passes at all three corners on r12's databases.
 
