@@ -404,6 +404,6 @@ Views
    * - SPEF
      - the top and the slice at each corner
    * - SDC
-     - one file for each mode, func and shift
+     - ``sdc/LEVEL_MODE_CORNER.sdc``: one file for each level (rmu, rmu_slice), mode (func, shift) and corner (slow, typ, fast), each written in a session with only that corner loaded (``flow/views/sdc.tcl``), so that each port delay counts from the reference register that sign-off takes at that corner
 
 The views of run r12 were built by ``make views``. The abstract check passes, and the model check fails as listed above.

@@ -39,7 +39,9 @@ views_top_libs = $(call views_libs,$(1),$(VIEWS_TOP_SRAMS)) $(VIEWS_SLICE)/rmu_s
 views_slice_libs = $(call views_libs,$(1),$(VIEWS_SLICE_SRAMS))
 
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rmu_$(corner).lib)
-VIEWS_CONSTRAINTS = $(addprefix $(VIEWS_DIR)/sdc/,rmu_func.sdc rmu_shift.sdc rmu_slice_func.sdc rmu_slice_shift.sdc)
+VIEWS_MODES = func shift
+VIEWS_CONSTRAINTS = $(foreach level,rmu rmu_slice,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(VIEWS_DIR)/sdc/$(level)_$(mode)_$(corner).sdc)))
 
 .PHONY: views views-check
 views: $(VIEWS_DIR)/rmu.gds $(VIEWS_DIR)/rmu.lef $(VIEWS_LIBERTY) $(VIEWS_DIR)/rmu_slice.v $(VIEWS_CONSTRAINTS) views-check
@@ -84,19 +86,23 @@ $(VIEWS_DIR)/rmu_%.lib: $(VIEWS_DIR)/rmu.v $(VIEWS_SLICE)/rmu_slice_%.lib $(VIEW
 	grep -q 'cell ("rmu")' $@ || { echo "$@ holds no rmu cell"; exit 1; }
 
 # CONSTRAINTS
-# Each mode as read on its level's final database, written without the project's
-# helper procedures.
-$(VIEWS_DIR)/sdc/rmu_%.sdc: $(VIEWS_DIR)/rmu.v $(VIEWS_ROOT)/flow/sdc/rmu_%.sdc $(VIEWS_SCRIPTS)/sdc.tcl
-	mkdir -p $(dir $@)
-	VIEWS_LIBS_SLOW="$(call views_top_libs,slow)" VIEWS_LIBS_FAST="$(call views_top_libs,fast)" \
-	  VIEWS_ODB=$(VIEWS_TOP)/final.odb VIEWS_SPEF=$(VIEWS_DIR)/rmu VIEWS_MODE_SDC=$(VIEWS_ROOT)/flow/sdc/rmu_$*.sdc VIEWS_SDC_OUT=$@ \
-	  $(call views_run,$(VIEWS_WORK)/sdc_rmu_$*.log,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/sdc.tcl)
+# Each mode as read on its level's final database at each corner, one corner a
+# session, written without the project's helper procedures.
 
-$(VIEWS_DIR)/sdc/rmu_slice_%.sdc: $(VIEWS_DIR)/rmu_slice.v $(VIEWS_ROOT)/flow/rmu_slice/%.sdc $(VIEWS_SCRIPTS)/sdc.tcl
-	mkdir -p $(dir $@)
-	VIEWS_LIBS_SLOW="$(call views_slice_libs,slow)" VIEWS_LIBS_FAST="$(call views_slice_libs,fast)" \
-	  VIEWS_ODB=$(VIEWS_SLICE)/final.odb VIEWS_SPEF=$(VIEWS_DIR)/rmu_slice VIEWS_MODE_SDC=$(VIEWS_ROOT)/flow/rmu_slice/$*.sdc \
-	  VIEWS_SDC_OUT=$@ $(call views_run,$(VIEWS_WORK)/sdc_rmu_slice_$*.log,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/sdc.tcl)
+VIEWS_MODE_SDC_rmu = $(VIEWS_ROOT)/flow/sdc/rmu_$(1).sdc
+VIEWS_MODE_SDC_rmu_slice = $(VIEWS_ROOT)/flow/rmu_slice/$(1).sdc
+
+# $(call views_sdc_rule,LEVEL,MODE,CORNER)
+define views_sdc_rule
+$(VIEWS_DIR)/sdc/$(1)_$(2)_$(3).sdc: $(VIEWS_DIR)/$(1).v $(call VIEWS_MODE_SDC_$(1),$(2)) $(VIEWS_SCRIPTS)/sdc.tcl
+	mkdir -p $$(dir $$@)
+	VIEWS_CORNER=$(3) VIEWS_LIBS="$$(call views_$(if $(filter rmu,$(1)),top,slice)_libs,$(3))" \
+	  VIEWS_ODB=$$(VIEWS_$(if $(filter rmu,$(1)),TOP,SLICE))/final.odb VIEWS_SPEF=$(VIEWS_DIR)/$(1) \
+	  VIEWS_MODE_SDC=$(call VIEWS_MODE_SDC_$(1),$(2)) VIEWS_SDC_OUT=$$@ \
+	  $$(call views_run,$(VIEWS_WORK)/sdc_$(1)_$(2)_$(3).log,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/sdc.tcl)
+endef
+$(foreach level,rmu rmu_slice,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call views_sdc_rule,$(level),$(mode),$(corner))))))
 
 # CHECKS
 # The abstract against the floorplan, and the model's port timing against flat timing
