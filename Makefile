@@ -106,7 +106,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/route
 	$$($(1)_ORFS) route
 
 # ECO
-# Two rounds of repair against parasitics extracted from the routed wires, each routing
+# Three rounds of repair against parasitics extracted from the routed wires, each routing
 # again only the nets that it changes (flow/common/eco.tcl). Each round's input is
 # extracted first in a session of its own (flow/common/extract_stage.tcl), which also
 # logs the flow's extracted timing of each stage.
@@ -128,20 +128,31 @@ $$($(1)_RESULTS)/5_5_eco2.odb: $$($(1)_RESULTS)/5_4_eco.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract_out \
 	  EXTRACT_ODB=5_5_eco2.odb EXTRACT_STEM=5_5_eco2
 
-# A last round buffers the nets that the second round's extraction shows over a slew
-# or capacitance limit, and writes its input unchanged when there are none.
-$$($(1)_RESULTS)/5_6_electrical.odb: $$($(1)_RESULTS)/5_5_eco2.odb
+# A third round repairs setup against the clock arrivals that the second round's
+# clock rerouting left. On run r12's routed slice the chain of rounds gave -0.773 and
+# -0.640 ns, and a third round, with 10 cells resized, -0.201 ns.
+$$($(1)_RESULTS)/5_6_eco3.odb: $$($(1)_RESULTS)/5_5_eco2.odb
 	rm -f $$@
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_6_electrical \
-	  ECO_INPUT=5_5_eco2 ECO_SPEF=5_5_eco2 ECO_OUTPUT=5_6_electrical ECO_CLOCK_ROUNDS=0 ECO_MODE=electrical
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
+	  ECO_INPUT=5_5_eco2 ECO_SPEF=5_5_eco2 ECO_OUTPUT=5_6_eco3 ECO_CLOCK_ROUNDS=0
+	test -s $$@ || { echo "ECO round 3 wrote no $$@"; exit 1; }
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract_out \
+	  EXTRACT_ODB=5_6_eco3.odb EXTRACT_STEM=5_6_eco3
+
+# A last round buffers the nets that the third round's extraction shows over a slew
+# or capacitance limit, and writes its input unchanged when there are none.
+$$($(1)_RESULTS)/5_7_electrical.odb: $$($(1)_RESULTS)/5_6_eco3.odb
+	rm -f $$@
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_7_electrical \
+	  ECO_INPUT=5_6_eco3 ECO_SPEF=5_6_eco3 ECO_OUTPUT=5_7_electrical ECO_CLOCK_ROUNDS=0 ECO_MODE=electrical
 	test -s $$@ || { echo "The electrical round wrote no $$@"; exit 1; }
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_6_electrical_extract_out \
-	  EXTRACT_ODB=5_6_electrical.odb EXTRACT_STEM=5_6_electrical
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_7_electrical_extract_out \
+	  EXTRACT_ODB=5_7_electrical.odb EXTRACT_STEM=5_7_electrical
 
 # Sign-off reads the synthesized netlist, the final database and the GDS from out/.
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_6_electrical.odb
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_7_electrical.odb
 	$$($(1)_ORFS) clean_finish
-	cp $$($(1)_RESULTS)/5_6_electrical.odb $$($(1)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_RESULTS)/5_7_electrical.odb $$($(1)_RESULTS)/6_1_fill.odb
 	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_RESULTS)/6_1_fill.sdc
 	$$($(1)_ORFS) do-6_final.sdc do-6_report do-gds
 	mkdir -p $$($(1)_WORK)/out

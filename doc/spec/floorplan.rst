@@ -228,7 +228,8 @@ A flow session loads the slow and the fast corner together, where sign-off loads
 With extracted parasitics the setup repair can resize but not buffer, so in the first round, after the repair, each net on the worst path of an endpoint that still fails, driven by a cell below drive strength 8 over more than 300 um (half perimeter of its pins), gets an sg13g2_buf_8 halfway to its loads (``flow/common/repeaters.tcl``), which the second round then times on its extracted wires.
 The path from the union-find table into the node bank's address had two such nets in run r12, each about 0.85 ns at slow.
 On run r12's final slice database, two such rounds took setup at slow from -0.768 to -0.179 ns by the flow's extraction (trial on that database, recorded with run r13).
-A last round (``5_6_electrical``) only buffers the nets that the second round's extraction shows over a slew or capacitance limit.
+The second round also reroutes the clock nets on Metal4 and Metal5, which moves the clock arrivals after its repair, so a third round repairs against the rerouted clock. On run r12's routed slice the second round ended at -0.640 ns, and a third round, which resized 10 cells and found no long wire to buffer, at -0.201 ns (hold +0.047 ns), by the flow's extraction (trial recorded with run r14).
+A last round (``5_7_electrical``) only buffers the nets that the third round's extraction shows over a slew or capacitance limit.
 
 The CI gate fails on an unconstrained endpoint, an SDC query that matches nothing, an illegal macro or an unconnected supply.
 The floorplan check holds the design and the settings to this note: utilization, keep-outs, pin edges, macro orientation, reserved-track blockages, routing layers and the scan chains.
