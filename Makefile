@@ -101,9 +101,13 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/cts
 	$$($(1)_ORFS) clean_cts
 	$$($(1)_ORFS) cts
 
+# The routing stage's own antenna repair is left out: it put a diode under a supply
+# jumper in run r14, which stopped the fill step's placement check (DPL-0033). The
+# first ECO round repairs antennas on the routed database with the diodes kept off
+# the supply's Metal2 shapes.
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/route
 	$$($(1)_ORFS) clean_route
-	$$($(1)_ORFS) route
+	$$($(1)_ORFS) route SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # ECO
 # Three rounds of repair against parasitics extracted from the routed wires, each routing

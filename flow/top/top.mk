@@ -78,9 +78,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) clean_cts
 	$(TOP_ORFS) cts
 
+# Antennas are repaired in the first ECO round, as at the slice.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) clean_route
-	$(TOP_ORFS) route
+	$(TOP_ORFS) route SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/stamps/eco
 	rm -f $@
