@@ -6,7 +6,7 @@ It takes tiles on a 32-bit AXI4-Stream on ``core_clk`` and returns labels on a s
 Inside, four copies of the hardened segmentation slice (``rmu_slice``) sit in one row between a north strip with the input side and a south strip with the output side.
 What is seen at the ports, the packet formats and the reset rules are specified in the interface note (doc/interface.rst).
 
-The design is not signed off. Release 1.0 is run r12, one ``make signoff`` from a clean checkout (flow inputs of commit 5127228), and the open misses below come from its full sign-off of both levels, on the outline given here. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
+The design is not signed off. Release 1.0 is run r12, one ``make signoff`` from a clean checkout (flow inputs of commit 5127228). The open misses below come from the later run r14 (flow inputs of commit 5343a34), a full sign-off of both levels on the outline given here. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
 
 Outline
 -------
@@ -158,7 +158,7 @@ The table gives that mean, and the largest distance of one port register from it
 The core_clk distance is ``u_front.u_receiver.buffer_gains[25]``, on a leaf that the top's last ECO round delayed to bring the stream's input registers towards the mean; it is within the 0.5 ns of sign-off, by 17 ps at slow. The same round moved the end of top chain 2 off the late south strip (``doc/spec/top_floorplan.rst``, Clock). Run r09's chain of buffers at the acc_clk root is gone from run r10, since no shift path needs it under the shift protocol.
 
 Skew within core_clk is limited to 0.7 ns over the top and all four slices, measured flat across both levels (``make flat-timing``).
-Run r08 gave 3.017 ns at slow and 1.400 ns at fast, because the tile SRAMs were clocked from shallow leaves of the slices' macro tree. With the SRAMs on leaves of the top's register tree, run r10 gave 1.573 ns at slow and 0.979 ns at fast, and run r12 gives 1.479 ns and 0.907 ns, still over the limit: the slices' registers lie between 2.98 and 3.42 ns at slow, and the spread is the top's own registers, from 2.823 ns (``u_core_reset_sync.meta``) to 4.302 ns (``u_collector.write_data[21]``, south strip).
+Run r08 gave 3.017 ns at slow and 1.400 ns at fast, because the tile SRAMs were clocked from shallow leaves of the slices' macro tree, and run r12 1.479 ns and 0.907 ns, because the tree builder sent the register tree's east branch back over a 2.2 mm wire. With the top's tree set out and balanced after the tree stage (``doc/spec/top_floorplan.rst``, Clock), run r14 gives 0.450 ns at slow and 0.272 ns at fast.
 
 Resets
 ------
@@ -344,7 +344,7 @@ On run r12's databases the models as the tool writes them differ by up to 0.373 
 Open misses
 -----------
 
-These misses stand in ``signoff/pending`` and are the next work (run r12, release 1.0).
+These misses stand in ``signoff/pending`` and are the next work (run r14, ``make signoff`` at 5343a34; release 1.0 is run r12).
 
 .. list-table::
    :header-rows: 1
@@ -354,19 +354,13 @@ These misses stand in ``signoff/pending`` and are the next work (run r12, releas
      - figure
    * - slice
      - setup, func, slow
-     - -0.774 ns on 48 of 7,921 endpoints (TNS -9.63 ns), the union-find table into the node banks' address and write word
+     - -0.208 ns on 16 of 7,921 endpoints (TNS -1.291 ns), the union-find table into the node banks' write word and address
    * - slice
-     - electrical, slow
-     - slew 2.518 ns against 2.507 ns on one net; 66.1 fF against 64 fF on one SRAM output
+     - electrical, all corners
+     - slew 0.912 ns against 0.595 ns at slow on one SRAM data input (``u_engine.g_bank[0].u_bank.u_macro/A_DIN[28]``)
    * - slice
-     - clock nets on Metal4 and Metal5 only (manufacturability script)
-     - 66 segments below Metal4 on 35 nets, longest 19.4 um
-   * - top
-     - setup, func, slow
-     - -0.120 ns on 9 of 9,110 endpoints, the ISP stream's inputs behind hold delay cells of the ECO rounds
-   * - top
-     - electrical, slow
-     - 314.6 fF against 300 fF on one hold delay cell
+     - manufacturability script
+     - 77 clock segments below Metal4 on 35 nets, 2 antenna diodes in the pin-access padding
    * - top
      - mutants (26 of 30 needed)
      - 25 of 30, control 19 of 20, with no survivor visible at the ports
@@ -374,14 +368,11 @@ These misses stand in ``signoff/pending`` and are the next work (run r12, releas
      - levels
      - the slice's own run does not pass
    * - both
-     - flat skew within core_clk (0.7 ns)
-     - 1.479 ns slow, 0.907 ns fast; flat setup -0.774 ns (inside the slices), flat hold +0.008 ns
+     - flat timing
+     - setup -0.208 ns inside the slices; flat skew within core_clk passes (0.450 ns slow, 0.272 ns fast), flat hold +0.040 ns
    * - top
-     - clock nets on Metal4 and Metal5 only (manufacturability script)
-     - 853 segments below Metal4
-   * - top
-     - timing model against flat timing (0.010 ns)
-     - up to 0.373 ns on input setup and 1.285 ns on early clock insertion at slow in run r12, because the model carried no derate inside the block and stopped the insertion at the slices' clock pins; with commit 784124b the check passes at every corner on r12's databases (views built outside a full run)
+     - manufacturability script
+     - 417 clock segments below Metal4, 4 antenna diodes in the pin-access padding
 
 Views
 -----
@@ -406,4 +397,4 @@ Views
    * - SDC
      - ``sdc/LEVEL_MODE_CORNER.sdc``: one file for each level (rmu, rmu_slice), mode (func, shift) and corner (slow, typ, fast), each written in a session with only that corner loaded (``flow/views/sdc.tcl``), so that each port delay counts from the reference register that sign-off takes at that corner
 
-The views of run r12 were built by ``make views``. The abstract check passes, and the model check fails as listed above.
+The views of run r14 were built by ``make views``. The abstract check passes, and the model check passes at slow, typical and fast, within 3.9 ps of flat timing.

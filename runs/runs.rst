@@ -186,3 +186,43 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - not run
      - not run
      - r12's outline
+   * - r14
+     - rmu_slice
+     - 1e10bfd
+     - trial: a third ECO round on r13's second-round slice (from r12's routed database); flow's extraction
+     - -0.201 (flow's extraction)
+     - -1.311 (flow's extraction)
+     - +0.047 (flow's extraction)
+     - not run
+     - not run
+     - r12's outline
+   * - r14
+     - rmu
+     - 5343a34
+     - trial: the top's tree stage and global routing from r12's placed database with the tree changes of 5343a34
+     - -0.04 (global route)
+     - -0.04 (global route)
+     - no violation (global route)
+     - 0
+     - not run
+     - r12's outline
+   * - r14
+     - rmu_slice
+     - 5343a34
+     - GDS, full sign-off, make signoff (first invocation at 1e10bfd stopped at the routing stage's fill step, DPL-0033)
+     - -0.208 (func)
+     - -1.291 (func)
+     - +0.022
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 1,776,109 um2, 51%
+   * - r14
+     - rmu
+     - 5343a34
+     - GDS, full sign-off, make signoff
+     - +0.079 (func)
+     - 0
+     - +0.040
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03

@@ -175,7 +175,19 @@ At the top the search now keeps to leaf nets of the register tree with no slice 
 The tree builder can leave a flop on a net that also drives clock buffers. In run r10 it hung ``u_collector.write_data[0]`` on a trunk of 2 mm into the south strip, where the flop saw 409 ps of clock slew at typical.
 After the tree, every register clock pin on such a net gets a ``sg13g2_buf_4`` of its own beside it (``flow/top/post_cts.tcl``), and a buffer whose output drives nothing (the tree builder's dummy load) does not count as a branch.
 The tree builder also reaches the south strip by about a dozen core_clk nets that cross the slice row, each from a buffer just north of it.
-The channel buffering before global routing gives each of them a ``sg13g2_buf_16`` at both mouths of its channel, so that the south leaf buffers are driven over a short wire and not at the end of the channel's 1.2 mm.
+The channel buffering gives each of them a ``sg13g2_buf_16`` at both mouths of its channel, so that the south leaf buffers are driven over a short wire and not at the end of the channel's 1.2 mm.
+
+On run r12 the flat skew within core_clk was 1.479 ns at slow, and the cause lay in the tree builder's topology.
+It moves the buffers of its H-tree out of the slices, and it left the eight buffers of the register tree's east branch 1.5 mm west of the root.
+That branch then came back east over one 2.2 mm wire, so the east half of the top's registers (the stage registers of slices 2 and 3 among them) was clocked 0.5 ns after the west half at placement and 0.85 ns after it once routed.
+The channel buffers, added only before global routing, put another 0.3 ns on the south strip that the tree builder never saw.
+After the tree, ``flow/top/post_cts.tcl`` therefore:
+
+- sets every chain of single-load tree buffers out evenly from its driver towards the centre of its last buffer's loads, except chains that cross the slice row;
+- buffers the clock nets that cross the slice row at a channel (``flow/top/channels.tcl``), which global routing's hook repeats for nets made later;
+- balances the core_clk tree from the top down: each buffer or clock gate whose latest sink arrives 0.1 ns or more before the tree's latest sink gets ``sg13g2_buf_8`` in series ahead of it, about 0.1 ns each, where a slice counts as its clock pin plus the insertion delay of its slow view.
+
+On a copy of r12's placed top this put the top's register arrivals within 0.25 ns of each other at global route (1.30 ns in r12), with the slices' registers about 0.6 ns of spread in all, at the cost of 109 buffers and about 0.4 ns more mean insertion (trial recorded with run r14).
 
 Port registers are held within 0.5 ns of the mean clock arrival over all registers of their clock, the figure that the port budgets count from.
 On run r11's trial top two groups missed it at slow: the stream's input registers, on shallow leaves up to 0.67 ns ahead of the mean, and the ends of top chains 0 to 2, which the chain walk leaves in the south strip up to 0.69 ns after it (in func a chain's last flop is a port register, since ``scan_out`` keeps the stream's budget).
