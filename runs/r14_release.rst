@@ -105,6 +105,7 @@ The third round took 0.49 ns, as in the trial, and the first two rounds ended wh
 
 Clocks pass (port skew 0.142 ns at slow, clock pin slew 120.6 ps at typical), IR drop is 0.281%, and mutants catch 27 of 30 and 17 of 20 in control.
 r12's two electrical misses are gone. The new one is the slew at one SRAM data input, on a net that each of the three later rounds found over its limit and buffered beside its driver (``net7665``, logged by FLW-0986 in rounds 2, 3 and the electrical round). A buffer at the driver leaves the long wire to the SRAM pin, so the electrical round needs to place its buffer near the load when the load is a macro pin.
+With the pending list of 6f56cc5 (the capacitance row removed, the slew row rewritten), ``signoff run signoff/rmu_slice.toml --only electrical`` on the run's databases gave ``OPEN electrical``, the SRAM input's slew at every corner and mode under its pending row and nothing else.
 
 Top
 ---
@@ -154,7 +155,12 @@ The third round's clock fixes then found nothing to mend (``0 leaves delayed by 
     SIGNOFF FAIL rmu (not signed off): 25 passed; failed: slack, electrical; open: mutants, levels;
              not applicable: lock, frozen, rebuilt, faults, record
 
-Both failures are the pending rows of r12's top setup and capacitance misses, with nothing left under them; the rows have been removed from ``signoff/pending`` after the run, and ``signoff run`` was not repeated.
+Both failures are the pending rows of r12's top setup and capacitance misses, with nothing left under them; the rows have been removed from ``signoff/pending`` after the run.
+With the pending list of 6f56cc5, ``signoff run signoff/rmu.toml --only slack,electrical`` on the run's databases (its own ``--out``)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=9.708 setup_slack_ns=0.078882 hold_slack_ns=0.040179
 Clocks pass with margin: core_clk port-register skew 0.221, 0.176 and 0.148 ns at slow, typical and fast (r12 0.483, 0.444, 0.397), acc_clk 0.032 ns, clock pin slew 67.2 ps at typical (r12 108.3 ps). IR drop of the top grid is 0.73%.
 
 The project's scripts on the top's routed database: the floorplan script passes (channels 28.8 um, row ends 48.48 um, 3.4997:1), the scan shift simulation passes on all 20 chains (top chains 1,108 flops each), the abstract check passes, and the model check passes at every corner (largest difference 3.9 ps, on the m_axis outputs, against a tolerance of 10 ps).
@@ -172,7 +178,7 @@ Flat skew passes (r12 1.479 and 0.907 ns); flat timing fails only on the slices'
 Not run
 -------
 
-- ``signoff run`` again at the top after removing the two stale pending rows: the run's own report shows nothing under them.
+- The full ``signoff run`` again at the top with the pending list of 6f56cc5; only slack and electrical were repeated.
 - ``signoff run --release``: both levels fail.
 - The strict antenna deck of ``signoff help closing`` on the top's GDS.
 - No breakdown of the top's clock segments beyond the 200 that the script prints.
