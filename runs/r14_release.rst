@@ -88,7 +88,7 @@ Slice
      - +0.022
 
 The flow's extraction and sign-off agree on the slice's setup to the picosecond.
-The third round took 0.49 ns, as in the trial, and the first two rounds ended where r12's did, from a routed slice 0.36 ns worse than r12's: the table's bank address and write word nets of 460 to 700 um, driven by ``sg13g2_nand2_2``, got 9 repeaters in the first round.
+The third round gained 0.49 ns (0.44 ns in the trial). The routed slice was 0.36 ns worse than r12's, and the first two rounds took it to -0.701 ns (r12's two rounds: -0.774 ns); the table's bank address and write word nets of 300 to 700 um, driven by ``sg13g2_nand2_2`` and smaller cells, got 9 repeaters in the first round.
 ``signoff run signoff/rmu_slice.toml --record``::
 
     FAIL  electrical   13 of 20 items passed
