@@ -189,3 +189,6 @@ Next
 - Slice setup (-0.208 ns on 16 endpoints): the table's forward match into the bank's write word. A restructured parent compare or a pipeline stage in the RTL, with its own review.
 - Slice SRAM data input slew: the electrical round should buffer at a macro load pin, not beside the driver.
 - Clock segments below Metal4 at both levels, and the ECO rounds' diodes within the pin-access padding.
+
+Clock segments at the top, a trial on a copy of r12's second-round top (3 threads, r12's scripts otherwise), not in the repository: r12's 853 segments were 276 after routing, 313 after round 1, 513 after round 2's clock rerouting (which does not converge where Metal5 is full, around the FIFO word clock gates in the south strip and in the band between the slice row and the north strip) and 853 after round 3, which routes its new delay-chain and pin-buffer nets without clock guides.
+Rerouting on Metal4 and Metal5 only the clock nets that round 3 adds or routes, then a fourth round for the hold that this moves (-0.011 ns after round 3, +0.041 ns after the fourth), ended at 511 segments with setup +0.100 ns by the flow's extraction, against 838 for the same chain without the change; round 3 then took 1 h 42 min against 19 min. The remaining 511 need Metal5 room at the routing stage. The trial predates the tree of 5343a34, which changes both rounds' nets.
