@@ -8,7 +8,8 @@ module uf_bank_arbiter
   input  logic [8:0]                 table_node,
   input  node_word_t                 table_word,
   input  logic [SLOTS-1:0]           older,
-  input  logic [2*SLOTS-1:0]         lane_request,
+  input  logic [3:0][2*SLOTS-1:0]    lane_request,  // for each value of bank_found
+  input  logic [1:0]                 bank_found,
   input  logic [2*SLOTS-1:0]         lane_write,
   input  logic [2*SLOTS-1:0][8:0]    lane_node,
   input  logic [2*SLOTS-1:0][8:0]    lane_root,
@@ -20,9 +21,11 @@ module uf_bank_arbiter
   output node_word_t                 access_word
 );
 
-  logic [2*SLOTS-1:0] older_lane;
-  logic [2*SLOTS-1:0] upper;
-  logic [2*SLOTS-1:0] pick;
+  logic [2*SLOTS-1:0]      older_lane;
+  logic [3:0][2*SLOTS-1:0] upper;
+  logic [3:0][2*SLOTS-1:0] pick_case;
+  logic [2*SLOTS-1:0]      request;
+  logic [2*SLOTS-1:0]      pick;
 
   // AGE ORDER
   // Lanes of the head slot and above come first, then the ones that wrapped around.
@@ -32,8 +35,19 @@ module uf_bank_arbiter
     end
   end
 
-  assign upper = lane_request & older_lane;
-  assign pick = (upper != '0) ? (upper & (~upper + 1'b1)) : (lane_request & (~lane_request + 1'b1));
+  // PICK FOR EACH FIND RESULT
+  // bank_found settles late in the cycle, after the table's parent compare, so every
+  // outcome gets its own pick and bank_found only selects among them.
+  always_comb begin
+    for (int found = 0; found < 4; found++) begin
+      upper[found] = lane_request[found] & older_lane;
+      pick_case[found] = (upper[found] != '0) ? (upper[found] & (~upper[found] + 1'b1))
+                                              : (lane_request[found] & (~lane_request[found] + 1'b1));
+    end
+  end
+
+  assign request = lane_request[bank_found];
+  assign pick = pick_case[bank_found];
 
   assign table_grant = table_request;
   assign lane_grant = table_request ? '0 : pick;
@@ -41,7 +55,7 @@ module uf_bank_arbiter
   // SELECTED ACCESS
   // The lane pick is one-hot, so the lane fields are merged by AND-OR.
   always_comb begin
-    access_valid = table_request || (lane_request != '0);
+    access_valid = table_request || (request != '0);
     access_write = table_request;
     access_node = table_request ? table_node : 9'd0;
     access_word = table_request ? table_word : node_word_t'(0);
