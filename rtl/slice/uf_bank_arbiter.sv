@@ -38,16 +38,18 @@ module uf_bank_arbiter
   // PICK FOR EACH FIND RESULT
   // bank_found settles late in the cycle, after the table's parent compare, so every
   // outcome gets its own pick and bank_found only selects among them.
-  always_comb begin
-    for (int found = 0; found < 4; found++) begin
-      upper[found] = lane_request[found] & older_lane;
-      pick_case[found] = (upper[found] != '0) ? (upper[found] & (~upper[found] + 1'b1))
-                                              : (lane_request[found] & (~lane_request[found] + 1'b1));
-    end
+  for (genvar found = 0; found < 4; found++) begin : g_case
+    assign upper[found] = lane_request[found] & older_lane;
+    assign pick_case[found] = (upper[found] != '0) ? (upper[found] & (~upper[found] + 1'b1))
+                                                   : (lane_request[found] & (~lane_request[found] + 1'b1));
   end
 
-  assign request = lane_request[bank_found];
-  assign pick = pick_case[bank_found];
+  // Select with conditional operators, whose unknown select keeps the bits on which
+  // all four cases agree, as in hardware. bank_found is unknown while no read returns.
+  assign request = bank_found[1] ? (bank_found[0] ? lane_request[3] : lane_request[2])
+                                 : (bank_found[0] ? lane_request[1] : lane_request[0]);
+  assign pick = bank_found[1] ? (bank_found[0] ? pick_case[3] : pick_case[2])
+                              : (bank_found[0] ? pick_case[1] : pick_case[0]);
 
   assign table_grant = table_request;
   assign lane_grant = table_request ? '0 : pick;

@@ -355,7 +355,7 @@ module uf_engine
 
     for (genvar j = 0; j < LANES; j++) begin : g_lane
       assign lane_request_case[found][j] = lane_request_held[j]
-                                           || (lane_arriving[j] && !FOUND[lane_arriving_bank[j]]);
+                                           || (lane_arriving[j] && !(lane_arriving_bank[j] ? FOUND[1] : FOUND[0]));
     end
   end
 
