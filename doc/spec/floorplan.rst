@@ -230,6 +230,9 @@ The path from the union-find table into the node bank's address had two such net
 On run r12's final slice database, two such rounds took setup at slow from -0.768 to -0.179 ns by the flow's extraction (trial on that database, recorded with run r13).
 The second round also reroutes the clock nets on Metal4 and Metal5, which moves the clock arrivals after its repair, so a third round repairs against the rerouted clock. On run r12's routed slice the second round ended at -0.640 ns, and a third round, which resized 10 cells and found no long wire to buffer, at -0.201 ns (hold +0.047 ns), by the flow's extraction (trial recorded with run r14).
 A last round (``5_7_electrical``) only buffers the nets that the third round's extraction shows over a slew or capacitance limit.
+A net whose driver breaks a limit gets a buffer beside the driver, and a load pin over its slew limit gets a buffer beside the pin, outside the halo for a macro pin.
+In run r14 three buffers beside the driver left 1.6 mm of routed wire in front of an SRAM data pin (0.912 ns against 0.595 ns at slow). On that database a buffer at the pin gave 0.084 ns, and the round routed two nets again (trial recorded with run r15).
+While the antenna repair places its diodes, the supply's Metal2 shapes and the site on each side of every pin-dense cell are blocked, because the repair ignores the padding.
 
 The CI gate fails on an unconstrained endpoint, an SDC query that matches nothing, an illegal macro or an unconnected supply.
 The floorplan check holds the design and the settings to this note: utilization, keep-outs, pin edges, macro orientation, reserved-track blockages, routing layers and the scan chains.

@@ -39,35 +39,76 @@ report_check_types -max_slew -max_capacitance -violators
 # ELECTRICAL VIOLATORS
 # repair_design left two nets of run r12's slice over their limits after both rounds,
 # though the second round's extraction showed them: 2.518 ns of slew on a nor4_2 that
-# drives four gates 320 to 420 um away, and 66.1 fF on an SRAM output. Every net that
-# still breaks a slew or capacitance limit after the repair gets a buffer beside its
-# driver that takes over all its loads. Clock nets are left to the tree.
-proc electrical_violator_nets {} {
+# drives four gates 320 to 420 um away, and 66.1 fF on an SRAM output. A net whose
+# driver or port breaks a slew or capacitance limit gets a buffer beside its driver
+# that takes over all its loads. A load over the slew limit gets a buffer beside
+# itself instead, because the wire, not the driver, sets its slew: on run r14's slice
+# three rounds of buffers beside the driver left 1.6 mm of routed wire in front of an
+# SRAM data pin, at 0.91 ns against its 0.595 ns. Clock nets are left to the tree.
+proc electrical_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set report [sta::redirect_string_end]
-  set nets {}
+  set violators {}
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
+    set load [expr {[llength $pin] && [get_property $pin direction] eq "input"}]
     if {![llength $pin]} {
       set pin [get_ports -quiet $name]
     }
     if {![llength $pin]} {
-      error "electrical_violator_nets: no pin or port $name in the violator report"
+      error "electrical_violators: no pin or port $name in the violator report"
     }
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} continue
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
-    dict set nets [$db_net getName] $db_net
+    dict lappend violators [$db_net getName] [expr {$load ? [get_full_name $pin] : "driver"}]
   }
-  return [dict values $nets]
+  return $violators
 }
+
 proc buffer_electrical_violators {} {
   set block [ord::get_db_block]
   set count 0
-  foreach net [electrical_violator_nets] {
+  dict for {net_name pins} [electrical_violators] {
+    set net [$block findNet $net_name]
+    set name [string map {[ _ ] _ . _ / _ \\ _} $net_name]
+
+    # Buffers at the loads
+    foreach pin_name [lsort -unique $pins] {
+      if {$pin_name eq "driver"} continue
+      set pin [get_pins $pin_name]
+      set load [sta::sta_to_db_pin $pin]
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        lassign [[$load getInst] getLocation] x y
+      }
+      # A macro pin sits on the macro's edge. The buffer goes out through that edge
+      # past the halo, where the rows start again.
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+          [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+          0 {set x [expr {[$box xMin] - $halo}]}
+          1 {set x [expr {[$box xMax] + $halo}]}
+          2 {set y [expr {[$box yMin] - $halo}]}
+          3 {set y [expr {[$box yMax] + $halo}]}
+        }
+      }
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name load_buffer_$name -net_name ${name}_load
+      utl::info FLW 983 "Load $pin_name of net $net_name over the slew limit: buffer load_buffer_$name beside it"
+      incr count
+    }
+
+    # Buffer at the driver
+    if {"driver" ni $pins} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -75,28 +116,27 @@ proc buffer_electrical_violators {} {
       }
     }
     if {$driver eq ""} {
-      utl::warn FLW 985 "Net [$net getName] breaks a limit and has no driving cell; left as it is"
+      utl::warn FLW 985 "Net $net_name breaks a limit and has no driving cell; left as it is"
       continue
     }
     lassign [$driver getAvgXY] found x y
     if {!$found} {
       lassign [[$driver getInst] getLocation] x y
     }
-    set name [string map {[ _ ] _ . _ / _ \\ _} [$net getName]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name electrical_buffer_$name -net_name ${name}_buffered
-    utl::info FLW 986 "Net [$net getName] over a slew or capacitance limit: buffer electrical_buffer_$name beside [[$driver getInst] getName]"
+    utl::info FLW 986 "Net $net_name over a slew or capacitance limit: buffer electrical_buffer_$name beside [[$driver getInst] getName]"
     incr count
   }
-  utl::info FLW 987 "$count nets over a slew or capacitance limit buffered"
+  utl::info FLW 987 "$count buffers added for slew or capacitance limits"
 }
 
 # The last round of each level runs with ECO_MODE = electrical: it only buffers the
 # nets that the previous round left over a limit, as its extraction shows them, and
 # writes its input again unchanged when there are none.
 set electrical_only [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "electrical"}]
-if {$electrical_only && ![llength [electrical_violator_nets]]} {
+if {$electrical_only && ![dict size [electrical_violators]]} {
   utl::info FLW 984 "No net over a slew or capacitance limit; the database is written unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   exit
@@ -227,9 +267,16 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} continue
   incr changed
+  # A macro stays where it is, so only its pins that changed net are routed again.
+  # A buffer at one SRAM pin would otherwise reroute every net of that SRAM.
+  set kept {}
+  if {[[$inst getMaster] isBlock] && [dict exists $before $name]} {
+    set kept [lindex [dict get $before $name] end]
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+        && [list [[$iterm getMTerm] getName] [$net getName]] ni $kept} {
       dict set touched [$net getName] $net
     }
   }
@@ -337,9 +384,37 @@ proc supply_metal2_keepouts {} {
   }
   return $blockages
 }
+# The repair places its diodes without the pin-access padding, and two diodes sat
+# beside pin-dense cells after run r14's first round at each level. The site on each
+# side of a pin-dense cell is blocked as well while the repair runs.
+proc padding_keepouts {} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals < 5} continue
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $site_width}] [$box yMin] \
+      [$box xMin] [$box yMax]]
+    lappend blockages [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+      [expr {[$box xMax] + $site_width}] [$box yMax]]
+  }
+  return $blockages
+}
 proc repair_antennas_clear_of_supply {} {
   set blockages [supply_metal2_keepouts]
   utl::info FLW 989 "Diodes kept off [llength $blockages] Metal2 supply shapes"
+  set padding [padding_keepouts]
+  utl::info FLW 988 "Diodes kept out of the padding of [expr {[llength $padding] / 2}] pin-dense cells"
+  lappend blockages {*}$padding
   set status [catch {repair_antennas} message]
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
