@@ -191,10 +191,6 @@ Each bank grants one access a cycle.
 Two lanes that need the same node each get their own read.
 Two compression writes to one node both store an ancestor, so their order is free.
 
-In cycle 3 an arriving lane requests again only if the table's find result for its bank (``bank_found``) does not end its find.
-That result settles late, after the parent compare, so each arbiter forms its pick for all four values of the two banks' ``bank_found`` and selects among them with the actual value.
-The grants are the same as from one pick over the final requests.
-
 Write table
 -----------
 

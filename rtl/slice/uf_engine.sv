@@ -60,9 +60,7 @@ module uf_engine
 
   logic [UF_SLOTS-1:0]                slot_busy;
   logic [UF_SLOTS-1:0]                slot_ready;
-  logic [UF_SLOTS-1:0][1:0]           slot_request_held;
-  logic [UF_SLOTS-1:0][1:0]           slot_arriving;
-  logic [UF_SLOTS-1:0][1:0]           slot_arriving_bank;
+  logic [UF_SLOTS-1:0][1:0]           slot_request;
   logic [UF_SLOTS-1:0][1:0]           slot_request_write;
   logic [UF_SLOTS-1:0][1:0][8:0]      slot_request_node;
   node_word_t [UF_SLOTS-1:0][1:0]     slot_root;
@@ -83,14 +81,11 @@ module uf_engine
   logic [15:0]                        head_word;
   logic [8:0]                         head_first;
 
-  logic [LANES-1:0]      lane_request_held;
-  logic [LANES-1:0]      lane_arriving;
-  logic [LANES-1:0]      lane_arriving_bank;
+  logic [LANES-1:0]      lane_request;
   logic [LANES-1:0]      lane_write;
   logic [LANES-1:0][8:0] lane_node;
   logic [LANES-1:0][8:0] lane_root;
-  logic [3:0][LANES-1:0]      lane_request_case;  // for each value of bank_found
-  logic [1:0][3:0][LANES-1:0] bank_lane_request;
+  logic [1:0][LANES-1:0] bank_lane_request;
   logic [1:0][LANES-1:0] bank_lane_grant;
 
   // NODE BANKS
@@ -324,9 +319,7 @@ module uf_engine
       .busy                (slot_busy[s]),
       .ready               (slot_ready[s]),
       .pair                (slot_pair[s]),
-      .request_held        (slot_request_held[s]),
-      .arriving            (slot_arriving[s]),
-      .arriving_bank       (slot_arriving_bank[s]),
+      .request             (slot_request[s]),
       .request_write       (slot_request_write[s]),
       .request_node        (slot_request_node[s]),
       .root_word           (slot_root[s]),
@@ -337,9 +330,7 @@ module uf_engine
     );
 
     for (genvar l = 0; l < 2; l++) begin : g_lane
-      assign lane_request_held[2*s+l] = slot_request_held[s][l];
-      assign lane_arriving[2*s+l] = slot_arriving[s][l];
-      assign lane_arriving_bank[2*s+l] = slot_arriving_bank[s][l];
+      assign lane_request[2*s+l] = slot_request[s][l];
       assign lane_write[2*s+l] = slot_request_write[s][l];
       assign lane_node[2*s+l] = slot_request_node[s][l];
       assign lane_root[2*s+l] = slot_root[s][l].parent;
@@ -348,22 +339,9 @@ module uf_engine
   end
 
   // BANK ARBITRATION
-  // The requests are formed for each value of bank_found, and each arbiter selects
-  // its pick once the table's find result is known.
-  for (genvar found = 0; found < 4; found++) begin : g_case
-    localparam logic [1:0] FOUND = 2'(found);
-
-    for (genvar j = 0; j < LANES; j++) begin : g_lane
-      assign lane_request_case[found][j] = lane_request_held[j]
-                                           || (lane_arriving[j] && !(lane_arriving_bank[j] ? FOUND[1] : FOUND[0]));
-    end
-  end
-
   for (genvar b = 0; b < 2; b++) begin : g_arbiter
-    for (genvar found = 0; found < 4; found++) begin : g_case
-      for (genvar j = 0; j < LANES; j++) begin : g_request
-        assign bank_lane_request[b][found][j] = lane_request_case[found][j] && (lane_node[j][0] == 1'(b));
-      end
+    for (genvar j = 0; j < LANES; j++) begin : g_request
+      assign bank_lane_request[b][j] = lane_request[j] && (lane_node[j][0] == 1'(b));
     end
 
     uf_bank_arbiter #(
@@ -374,7 +352,6 @@ module uf_engine
       .table_word    (table_word[b]),
       .older         (head_older),
       .lane_request  (bank_lane_request[b]),
-      .bank_found    (bank_found),
       .lane_write    (lane_write),
       .lane_node     (lane_node),
       .lane_root     (lane_root),

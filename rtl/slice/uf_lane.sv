@@ -16,9 +16,7 @@ module uf_lane
   input  logic                 grant,
   input  commit_broadcast_t    commit_broadcast,
   input  threshold_broadcast_t threshold_broadcast,
-  output logic                 request_held,
-  output logic                 arriving,
-  output logic                 arriving_bank,
+  output logic                 request,
   output logic                 request_write,
   output logic [8:0]           request_node,
   output logic                 found,
@@ -62,12 +60,7 @@ module uf_lane
                          && (node == threshold_broadcast.node) && (size == threshold_broadcast.size);
 
   // REQUESTS
-  // An arriving lane requests again unless bank_found[arriving_bank] ends its find. The
-  // engine's arbiters resolve that term, so that the table's parent compare does not
-  // lie ahead of their priority pick.
-  assign request_held = (state == REQUEST) || ((state == FOUND) && compress);
-  assign arriving = arrived;
-  assign arriving_bank = node[0];
+  assign request = (state == REQUEST) || (arrived && !found_now) || ((state == FOUND) && compress);
   assign request_write = state == FOUND;
   assign request_node = (state == FOUND) ? first : (arrived ? bank_parent[node[0]] : node);
 

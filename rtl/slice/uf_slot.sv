@@ -24,9 +24,7 @@ module uf_slot
   output logic                 busy,
   output logic                 ready,
   output logic                 pair,
-  output logic [1:0]           request_held,
-  output logic [1:0]           arriving,
-  output logic [1:0]           arriving_bank,
+  output logic [1:0]           request,
   output logic [1:0]           request_write,
   output logic [1:0][8:0]      request_node,
   output node_word_t [1:0]     root_word,
@@ -76,9 +74,7 @@ module uf_slot
 
   // LANES
   for (genvar side = 0; side < 2; side++) begin : g_lane
-    logic       lane_request_held;
-    logic       lane_arriving;
-    logic       lane_arriving_bank;
+    logic       lane_request;
     logic       lane_request_write;
     logic [8:0] lane_request_node;
     logic       lane_found;
@@ -107,9 +103,7 @@ module uf_slot
       .grant               (grant[side]),
       .commit_broadcast    (commit_broadcast),
       .threshold_broadcast (threshold_broadcast),
-      .request_held        (lane_request_held),
-      .arriving            (lane_arriving),
-      .arriving_bank       (lane_arriving_bank),
+      .request             (lane_request),
       .request_write       (lane_request_write),
       .request_node        (lane_request_node),
       .found               (lane_found),
@@ -118,9 +112,7 @@ module uf_slot
       .pending             (lane_pending)
     );
 
-    assign request_held[side] = lane_request_held;
-    assign arriving[side] = lane_arriving;
-    assign arriving_bank[side] = lane_arriving_bank;
+    assign request[side] = lane_request;
     assign request_write[side] = lane_request_write;
     assign request_node[side] = lane_request_node;
     assign found[side] = lane_found;
