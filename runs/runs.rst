@@ -226,3 +226,53 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass), 0 router violations
      - die 6,131.52 x 1,752.03
+   * - r15
+     - rmu_slice
+     - 6c5b2ad
+     - trial: late select in the bank arbiters, clean clone stopped after global routing
+     - -2.326 (global route, after repair)
+     - -687.0 (global route)
+     - not run
+     - 0
+     - not run
+     - synthesized 787,856
+   * - r15
+     - rmu_slice
+     - 1d8eb70
+     - trial: useful skew on the bank input registers from r14's placement, through the ECO rounds (4 threads)
+     - -0.928 (flow's extraction)
+     - -13.02 (flow's extraction)
+     - +0.046
+     - 0
+     - not run
+     - r14's outline
+   * - r15
+     - rmu
+     - 1d8eb70
+     - trial: global and detailed routing of r14's top with the upper clock nets planned on Metal4 and Metal5
+     - not timed
+     - not timed
+     - not run
+     - 0
+     - 0 router violations
+     - r14's outline
+   * - r15
+     - rmu_slice
+     - 1d8eb70
+     - GDS, full sign-off, make signoff
+     - -0.233 (func)
+     - -1.867 (func)
+     - +0.022
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 1,776,109 um2, 51%
+   * - r15
+     - rmu
+     - 1d8eb70
+     - GDS, full sign-off, make signoff
+     - +0.069 (func)
+     - 0
+     - +0.041
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03

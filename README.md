@@ -4,11 +4,11 @@ Sarpsborg-RMU is the graph-based region-merging unit of a robot vision SoC, buil
 It takes 32 x 16-pixel RGB888 tiles on a 32-bit AXI4-Stream, smooths them, weighs the edges between neighbouring pixels, and segments each tile in one of four identical slices (a hardened partition placed four times) by sorting the edges and merging regions with a union-find engine.
 Labels leave behind a tile header on a second AXI4-Stream, on its own clock, through an asynchronous FIFO.
 
-![routed top, run r14](runs/img/top_routed_r14.png)
+![routed top, run r15](runs/img/top_routed_r15.png)
 
 ## Release 1.0
 
-Release 1.0 is the tag `v1.0`. It is **not signed off**: `signoff run` gives SIGNOFF FAIL at both levels. Its failures are in the table below with run r12's figures; `signoff/pending` now holds those of run r14.
+Release 1.0 is the tag `v1.0`. It is **not signed off**: `signoff run` gives SIGNOFF FAIL at both levels. Its failures are in the table below with run r12's figures; `signoff/pending` now holds those of run r15.
 Its figures come from run r12, one `make signoff` in a clean clone whose flow inputs are those of commit 5127228 (`runs/r12_release.rst`, which also says how the clone moved from 1003afc through 8bcbace to 5127228 before the top's flow began, and why `make signoff` was invoked twice in it).
 The release commit adds only the run's records, `runs/signoff.csv` as the run wrote it, `signoff/pending` and the documents to 5127228.
 
@@ -18,13 +18,16 @@ The release commit adds only the run's records, `runs/signoff.csv` as the run wr
 | rmu | setup -0.120 ns at slow on 9 ISP stream inputs, behind hold delay cells of the ECO rounds; 314.6 fF against 300 fF on one hold delay cell; mutants 25 of 30 (26 needed); levels (the slice is not signed off). Hold, clocks (port skew and clock slew, both open in r10), IR drop, antenna, lvs and the die-area goal pass |
 | own checks | flat core_clk skew 1.479 ns at slow and 0.907 ns at fast against 0.7 ns (flat setup is the slice's -0.774 ns, flat hold +0.008 ns); clock segments below Metal4, 66 on 35 slice clock nets and 853 at the top; the top Liberty model off flat timing by up to 0.37 ns on inputs and 1.29 ns on early clock insertion. The floorplan script passes at both levels, the scan shift simulation passes on all 20 chains, and the abstract check passes |
 
-### Run r14
+### Runs r14 and r15
 
-Run r14 is a later `make signoff` from a clean clone, with the flow inputs of commit 5343a34 (`runs/r14_release.rst`, which also says how its first invocation at 1e10bfd stopped in the slice's routing stage). It is not tagged and is not signed off. Its figures are those of the table below:
+Run r14 is a later `make signoff` from a clean clone, with the flow inputs of commit 5343a34 (`runs/r14_release.rst`). Its third slice ECO round took setup from -0.701 to -0.208 ns, and the top's tree balance brought flat core_clk skew within 0.7 ns (0.450 ns at slow, r12 1.479 ns).
 
-- The slice's third ECO round took setup from -0.701 to -0.208 ns (16 endpoints). The slice now fails only that, and one SRAM data input's slew.
-- At the top, setup, hold, electrical, clocks, IR drop, lvs and the timing model pass. `signoff run` fails at the top on levels (the slice), mutants (25 of 30) and two pending rows that had nothing left under them in the run, which `signoff/pending` no longer holds.
-- Flat core_clk skew over the top and the four slices is 0.450 ns at slow and 0.272 ns at fast (r12 1.479 and 0.907 ns), within 0.7 ns, after the top's tree balance. Flat timing fails only on the slices' setup.
+Run r15 is the latest `make signoff` from a clean clone, at commit 1d8eb70 with r14's RTL (`runs/r15_release.rst`). It is not tagged and is not signed off. Its figures are those of the table below:
+
+- The ECO rounds now buffer an SRAM input at its pin and keep antenna diodes out of the pin-access padding, so the slice's electrical check and both levels' padding pass.
+- The slice fails only setup, -0.233 ns at slow on 22 endpoints, the union-find table into the node banks (best -0.208 ns in r14). The rounds have reached their limit there, and three trials recorded with r15 missed it.
+- At the top, setup, hold, electrical, clocks, IR drop, lvs, drc and the timing model pass. `signoff run` gives SIGNOFF OPEN at the top: mutants (24 of 30) and levels (the slice) are on the pending list.
+- Flat core_clk skew is 0.452 ns at slow and 0.282 ns at fast. Flat timing fails only on the slices' setup.
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
 
@@ -34,35 +37,34 @@ The RTL was frozen at commit 0cd8334. One change followed, at d775b2d: the FIFO 
 
 ## Targets and results
 
-Figures of run r14 (`make signoff` from a clean checkout, flow inputs of 5343a34): `signoff run --record` at both levels (rows in `runs/signoff.csv`) and the project's scripts on the same databases.
+Figures of run r15 (`make signoff` from a clean checkout at 1d8eb70): `signoff run --record` at both levels (rows in `runs/signoff.csv`) and the project's scripts on the same databases.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile_cycles, workload | 8,500 or fewer | 8,007 | r14, bench |
-| bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r14 |
-| RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r14 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 25 of 30 and 19 of 20; slice 27 of 30 and 17 of 20 | r14 |
-| slice setup slack, slow | 0 | -0.208 ns, 16 endpoints | r14 |
-| slice hold slack, fast | 0 | +0.022 ns | r14 |
-| slice electrical (slew, capacitance) | Liberty and SDC limits | slew 0.912 ns against 0.595 ns on one SRAM data input; capacitance passes | r14 |
-| top setup slack, func, slow | 0 | +0.079 ns | r14 |
-| top hold slack, func and shift, fast | 0 | +0.040 ns | r14 |
-| top electrical | Liberty and SDC limits | pass | r14 |
-| flat skew within core_clk, top and all slices | 0.7 ns | 0.450 ns slow, 0.272 ns fast | r14, `make flat-timing` |
-| clock pin slew, typical | 150 ps | slice 120.6 ps, top 67.2 ps | r14 |
-| port-register skew, core_clk | 0.5 ns | top 0.221 ns slow, 0.176 ns typical, 0.148 ns fast; slice 0.142 ns slow | r14 |
-| static IR drop, slice | 2.0% | 0.28% | r14 |
-| static IR drop, top grid | 1.0% | 0.73% | r14 |
-| die area, slice | 1,785,000 um2 | 1,776,109 um2 (1,482.24 x 1,198.26) | r14 |
-| die area, top | 10,900,000 um2 | 10,742,607 um2 (6,131.52 x 1,752.03) | r14 |
-| slice utilization | 52% | 51.5% | r14, floorplan script |
-| channels between slices, row ends | 30 um, 50 um | 28.8 um, 48.48 um | r14, floorplan script |
-| outline | 3.5:1 | 3.4997:1 | r14, floorplan script |
-| scan chains | 4 a level, balanced within 2% | slice 4 x 971, top 4 x 1,108; shift simulation passes on all 20 chains | r14 |
-| manufacturability script, routed | no violation | slice 79 (77 clock segments below Metal4, 2 diodes in padding), top 421 (417 and 4) | r14 |
-| hand-off views | abstract and model checks pass | both pass; model within 3.9 ps of flat timing at slow, typical and fast | r14, `make views` |
-
-The derivation of the outline is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`. The run record `runs/r14_release.rst` gives the flow's slack at each stage against sign-off's, and `runs/runs.rst` lists every run.
+| tile_cycles, workload | 8,500 or fewer | 8,007 | r15, bench |
+| bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r15 |
+| RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r15 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 24 of 30 and 18 of 20 (r14 25 and 19, same RTL); slice 27 of 30 and 17 of 20 | r15 |
+| slice setup slack, slow | 0 | -0.233 ns, 22 endpoints (r14 -0.208 ns) | r15 |
+| slice hold slack, fast | 0 | +0.022 ns | r15 |
+| slice electrical (slew, capacitance) | Liberty and SDC limits | pass | r15 |
+| top setup slack, func, slow | 0 | +0.069 ns | r15 |
+| top hold slack, func and shift, fast | 0 | +0.041 ns | r15 |
+| top electrical | Liberty and SDC limits | pass | r15 |
+| flat skew within core_clk, top and all slices | 0.7 ns | 0.452 ns slow, 0.282 ns fast | r15, `make flat-timing` |
+| clock pin slew, typical | 150 ps | slice 120.5 ps, top 56.4 ps | r15 |
+| port-register skew, core_clk | 0.5 ns | top 0.202 ns slow, 0.151 ns typical, 0.121 ns fast; slice 0.143 ns slow | r15 |
+| static IR drop, slice | 2.0% | 0.28% | r15 |
+| static IR drop, top grid | 1.0% | 0.61% | r15 |
+| die area, slice | 1,785,000 um2 | 1,776,109 um2 (1,482.24 x 1,198.26) | r15 |
+| die area, top | 10,900,000 um2 | 10,742,607 um2 (6,131.52 x 1,752.03) | r15 |
+| slice utilization | 52% | 51.5% | r15, floorplan script |
+| channels between slices, row ends | 30 um, 50 um | 28.8 um, 48.48 um | r15, floorplan script |
+| outline | 3.5:1 | 3.4997:1 | r15, floorplan script |
+| scan chains | 4 a level, balanced within 2% | slice 4 x 971, top 4 x 1,108; shift simulation passes on all 20 chains | r15 |
+| manufacturability script, routed | no violation | slice 82 clock segments below Metal4, top 468; no padding or reserved-track fault | r15 |
+| hand-off views | abstract and model checks pass | both pass; model within 4.8 ps of flat timing at slow, typical and fast | r15, `make views` |
+The derivation of the outline is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`. The run record `runs/r15_release.rst` gives the flow's slack at each stage against sign-off's, and `runs/runs.rst` lists every run.
 
 ## Layout of the repository
 
@@ -88,7 +90,7 @@ The project needs the tools of this machine's `chip` image: Yosys with read_slan
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only lock,design,bench` at both levels, mutants at the top, the slice flow through global placement with its CI gate and floorplan check, the outline check of the settings, and `signoff run --early` on each level |
-| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run --record` on the slice beside the top's flow and then on the top, the manufacturability script, the floorplan script and the scan shift simulation on both routed databases, the hand-off views beside the top's sign-off, and flat timing across the levels (run r12: 1 h 28 min for the slice to its views, then 2 h 10 min for the rest, at 8 threads; in run r14 the rest took 2 h 8 min) |
+| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run --record` on the slice beside the top's flow and then on the top, the manufacturability script, the floorplan script and the scan shift simulation on both routed databases, the hand-off views beside the top's sign-off, and flat timing across the levels (run r12: 1 h 28 min for the slice to its views, then 2 h 10 min for the rest, at 8 threads; in run r15 the whole took 3 h 20 min) |
 | `make slice-final`, `make slice-views`, `make top-final` | a level to GDS in `build/`, or the slice's LEF and Liberty views |
 | `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift simulation of a level's routed database, and its check on planted faults |
 | `make flat-timing`, `make flat-timing-bad` | flat timing from both levels' sign-off outputs, and its check on bad inputs |
