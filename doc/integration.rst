@@ -360,7 +360,7 @@ These misses stand in ``signoff/pending`` and are the next work (run r15, ``make
      - 82 clock segments below Metal4
    * - top
      - mutants (26 of 30 needed)
-     - 24 of 30, control 18 of 20 (run r14 25 of 30 and 19 of 20 with the same RTL), with no survivor visible at the ports
+     - 24 of 30, control 18 of 20 (25 of 30 and 19 of 20 when run again alone, as in run r14), with no survivor visible at the ports
    * - top
      - levels
      - the slice's own run does not pass

@@ -204,7 +204,8 @@ The second round's clock rerouting moved hold at fast from +0.035 to -0.032 ns (
 
 The top's electrical check passes, and every failure is on a pending row.
 Clocks pass (port skew 0.202 ns at slow, clock pin slew 56.4 ps at typical), and IR drop of the top grid is 0.610%.
-Mutants caught 24 of 30 and 18 of 20 in control (r14 25 of 30 and 19 of 20, same RTL). Two mutants that r14's run proved equivalent survived here (survivor 30, the scan enable held high at a slice clock gate's test pin, and control survivor 110, the histogram gate's reset term). The tool limits each proof to about a minute, and the top's mutants ran while the useful skew and fourth-round trials used 8 more threads, which is the likely cause. They were not run again.
+Mutants caught 24 of 30 and 18 of 20 in control (r14 25 of 30 and 19 of 20, same RTL). Two mutants that r14's run proved equivalent survived here (survivor 30, the scan enable held high at a slice clock gate's test pin, and control survivor 110, the histogram gate's reset term). The tool limits each proof to about a minute, and the top's mutants ran while the useful skew and fourth-round trials used 8 more threads.
+``signoff run signoff/rmu.toml --only mutants -j 4`` on the same top afterwards (its own ``--out``, beside CI only) gave ``25 of 30 caught (1 others proved equivalent, 1 set aside)`` and 19 of 20 in control, r14's figures and survivors.
 
 The project's scripts on the top's routed database: the floorplan script passes (channels 28.8 um, row ends 48.48 um, 3.4997:1), the scan shift simulation passes on all 20 chains and on the slice's 4, the abstract check passes, and the model check passes at every corner (largest difference 4.8 ps, on ``m_axis_tdata[0]``).
 The manufacturability script finds 468 clock segments below Metal4 (r14 417) and no diode in the padding (r14 4). The third round's 87 hold buffers rerouted 523 nets after the last clock rerouting.
@@ -221,7 +222,6 @@ Flat timing (``make flat-timing``) over the top and the four slices::
 Not run
 -------
 
-- The top's mutants again on an idle machine.
 - ``signoff run --release``: the slice fails.
 - The strict antenna deck of ``signoff help closing`` on the top's GDS.
 - The useful skew and global-route trials were not taken through sign-off, the finish stage or flat timing.

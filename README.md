@@ -26,7 +26,7 @@ Run r15 is the latest `make signoff` from a clean clone, at commit 1d8eb70 with 
 
 - The ECO rounds now buffer an SRAM input at its pin and keep antenna diodes out of the pin-access padding, so the slice's electrical check and both levels' padding pass.
 - The slice fails only setup, -0.233 ns at slow on 22 endpoints, the union-find table into the node banks (best -0.208 ns in r14). The rounds have reached their limit there, and three trials recorded with r15 missed it.
-- At the top, setup, hold, electrical, clocks, IR drop, lvs, drc and the timing model pass. `signoff run` gives SIGNOFF OPEN at the top: mutants (24 of 30) and levels (the slice) are on the pending list.
+- At the top, setup, hold, electrical, clocks, IR drop, lvs, drc and the timing model pass. `signoff run` gives SIGNOFF OPEN at the top: mutants (24 of 30, and 25 of 30 when run again alone) and levels (the slice) are on the pending list.
 - Flat core_clk skew is 0.452 ns at slow and 0.282 ns at fast. Flat timing fails only on the slices' setup.
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
@@ -44,7 +44,7 @@ Figures of run r15 (`make signoff` from a clean checkout at 1d8eb70): `signoff r
 | tile_cycles, workload | 8,500 or fewer | 8,007 | r15, bench |
 | bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r15 |
 | RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r15 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 24 of 30 and 18 of 20 (r14 25 and 19, same RTL); slice 27 of 30 and 17 of 20 | r15 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 24 of 30 and 18 of 20 (25 and 19 when run again alone, two proofs having timed out under load); slice 27 of 30 and 17 of 20 | r15 |
 | slice setup slack, slow | 0 | -0.233 ns, 22 endpoints (r14 -0.208 ns) | r15 |
 | slice hold slack, fast | 0 | +0.022 ns | r15 |
 | slice electrical (slew, capacitance) | Liberty and SDC limits | pass | r15 |
