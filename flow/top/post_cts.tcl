@@ -272,11 +272,13 @@ proc balance_delay {net added} {
         [$buffer findITerm X] connect $next
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        lappend ::balance_created $buffer
         set source $next
         incr ::balance_buffers
       }
       $iterm disconnect
       $iterm connect $source
+      lappend ::balance_chains [list [lrange $::balance_created end-[expr {$count - 1}] end] $iterm]
       incr ::balance_nodes
     }
     if {!$sink} {
@@ -286,9 +288,177 @@ proc balance_delay {net added} {
 }
 set ::balance_buffers 0
 set ::balance_nodes 0
+set ::balance_created {}
+set ::balance_chains {}
 balance_delay $root 0.0
 utl::info FLW 997 [format "Latest core_clk sink %.3f ns; %d tree nodes and sinks delayed by %d buffers" $::target $::balance_nodes $::balance_buffers]
 detailed_placement
+
+# BALANCE CHAINS IN ONE ROW
+# Legalization stacks a chain's buffers over neighbouring rows, a few sites apart, and
+# the hops between them then route on Metal2 and Metal3 outside the cells: 39 of the
+# 104 clock segments below Metal4 on a trial of run r15's top routed without the clock
+# spacing rule (pre_global_route.tcl). Each
+# chain whose load is a cell in a row is set in that row, its buffers abutting each
+# other and the load, so that every hop lies inside the two cells that it joins. The
+# chain goes on the side of the load's input pin when those sites are free, and
+# otherwise on the other side, flipped so that its pins still face the load. A chain
+# with no free run of sites beside its load goes in the row above or below, its last
+# buffer over the load. Failing both, it goes beside its load over movable cells, and
+# legalization moves those cells aside while the chain and its load are locked.
+# The padding of pin-dense cells counts as taken. On the same trial, 42 of the 69
+# chains were set so, and the routed top had 83 segments, 20 of them on balance nets.
+proc row_of {block y} {
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return $row
+    }
+  }
+  return "NULL"
+}
+
+proc pin_dense_master {master} {
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  return [expr {$signals >= 5}]
+}
+
+# Cells by the bottom edge of their row, and the macros apart.
+proc row_cells {block} {
+  set ::row_cells {}
+  set ::macro_boxes {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      dict lappend ::row_cells [$box yMin] $inst
+    }
+  }
+}
+
+proc span_free {block row x1 x2 skip {fixed_only 0}} {
+  set box [$row getBBox]
+  if {$x1 < [$box xMin] || $x2 > [$box xMax]} {
+    return 0
+  }
+  set site [[$row getSite] getWidth]
+  set cells [expr {[dict exists $::row_cells [$box yMin]] ? [dict get $::row_cells [$box yMin]] : {}}]
+  foreach inst $cells {
+    if {[lsearch -exact $skip $inst] >= 0} continue
+    if {$fixed_only && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set ibox [$inst getBBox]
+    set pad [expr {[pin_dense_master [$inst getMaster]] ? $site : 0}]
+    if {[$ibox xMin] - $pad < $x2 && [$ibox xMax] + $pad > $x1} {
+      return 0
+    }
+  }
+  foreach macro $::macro_boxes {
+    lassign $macro mx1 my1 mx2 my2
+    if {$my1 < [$box yMax] && $my2 > [$box yMin] && $mx1 < $x2 && $mx2 > $x1} {
+      return 0
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set bbox [$blockage getBBox]
+    if {[$bbox yMin] < [$box yMax] && [$bbox yMax] > [$box yMin] && [$bbox xMin] < $x2 && [$bbox xMax] > $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Buffers abutting from x1 in a row, the last one at the load's end of the run.
+proc place_chain {buffers row x1 side width} {
+  set orient [$row getOrient]
+  set y [[$row getBBox] yMin]
+  set x [expr {$side eq "left" ? $x1 : $x1 + $width * ([llength $buffers] - 1)}]
+  set step [expr {$side eq "left" ? $width : -$width}]
+  foreach buffer $buffers {
+    $buffer setOrient [expr {$side eq "left" ? $orient : [dict get {R0 MY MX R180 MY R0 R180 MX} $orient]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict lappend ::row_cells $y $buffer
+    incr x $step
+  }
+}
+
+set block [ord::get_db_block]
+row_cells $block
+set in_row 0
+set pushed 0
+set ::chain_fixed {}
+foreach chain $::balance_chains {
+  lassign $chain buffers load
+  set anchor [$load getInst]
+  if {[[$anchor getMaster] isBlock]} continue
+  set abox [$anchor getBBox]
+  set row [row_of $block [$abox yMin]]
+  if {$row eq "NULL"} continue
+  set width [[[lindex $buffers 0] getMaster] getWidth]
+  set total [expr {$width * [llength $buffers]}]
+  lassign [$load getAvgXY] found pin_x pin_y
+  set input_left [expr {$pin_x < ([$abox xMin] + [$abox xMax]) / 2}]
+  set placed 0
+  foreach side [expr {$input_left ? {left right} : {right left}}] {
+    if {$side eq "left"} {
+      set x1 [expr {[$abox xMin] - $total}]
+      set x2 [$abox xMin]
+    } else {
+      set x1 [$abox xMax]
+      set x2 [expr {[$abox xMax] + $total}]
+    }
+    if {![span_free $block $row $x1 $x2 $buffers]} continue
+    # The chain runs towards the load: from the left on the left, from the right on the right.
+    place_chain $buffers $row $x1 $side $width
+    set placed 1
+    break
+  }
+  # Else in the row above or below, the chain's last buffer over the load.
+  if {!$placed} {
+    set site [[$row getSite] getWidth]
+    set height [expr {[$abox yMax] - [$abox yMin]}]
+    foreach y [list [$abox yMax] [expr {[$abox yMin] - $height}]] {
+      set other [row_of $block $y]
+      if {$other eq "NULL"} continue
+      set side [expr {$input_left ? "left" : "right"}]
+      for {set last [expr {[$abox xMin] - $width + $site}]} {$last <= [$abox xMax] - $site} {incr last $site} {
+        set x1 [expr {$side eq "left" ? $last - $total + $width : $last}]
+        if {[span_free $block $other $x1 [expr {$x1 + $total}] $buffers]} {
+          place_chain $buffers $other $x1 $side $width
+          set placed 1
+          break
+        }
+      }
+      if {$placed} break
+    }
+  }
+  # Else beside the load in its row, over movable cells, which the legalization
+  # below moves out of the way while the chain and its load stay locked.
+  if {!$placed} {
+    foreach side [expr {$input_left ? {left right} : {right left}}] {
+      set x1 [expr {$side eq "left" ? [$abox xMin] - $total : [$abox xMax]}]
+      if {![span_free $block $row $x1 [expr {$x1 + $total}] $buffers 1]} continue
+      place_chain $buffers $row $x1 $side $width
+      foreach inst [concat $buffers [list $anchor]] {
+        $inst setPlacementStatus LOCKED
+        lappend ::chain_fixed $inst
+      }
+      incr pushed
+      break
+    }
+  }
+  incr in_row $placed
+}
+utl::info FLW 907 "[llength $::balance_chains] balance chains: $in_row set beside their load on free sites, $pushed over movable cells"
+detailed_placement
+foreach inst [lsort -unique $::chain_fixed] {
+  $inst setPlacementStatus PLACED
+}
 
 # CONSTRAINTS
 set ::clock_tree_built 1
