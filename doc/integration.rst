@@ -6,7 +6,7 @@ It takes tiles on a 32-bit AXI4-Stream on ``core_clk`` and returns labels on a s
 Inside, four copies of the hardened segmentation slice (``rmu_slice``) sit in one row between a north strip with the input side and a south strip with the output side.
 What is seen at the ports, the packet formats and the reset rules are specified in the interface note (doc/interface.rst).
 
-The design is not signed off. Release 1.0 is run r12, one ``make signoff`` from a clean checkout (flow inputs of commit 5127228). The open misses below come from the later run r15 (``make signoff`` at commit 1d8eb70), a full sign-off of both levels on the outline given here. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
+The design is not signed off. Release 1.0 is run r12, one ``make signoff`` from a clean checkout (flow inputs of commit 5127228). The open misses below come from the later run r16 (``make signoff`` at commit 09e9b03), a full sign-off of both levels on the outline given here. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
 
 Outline
 -------
@@ -344,7 +344,7 @@ On run r12's databases the models as the tool writes them differ by up to 0.373 
 Open misses
 -----------
 
-These misses stand in ``signoff/pending`` and are the next work (run r15, ``make signoff`` at 1d8eb70; release 1.0 is run r12).
+These misses stand in ``signoff/pending`` and are the next work (run r16, ``make signoff`` at 09e9b03; release 1.0 is run r12).
 
 .. list-table::
    :header-rows: 1
@@ -354,22 +354,22 @@ These misses stand in ``signoff/pending`` and are the next work (run r15, ``make
      - figure
    * - slice
      - setup, func, slow
-     - -0.233 ns on 22 of 7,921 endpoints (TNS -1.867 ns), the union-find table into the node banks' write word and address (best -0.208 ns in run r14)
+     - -0.252 ns on 56 of 7,921 endpoints (TNS -4.048 ns), the loop from the commit through the union-find table into the node banks (best -0.208 ns in run r14)
    * - slice
      - manufacturability script
-     - 82 clock segments below Metal4
+     - 34 clock segments below Metal4
    * - top
      - mutants (26 of 30 needed)
-     - 24 of 30, control 18 of 20 (25 of 30 and 19 of 20 when run again alone, as in run r14), with no survivor visible at the ports
+     - 25 of 30, control 19 of 20, with no survivor visible at the ports
    * - top
      - levels
      - the slice's own run does not pass
    * - both
      - flat timing
-     - setup -0.233 ns inside the slices; flat skew within core_clk passes (0.452 ns slow, 0.282 ns fast), flat hold +0.041 ns
+     - setup -0.252 ns inside the slices; flat skew within core_clk passes (0.374 ns slow, 0.236 ns fast), flat hold +0.041 ns
    * - top
      - manufacturability script
-     - 468 clock segments below Metal4
+     - 147 clock segments below Metal4
 
 Views
 -----
@@ -394,4 +394,4 @@ Views
    * - SDC
      - ``sdc/LEVEL_MODE_CORNER.sdc``: one file for each level (rmu, rmu_slice), mode (func, shift) and corner (slow, typ, fast), each written in a session with only that corner loaded (``flow/views/sdc.tcl``), so that each port delay counts from the reference register that sign-off takes at that corner
 
-The views of run r15 were built by ``make views``. The abstract check passes, and the model check passes at slow, typical and fast, within 4.8 ps of flat timing.
+The views of run r16 were built by ``make views``. The abstract check passes, and the model check passes at slow, typical and fast, within 3.1 ps of flat timing.

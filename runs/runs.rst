@@ -276,3 +276,43 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass), 0 router violations
      - die 6,131.52 x 1,752.03
+   * - r16
+     - rmu
+     - 09e9b03
+     - trial: r15's top from its tree stage, clock spacing rule taken off before global routing, to the electrical round (flow's extraction)
+     - +0.192 (func)
+     - 0
+     - +0.041
+     - 0
+     - 0 router violations
+     - r15's outline
+   * - r16
+     - rmu
+     - 33b5993
+     - trial: r15's top from its placement, balance chains set in one row and the clock spacing rule taken off, to the electrical round (flow's extraction)
+     - +0.074 (func)
+     - 0
+     - +0.041
+     - 0
+     - 0 router violations
+     - r15's outline
+   * - r16
+     - rmu_slice
+     - 09e9b03
+     - GDS, full sign-off, make signoff
+     - -0.252 (func)
+     - -4.048 (func)
+     - +0.044
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 1,776,109 um2, 51.6%
+   * - r16
+     - rmu
+     - 09e9b03
+     - GDS, full sign-off, make signoff
+     - +0.115 (func)
+     - 0
+     - +0.040
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03
