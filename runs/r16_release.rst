@@ -16,7 +16,7 @@ Trials that decided the changes
 The clock spacing rule (09e9b03).
 The tree builder gives the upper nets of each tree a non-default rule of double spacing (``CTS_NDR_*``: Metal1 0.36 um, Metal2 to Metal5 0.42 um): 102 nets at r15's top and 56 in its slice.
 Of the clock nets above the leaf buffers that r15's final databases left with lower-layer wire outside their cells, 66 of 131 at the top and 23 of 40 in the slice carried the rule, against 9% and 5% of the nets without it.
-One detailed-router pass (``detailed_route -droute_end_iter 1``) on r15's databases before ECO round 3 (``5_5_eco2``) marked 496 violations at the top and 278 in the slice with the rule, and 0 at both levels with the rule taken off the nets first (4 and 3 threads).
+One detailed-router pass (``detailed_route -droute_end_iter 1``) on r15's databases before ECO round 3 (``5_5_eco2``) marked 496 violations at the top with the rule, and 278 in the slice by 60% of the pass, where it was stopped; with the rule taken off the nets first, the whole pass marked 0 at both levels (4 and 3 threads).
 These are the markers that made every ECO round reroute the rule's nets on whole GCells with Metal2 and Metal3 (r15's record, top clock segments).
 A trial of r15's top from its tree stage with the rule taken off before global routing (6 threads) gave:
 

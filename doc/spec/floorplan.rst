@@ -145,7 +145,7 @@ Its guides still reach down to Metal1 over the whole routing tile of each pin, a
 After global routing, the guides below Metal4 of every clock net above the leaf buffers are therefore cut back to the cells that the net connects.
 Where the global router gave such a net Metal4 guides alone, Metal5 guides are added over the same tiles, because its horizontal runs otherwise leave the guides on Metal3.
 The manufacturability check judges the routed clock nets above the leaf buffers. A net that drives a buffer, an inverter, a clock gate or a partition may have segments below Metal4 only inside the cells it connects.
-The tree builder gives the upper nets of each tree a rule of double spacing, and their Metal1 pin vias then stand closer than that to the neighbouring cells' pins. The detailed router accepts them while it routes but marks them each time it reads the routed database again, as every ECO round does, and reroutes those nets on Metal2 and Metal3. One router pass on run r15's databases before ECO round 3 marked 496 violations at the top and 278 in the slice, and none with the rule taken off, so the rule is taken off ahead of global routing (``flow/common/pre_global_route.tcl``) and the clock nets route at the default width and spacing.
+The tree builder gives the upper nets of each tree a rule of double spacing, and their Metal1 pin vias then stand closer than that to the neighbouring cells' pins. The detailed router accepts them while it routes but marks them each time it reads the routed database again, as every ECO round does, and reroutes those nets on Metal2 and Metal3. One router pass on run r15's databases before ECO round 3 marked 496 violations at the top, and 278 in the slice by 60% of the pass, and none at either level with the rule taken off, so the rule is taken off ahead of global routing (``flow/common/pre_global_route.tcl``) and the clock nets route at the default width and spacing. Run r16, the first so routed, had 34 clock segments below Metal4 in the slice and 147 at the top, against 82 and 468 in run r15.
 
 The tree builder would give the SRAMs a macro tree of their own and clock them early. Their clock pins are therefore taken off before the tree is built and then joined to the nearest leaf net below the same clock net that has fewer than eight sinks, so each SRAM is clocked with its capture flops.
 

@@ -17,9 +17,10 @@ set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
 # as violations each time it reads the routed database again, as every ECO round does,
 # and reroutes those nets on whole GCells with Metal2 and Metal3 wire, which the
 # manufacturability rule forbids above the leaf buffers. One router pass on run r15's
-# databases before ECO round 3 marked 496 violations at the top and 278 in the slice
-# with the rule, and none with it taken off. The nets route at the default width and
-# spacing.
+# databases before ECO round 3 marked 496 violations at the top with the rule, and 278
+# in the slice by 60% of the pass, and none at either level with it taken off. The nets
+# route at the default width and spacing. Run r16, the first with the rule taken off,
+# had 34 clock segments below Metal4 in the slice and 147 at the top (r15: 82 and 468).
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
