@@ -47,6 +47,7 @@ In that trial 43 of the 143 segments after routing, and 39 of the 104 after roun
 Legalization stacks a chain's ``sg13g2_buf_8`` over neighbouring rows a few sites apart, and each hop then runs a few um on Metal2 or Metal3 outside the cells.
 A second trial of r15's top from its placement, with the rule taken off and each chain set in one row abutting its load, set 22 of the 69 chains on free sites beside their load and 20 over movable cells that legalization then moved aside; 27 found no room.
 After routing it had 113 segments (22 on balance nets), after round 2 51 nets kept lower-layer wire (62 without the chains), and the final database 83 segments (20 on balance nets), with setup +0.074 ns and hold +0.041 ns by the flow's extraction (6 threads).
+After r16, the same flow at 0e54186 was run on r16's placed top with r16's slice views, from the tree stage to the electrical round (6 threads): 14 of 76 chains went on free sites and 15 over movable cells; round 2's rerouting left 64 of 92 nets with lower-layer wire (r16 86 of 108), and the final database had 102 clock segments below Metal4 against r16's 147 by the same count, 32 of them on balance nets against 53, with setup +0.217 ns and hold +0.040 ns by the flow's extraction (r16 +0.115 and +0.040 ns) and 0 router violations. It was not taken through sign-off.
 
 A parent compare ahead of the forward select (not adopted).
 The slice's worst path of r15 runs from the write table's forward match through the forward select, the parent compare, the lane's request and the bank arbiter into the node bank's address and write word.
@@ -183,7 +184,7 @@ Not run
 
 - ``signoff run --release``: the slice does not pass.
 - The stricter antenna deck on this run's GDS (run on r15's only).
-- The balance-chain and finer-GCell trials were not taken through sign-off, the finish stage or flat timing.
+- The balance-chain trials (on r15's and r16's tops) and the finer-GCell trial were not taken through sign-off, the finish stage or flat timing.
 
 Next
 ----

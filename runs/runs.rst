@@ -316,3 +316,13 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass), 0 router violations
      - die 6,131.52 x 1,752.03
+   * - r16
+     - rmu
+     - 0e54186
+     - trial after r16: r16's top from its placement with the balance chains set in one row, to the electrical round (flow's extraction)
+     - +0.217 (func)
+     - 0
+     - +0.040
+     - 0
+     - 0 router violations
+     - r16's outline

@@ -28,7 +28,7 @@ Run r16 is the latest `make signoff` from a clean clone, at commit 09e9b03 with 
 - The slice fails only setup, -0.252 ns at slow on 56 endpoints, in the loop from the commit through the union-find table into the node banks (best -0.208 ns in r14). The requirements fix that loop at one cycle, and the trials recorded with r15 and r16 missed it. `signoff run` gives SIGNOFF OPEN for the slice.
 - At the top, setup, hold, electrical, clocks, IR drop, lvs, drc and the timing model pass. `signoff run` gives SIGNOFF OPEN at the top: mutants (25 of 30) and levels (the slice) are on the pending list.
 - Flat core_clk skew is 0.374 ns at slow and 0.236 ns at fast. Flat timing fails only on the slices' setup.
-- Commit 33b5993, after r16, sets the top's balance buffer chains in one row; a trial on r15's top gave 83 clock segments against 104. No release run has included it yet.
+- Commit 33b5993, after r16, sets the top's balance buffer chains in one row; a trial of it on r16's placed top gave 102 clock segments against 147. No release run has included it yet.
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
 
