@@ -20,7 +20,8 @@ FLOORPLAN_SCRIPTS = $(addprefix $(COMMON)/,settings.mk tracks.tcl routing_layers
 	reserved_tracks.tcl)
 PLACE_SCRIPTS = $(addprefix $(COMMON)/,post_global_place.tcl scan_stitch.tcl post_resize.tcl repair.tcl padding.tcl)
 CTS_SCRIPTS = $(addprefix $(COMMON)/,layer_rc.tcl pre_cts.tcl sram_clocks.tcl post_cts.tcl repair.tcl padding.tcl)
-ROUTE_SCRIPTS = $(addprefix $(COMMON)/,layer_rc.tcl pre_global_route.tcl routing_layers.tcl padding.tcl post_global_route.tcl clock_nets.tcl)
+ROUTE_SCRIPTS = $(addprefix $(COMMON)/,layer_rc.tcl pre_global_route.tcl routing_layers.tcl padding.tcl post_global_route.tcl clock_nets.tcl \
+	clock_abutment.tcl row_sites.tcl)
 
 # CHECKS
 # Each check runs in OpenROAD with the level's ORFS settings on CHECK_STAGE's

@@ -29,3 +29,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 906 "Double-spacing rule taken off $cleared clock nets"
+
+# CLOCK CELLS
+source $::env(FLOW_DIR)/common/clock_abutment.tcl
+abut_clock_cells

@@ -94,3 +94,10 @@ export SLEW_MARGIN = 40
 # came out about a quarter below the extracted load on their longest nets.
 export CAP_MARGIN = 30
 export POST_CTS_TCL = $(FLOW_DIR)/top/post_cts.tcl
+
+# GLOBAL ROUTE
+# Metal5 is nearly full over the FIFO's word clock trees in the south strip. With the
+# clock cells set side by side (clock_abutment.tcl), one GCell there kept one track of
+# overflow after the stock 30 rip-up iterations on a trial of run r16's top, and none
+# after 33.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose

@@ -308,69 +308,10 @@ detailed_placement
 # legalization moves those cells aside while the chain and its load are locked.
 # The padding of pin-dense cells counts as taken. On the same trial, 42 of the 69
 # chains were set so, and the routed top had 83 segments, 20 of them on balance nets.
-proc row_of {block y} {
-  foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == $y} {
-      return $row
-    }
-  }
-  return "NULL"
-}
-
-proc pin_dense_master {master} {
-  set signals 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      incr signals
-    }
-  }
-  return [expr {$signals >= 5}]
-}
-
-# Cells by the bottom edge of their row, and the macros apart.
-proc row_cells {block} {
-  set ::row_cells {}
-  set ::macro_boxes {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} {
-      lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      dict lappend ::row_cells [$box yMin] $inst
-    }
-  }
-}
-
-proc span_free {block row x1 x2 skip {fixed_only 0}} {
-  set box [$row getBBox]
-  if {$x1 < [$box xMin] || $x2 > [$box xMax]} {
-    return 0
-  }
-  set site [[$row getSite] getWidth]
-  set cells [expr {[dict exists $::row_cells [$box yMin]] ? [dict get $::row_cells [$box yMin]] : {}}]
-  foreach inst $cells {
-    if {[lsearch -exact $skip $inst] >= 0} continue
-    if {$fixed_only && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
-    set ibox [$inst getBBox]
-    set pad [expr {[pin_dense_master [$inst getMaster]] ? $site : 0}]
-    if {[$ibox xMin] - $pad < $x2 && [$ibox xMax] + $pad > $x1} {
-      return 0
-    }
-  }
-  foreach macro $::macro_boxes {
-    lassign $macro mx1 my1 mx2 my2
-    if {$my1 < [$box yMax] && $my2 > [$box yMin] && $mx1 < $x2 && $mx2 > $x1} {
-      return 0
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    set bbox [$blockage getBBox]
-    if {[$bbox yMin] < [$box yMax] && [$bbox yMax] > [$box yMin] && [$bbox xMin] < $x2 && [$bbox xMax] > $x1} {
-      return 0
-    }
-  }
-  return 1
-}
+# Rows at the top are split at the macros, so a row is looked up by x as well as y.
+# Looked up by y alone, the first piece of the row was taken, and on run r16's placed
+# top only 29 of the 76 chains were set, against 71 of 76 with the lookup by x.
+source $::env(FLOW_DIR)/common/row_sites.tcl
 
 # Buffers abutting from x1 in a row, the last one at the load's end of the run.
 proc place_chain {buffers row x1 side width} {
@@ -379,7 +320,7 @@ proc place_chain {buffers row x1 side width} {
   set x [expr {$side eq "left" ? $x1 : $x1 + $width * ([llength $buffers] - 1)}]
   set step [expr {$side eq "left" ? $width : -$width}]
   foreach buffer $buffers {
-    $buffer setOrient [expr {$side eq "left" ? $orient : [dict get {R0 MY MX R180 MY R0 R180 MX} $orient]}]
+    $buffer setOrient [expr {$side eq "left" ? $orient : [mirrored_orient $orient]}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     dict lappend ::row_cells $y $buffer
@@ -397,7 +338,7 @@ foreach chain $::balance_chains {
   set anchor [$load getInst]
   if {[[$anchor getMaster] isBlock]} continue
   set abox [$anchor getBBox]
-  set row [row_of $block [$abox yMin]]
+  set row [row_of $block [$abox yMin] [expr {([$abox xMin] + [$abox xMax]) / 2}]]
   if {$row eq "NULL"} continue
   set width [[[lindex $buffers 0] getMaster] getWidth]
   set total [expr {$width * [llength $buffers]}]
@@ -423,7 +364,7 @@ foreach chain $::balance_chains {
     set site [[$row getSite] getWidth]
     set height [expr {[$abox yMax] - [$abox yMin]}]
     foreach y [list [$abox yMax] [expr {[$abox yMin] - $height}]] {
-      set other [row_of $block $y]
+      set other [row_of $block $y [expr {([$abox xMin] + [$abox xMax]) / 2}]]
       if {$other eq "NULL"} continue
       set side [expr {$input_left ? "left" : "right"}]
       for {set last [expr {[$abox xMin] - $width + $site}]} {$last <= [$abox xMax] - $site} {incr last $site} {

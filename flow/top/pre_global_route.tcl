@@ -14,3 +14,6 @@ global_connect
 # layer, and trim_clock_guides (post_global_route.tcl) still keeps the nets above the
 # leaf buffers on Metal4 and Metal5.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Channel buffers and legalization may have moved clock cells apart again.
+abut_clock_cells
