@@ -34,7 +34,7 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -max_count 20 -digits 4
 
 # ELECTRICAL VIOLATORS
 # repair_design left two nets of run r12's slice over their limits after both rounds,
@@ -45,10 +45,17 @@ report_check_types -max_slew -max_capacitance -violators
 # itself instead, because the wire, not the driver, sets its slew: on run r14's slice
 # three rounds of buffers beside the driver left 1.6 mm of routed wire in front of an
 # SRAM data pin, at 0.91 ns against its 0.595 ns. Clock nets are left to the tree.
+# The list is read from the report of the worst pins, since with -violators the report
+# left out an SRAM output at 64.5 fF against 64 that it listed as violated without it
+# (run r17's slice, electrical round), and sign-off then failed on that pin.
 proc electrical_violators {} {
+  set count 2000
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_count $count -digits 4 -no_line_splits
   set report [sta::redirect_string_end]
+  if {[regexp -all {\(VIOLATED\)} $report] >= $count} {
+    error "electrical_violators: $count or more pins over a limit, more than the report lists"
+  }
   set violators {}
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
