@@ -215,8 +215,12 @@ if {$electrical_only} {
   # their extracted wires. Ahead of the setup repair, on run r12's slice, the repair
   # then worked on repeater nets without parasitics, and two rounds ended at -0.324 ns;
   # after it, -0.179 ns. ECO_REPEATER_SPAN is in um, and 0 leaves them out, as in the
-  # rounds that no other round follows with a repair.
-  set repeater_span [expr {[info exists ::env(ECO_REPEATER_SPAN)] ? $::env(ECO_REPEATER_SPAN) : 300}]
+  # rounds that no other round follows with a repair. The failing paths of run r17's
+  # slice held weak gates driving one load 210 to 260 um away at 0.33 to 0.58 ns. With
+  # a span of 150 um in place of 300, the rounds from the same routed slice (a trial
+  # that matched r17 at every stage) ended at -0.131 ns and -0.293 ns of TNS, against
+  # r17's -0.183 and -5.271 ns.
+  set repeater_span [expr {[info exists ::env(ECO_REPEATER_SPAN)] ? $::env(ECO_REPEATER_SPAN) : 150}]
   if {$repeater_span > 0} {
     insert_path_repeaters slow $repeater_span 500
   }
