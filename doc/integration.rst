@@ -6,7 +6,7 @@ It takes tiles on a 32-bit AXI4-Stream on ``core_clk`` and returns labels on a s
 Inside, four copies of the hardened segmentation slice (``rmu_slice``) sit in one row between a north strip with the input side and a south strip with the output side.
 What is seen at the ports, the packet formats and the reset rules are specified in the interface note (doc/interface.rst).
 
-The design is not signed off. Release 1.0 is run r12, one ``make signoff`` from a clean checkout (flow inputs of commit 5127228). The open misses below come from the later run r16 (``make signoff`` at commit 09e9b03), a full sign-off of both levels on the outline given here. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
+The design is not signed off. Release 1.0 is run r12, one ``make signoff`` from a clean checkout (flow inputs of commit 5127228). The open misses below come from the later run r17 (``make signoff`` at commit 3ba4ac2), a full sign-off of both levels on the outline given here. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
 
 Outline
 -------
@@ -344,7 +344,7 @@ On run r12's databases the models as the tool writes them differ by up to 0.373 
 Open misses
 -----------
 
-These misses stand in ``signoff/pending`` and are the next work (run r16, ``make signoff`` at 09e9b03; release 1.0 is run r12).
+These misses stand in ``signoff/pending`` and are the next work (run r17, ``make signoff`` at 3ba4ac2; release 1.0 is run r12).
 
 .. list-table::
    :header-rows: 1
@@ -354,10 +354,13 @@ These misses stand in ``signoff/pending`` and are the next work (run r16, ``make
      - figure
    * - slice
      - setup, func, slow
-     - -0.252 ns on 56 of 7,921 endpoints (TNS -4.048 ns), the loop from the commit through the union-find table into the node banks (best -0.208 ns in run r14)
+     - -0.183 ns on 78 of 7,921 endpoints (TNS -5.268 ns), the loop from the commit through the union-find table into the node banks (r16 -0.252 ns)
+   * - slice
+     - electrical, capacitance, slow
+     - 64.53 fF against 64 fF on one SRAM output, which the flow's electrical round did not list (mended after the run in d15f4e3)
    * - slice
      - manufacturability script
-     - 34 clock segments below Metal4
+     - 14 clock segments below Metal4
    * - top
      - mutants (26 of 30 needed)
      - 25 of 30, control 19 of 20, with no survivor visible at the ports
@@ -366,10 +369,10 @@ These misses stand in ``signoff/pending`` and are the next work (run r16, ``make
      - the slice's own run does not pass
    * - both
      - flat timing
-     - setup -0.252 ns inside the slices; flat skew within core_clk passes (0.374 ns slow, 0.236 ns fast), flat hold +0.041 ns
+     - setup -0.183 ns inside the slices; flat skew within core_clk passes (0.491 ns slow, 0.302 ns fast), flat hold +0.041 ns
    * - top
      - manufacturability script
-     - 147 clock segments below Metal4
+     - 54 clock segments below Metal4
 
 Views
 -----
@@ -394,4 +397,4 @@ Views
    * - SDC
      - ``sdc/LEVEL_MODE_CORNER.sdc``: one file for each level (rmu, rmu_slice), mode (func, shift) and corner (slow, typ, fast), each written in a session with only that corner loaded (``flow/views/sdc.tcl``), so that each port delay counts from the reference register that sign-off takes at that corner
 
-The views of run r16 were built by ``make views``. The abstract check passes, and the model check passes at slow, typical and fast, within 3.1 ps of flat timing.
+The views of run r17 were built by ``make views``. The abstract check passes, and the model check passes at slow, typical and fast, within 3.7 ps of flat timing.

@@ -326,3 +326,53 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 router violations
      - r16's outline
+   * - r17
+     - rmu_slice
+     - 3ba4ac2
+     - trial: r16's slice from its tree stage, clock cells set side by side, to the electrical round (flow's extraction)
+     - -0.183 (func)
+     - -5.271 (func)
+     - +0.046
+     - 0
+     - 0 router violations
+     - r16's outline
+   * - r17
+     - rmu
+     - 3ba4ac2
+     - trial: r16's top from its placement, clock cells set side by side, to the electrical round (flow's extraction)
+     - +0.020 (func)
+     - 0
+     - +0.038
+     - 0 (with 100 rip-up iterations; 1 with 30)
+     - 0 router violations
+     - r16's outline
+   * - r17
+     - rmu_slice
+     - 3ba4ac2
+     - GDS, full sign-off, make signoff
+     - -0.183 (func)
+     - -5.268 (func)
+     - +0.046
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 1,776,109 um2, 51.6%
+   * - r17
+     - rmu
+     - 3ba4ac2
+     - GDS, full sign-off, make signoff
+     - +0.057 (func)
+     - 0
+     - +0.041
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03
+   * - r17
+     - rmu_slice
+     - 29dcc4f
+     - trial after r17: the ECO rounds again from the routed slice that r17 also reached, with repeaters from 150 um (flow's extraction)
+     - -0.131 (func)
+     - -0.293 (func)
+     - +0.046
+     - 0
+     - 0 router violations
+     - r16's outline

@@ -147,6 +147,13 @@ Where the global router gave such a net Metal4 guides alone, Metal5 guides are a
 The manufacturability check judges the routed clock nets above the leaf buffers. A net that drives a buffer, an inverter, a clock gate or a partition may have segments below Metal4 only inside the cells it connects.
 The tree builder gives the upper nets of each tree a rule of double spacing, and their Metal1 pin vias then stand closer than that to the neighbouring cells' pins. The detailed router accepts them while it routes but marks them each time it reads the routed database again, as every ECO round does, and reroutes those nets on Metal2 and Metal3. One router pass on run r15's databases before ECO round 3 marked 496 violations at the top, and 278 in the slice by 60% of the pass, and none at either level with the rule taken off, so the rule is taken off ahead of global routing (``flow/common/pre_global_route.tcl``) and the clock nets route at the default width and spacing. Run r16, the first so routed, had 34 clock segments below Metal4 in the slice and 147 at the top, against 82 and 468 in run r15.
 
+Most of the segments left in run r16 were hops of 1 to 14 um between two tree cells of one net that stood close without abutting, usually in neighbouring rows, and the detailed router joined them on Metal2 and Metal3 outside both cells.
+Before global routing, every pair of tree cells on a net above the leaf buffers whose pins lie within 20 um is therefore set side by side in one row, or one over the other with each pin inside the other cell (``flow/common/clock_abutment.tcl``).
+A pair is set on free sites where it can be, and otherwise over movable cells that legalization then moves aside while the clock cells stay locked.
+Sites under the supply grid's Metal2 jumpers are left alone, since the legalizer fails a cell there (DPL-0010).
+Pairs are taken from the root down, nearest first, and a cell that has been set is not moved again, so a second round takes only the pairs that the first could not set.
+On trials from run r16's databases the slice had 26 segments after detailed routing against r16's 58, and the top 32 after its last ECO round against 102 with the balance chains alone and 147 in r16. Run r17, the first with the pass, had 14 in the slice and 54 at the top, 28 of those in the FIFO's word clock trees in the south strip.
+
 The tree builder would give the SRAMs a macro tree of their own and clock them early. Their clock pins are therefore taken off before the tree is built and then joined to the nearest leaf net below the same clock net that has fewer than eight sinks, so each SRAM is clocked with its capture flops.
 
 Port budgets count from the mean clock arrival of the slice's registers, so the SDC is read again once the tree is built, before timing repair.
@@ -226,11 +233,11 @@ Cells with five or more signal pins keep one free site on each side for pin acce
 After routing, ECO rounds repair the routed database against parasitics extracted from its own wires (``flow/common/eco.tcl``), and route again only the nets of the cells that they change.
 Each round reads the parasitics before the constraints, as sign-off does, because the SDC takes each port's reference register from the clock arrivals when it is read.
 A flow session loads the slow and the fast corner together, where sign-off loads one a run, so the flow adds to each port delay the difference between the reference register that it finds and the one that sign-off takes at the slow corner (setup) or the fast one (hold) (``flow/common/port_offsets.tcl`` through ``flow/sdc/port_budget.tcl``; sign-off adds nothing).
-With extracted parasitics the setup repair can resize but not buffer, so in the first round, after the repair, each net on the worst path of an endpoint that still fails, driven by a cell below drive strength 8 over more than 300 um (half perimeter of its pins), gets an sg13g2_buf_8 halfway to its loads (``flow/common/repeaters.tcl``), which the second round then times on its extracted wires.
-The path from the union-find table into the node bank's address had two such nets in run r12, each about 0.85 ns at slow.
+With extracted parasitics the setup repair can resize but not buffer, so in the first round, after the repair, each net on the worst path of an endpoint that still fails, driven by a cell below drive strength 8 over more than 150 um (half perimeter of its pins), gets an sg13g2_buf_8 halfway to its loads (``flow/common/repeaters.tcl``), which the second round then times on its extracted wires.
+The path from the union-find table into the node bank's address had two such nets in run r12, each about 0.85 ns at slow. The span was 300 um up to run r17, whose failing paths held weak gates that drove one load 210 to 260 um away at 0.33 to 0.58 ns; from its routed slice, the rounds with 150 um ended at -0.131 ns against -0.183 ns (trial recorded with run r17).
 On run r12's final slice database, two such rounds took setup at slow from -0.768 to -0.179 ns by the flow's extraction (trial on that database, recorded with run r13).
 The second round also reroutes the clock nets on Metal4 and Metal5, which moves the clock arrivals after its repair, so a third round repairs against the rerouted clock. On run r12's routed slice the second round ended at -0.640 ns, and a third round, which resized 10 cells and found no long wire to buffer, at -0.201 ns (hold +0.047 ns), by the flow's extraction (trial recorded with run r14).
-A last round (``5_7_electrical``) only buffers the nets that the third round's extraction shows over a slew or capacitance limit.
+A last round (``5_7_electrical``) only buffers the nets that the third round's extraction shows over a slew or capacitance limit. It reads them from the report of the worst pins, because with ``-violators`` the report left out an SRAM output of run r17 at 64.5 fF against 64 fF that sign-off then failed.
 A net whose driver breaks a limit gets a buffer beside the driver, and a load pin over its slew limit gets a buffer beside the pin, outside the halo for a macro pin.
 In run r14 three buffers beside the driver left 1.6 mm of routed wire in front of an SRAM data pin (0.912 ns against 0.595 ns at slow). On that database a buffer at the pin gave 0.084 ns, and the round routed two nets again (trial recorded with run r15).
 While the antenna repair places its diodes, the supply's Metal2 shapes and the site on each side of every pin-dense cell are blocked, because the repair ignores the padding.

@@ -186,7 +186,9 @@ After the tree, ``flow/top/post_cts.tcl`` therefore:
 - sets every chain of single-load tree buffers out evenly from its driver towards the centre of its last buffer's loads, except chains that cross the slice row;
 - buffers the clock nets that cross the slice row at a channel (``flow/top/channels.tcl``), which global routing's hook repeats for nets made later;
 - balances the core_clk tree from the top down: each buffer or clock gate whose latest sink arrives 0.1 ns or more before the tree's latest sink gets ``sg13g2_buf_8`` in series ahead of it, about 0.1 ns each, where a slice counts as its clock pin plus the insertion delay of its slow view.
-- sets each chain of those balance buffers in one row, abutting each other and the cell that they delay, on free sites beside it, else in the row above or below, else over movable cells that legalization then moves aside, so that the hops between them lie inside the cells they join and need no clock wire below Metal4. On a trial of run r15's top (with the clock spacing rule taken off, as since 09e9b03), 42 of the 69 chains were set so, and the routed top had 83 clock segments below Metal4 against 104, 20 of them on balance nets against 39; on run r16's placed top, 29 of 76 chains were set so, and the routed top had 102 segments against r16's 147 (``runs/r16_release.rst``). No release run has included this yet.
+- sets each chain of those balance buffers in one row, abutting each other and the cell that they delay, on free sites beside it, else in the row above or below, else over movable cells that legalization then moves aside, so that the hops between them lie inside the cells they join and need no clock wire below Metal4. On a trial of run r15's top (with the clock spacing rule taken off, as since 09e9b03), 42 of the 69 chains were set so, and the routed top had 83 clock segments below Metal4 against 104, 20 of them on balance nets against 39; on run r16's placed top, 29 of 76 chains were set so, and the routed top had 102 segments against r16's 147 (``runs/r16_release.rst``). The top's rows are split at the macros, and a chain's row was at first looked up by its height alone, which found the wrong piece of most rows. Looked up by position, 71 of the 76 chains on r16's placed top are set in one row.
+
+Before global routing, the clock cells that stand close on each net above the leaf buffers are set side by side, at both levels (slice floorplan, section Clock). Metal5 is nearly full over the FIFO's word clock trees in the south strip, and with those cells set closer one GCell there kept one track of overflow after the stock 30 rip-up iterations of global routing, and none after 33, so the top's global route may take up to 100.
 
 On a copy of r12's placed top this put the top's register arrivals within 0.25 ns of each other at global route (1.30 ns in r12), with the slices' registers about 0.6 ns of spread in all, at the cost of 109 buffers and about 0.4 ns more mean insertion (trial recorded with run r14).
 
