@@ -76,7 +76,8 @@ From the same routed slice, the ECO rounds were run again at 4 threads:
      - -1.219
 
 The worst path with 150 um runs from ``u_engine.u_table.forward_match[13]`` into ``u_engine.bank_write_word[35]``, with an ``o21ai_1`` at 37 fF (0.558 ns) and the last ``nand2_2`` at 95 fF, whose 0.40 ns slew raises the flop's setup time to 0.447 ns.
-None of these was taken through sign-off.
+The second was then finished with the flow of 84ccb21 (both changes after r17): its electrical round found no net over a limit, and ``signoff run signoff/rmu_slice.toml --only electrical,slack,clocks`` on the finished slice gave setup -0.131 ns on 5 of 7,921 endpoints (TNS -0.293 ns), the same path, with every electrical and clock item passing.
+The electrical rows of ``signoff/pending`` that r17's failure called for were taken out after this, since that check failed them as rows under which nothing fails.
 
 The electrical round's violator list (d15f4e3, not in r17).
 The slice's sign-off failed on one SRAM output at 64.53 fF against 64 fF (below).
@@ -210,7 +211,7 @@ Not run
 
 - ``signoff run --release``: the slice does not pass.
 - The stricter antenna deck on this run's GDS.
-- Sign-off of the trials, except ``--only electrical`` on the slice with d15f4e3.
+- Sign-off of the trials, except ``--only electrical`` on r17's slice with d15f4e3 and ``--only electrical,slack,clocks`` on the slice of the 150 um trial.
 
 Next
 ----

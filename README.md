@@ -8,7 +8,7 @@ Labels leave behind a tile header on a second AXI4-Stream, on its own clock, thr
 
 ## Release 1.0
 
-Release 1.0 is the tag `v1.0`. It is **not signed off**: `signoff run` gives SIGNOFF FAIL at both levels. Its failures are in the table below with run r12's figures; `signoff/pending` now holds those of run r17.
+Release 1.0 is the tag `v1.0`. It is **not signed off**: `signoff run` gives SIGNOFF FAIL at both levels. Its failures are in the table below with run r12's figures; `signoff/pending` now holds those of run r17 that the flow has not mended since.
 Its figures come from run r12, one `make signoff` in a clean clone whose flow inputs are those of commit 5127228 (`runs/r12_release.rst`, which also says how the clone moved from 1003afc through 8bcbace to 5127228 before the top's flow began, and why `make signoff` was invoked twice in it).
 The release commit adds only the run's records, `runs/signoff.csv` as the run wrote it, `signoff/pending` and the documents to 5127228.
 
@@ -28,7 +28,7 @@ Run r17 is the latest `make signoff` from a clean clone, at commit 3ba4ac2 with 
 - Slice setup is -0.183 ns at slow on 78 endpoints, the best of any run (r16 -0.252 ns), in the loop from the commit through the union-find table into the node banks, which the requirements fix at one cycle. The slice also fails its electrical check on one SRAM output, 64.53 fF against 64 fF, which the flow's last round did not see (below). `signoff run` gives SIGNOFF FAIL for the slice.
 - At the top, setup (+0.057 ns), hold, electrical, clocks, IR drop, lvs, drc and the timing model pass. `signoff run` gives SIGNOFF OPEN at the top: mutants (25 of 30) and levels (the slice) are on the pending list.
 - Flat core_clk skew is 0.491 ns at slow and 0.302 ns at fast. Flat timing fails only on the slices' setup.
-- After r17, and in no release run yet: commit d15f4e3 makes the electrical round list that SRAM output, which the report had left out with `-violators` (on r17's slice, `signoff run --only electrical` then passed), and commit 29dcc4f starts the ECO rounds' repeaters at 150 um in place of 300 um, which took the slice from the same routed database to -0.131 ns (TNS -0.293 ns) by the flow's extraction.
+- After r17, and in no release run yet: commit d15f4e3 makes the electrical round list that SRAM output, which the report had left out with `-violators` (on r17's slice, `signoff run --only electrical` then passed), and commit 29dcc4f starts the ECO rounds' repeaters at 150 um in place of 300 um, which took the slice from the same routed database to -0.131 ns (TNS -0.293 ns, 5 endpoints); `signoff run --only electrical,slack,clocks` on that trial's slice, finished with both commits, gave those figures and passed every electrical and clock item.
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
 
