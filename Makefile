@@ -145,11 +145,14 @@ $$($(1)_RESULTS)/5_6_eco3.odb: $$($(1)_RESULTS)/5_5_eco2.odb
 	  EXTRACT_ODB=5_6_eco3.odb EXTRACT_STEM=5_6_eco3
 
 # A last round buffers the nets that the third round's extraction shows over a slew
-# or capacitance limit, and writes its input unchanged when there are none.
+# or capacitance limit and, where setup still fails, resizes cells and sets failing
+# endpoint flops onto drivers over 100 um away (flow/common/eco.tcl). It writes its
+# input unchanged when it has none of these to do.
 $$($(1)_RESULTS)/5_7_electrical.odb: $$($(1)_RESULTS)/5_6_eco3.odb
 	rm -f $$@
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_7_electrical \
-	  ECO_INPUT=5_6_eco3 ECO_SPEF=5_6_eco3 ECO_OUTPUT=5_7_electrical ECO_CLOCK_ROUNDS=0 ECO_MODE=electrical
+	  ECO_INPUT=5_6_eco3 ECO_SPEF=5_6_eco3 ECO_OUTPUT=5_7_electrical ECO_CLOCK_ROUNDS=0 ECO_MODE=electrical \
+	  ECO_LAST_SIZING=1 ECO_PULL_DISTANCE=100
 	test -s $$@ || { echo "The electrical round wrote no $$@"; exit 1; }
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$(COMMON)/extract_stage.tcl RUN_LOG_NAME_STEM=5_7_electrical_extract_out \
 	  EXTRACT_ODB=5_7_electrical.odb EXTRACT_STEM=5_7_electrical

@@ -4,8 +4,9 @@
 # nets whose cells were added, resized or moved, so that the rest of the wiring, and
 # with it the extracted timing, stays as it is. Antennas are repaired on the detailed
 # routes. The flow runs two rounds: the second repairs what the first round's routing
-# changed. A last round (ECO_MODE = electrical) buffers only what is left over a slew
-# or capacitance limit.
+# changed. A last round (ECO_MODE = electrical) buffers what is left over a slew or
+# capacitance limit, and where setup still fails resizes cells and sets endpoint flops
+# beside their drivers.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/common/clock_reroute.tcl
@@ -139,11 +140,17 @@ proc buffer_electrical_violators {} {
   utl::info FLW 987 "$count buffers added for slew or capacitance limits"
 }
 
-# The last round of each level runs with ECO_MODE = electrical: it only buffers the
-# nets that the previous round left over a limit, as its extraction shows them, and
-# writes its input again unchanged when there are none.
+# The last round of each level runs with ECO_MODE = electrical: it buffers the nets
+# that the previous round left over a limit, as its extraction shows them. Where setup
+# still fails, it also resizes cells (ECO_LAST_SIZING) and sets failing endpoint flops
+# onto their far drivers (ECO_PULL_DISTANCE in um, 0 for none). It writes its input
+# again unchanged when it has none of these to do.
 set electrical_only [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "electrical"}]
-if {$electrical_only && ![dict size [electrical_violators]]} {
+set pull_um [expr {[info exists ::env(ECO_PULL_DISTANCE)] ? $::env(ECO_PULL_DISTANCE) : 0}]
+set last_sizing [expr {[info exists ::env(ECO_LAST_SIZING)] && $::env(ECO_LAST_SIZING)}]
+if {$electrical_only && ![dict size [electrical_violators]]
+    && !($last_sizing && [worst_slack -max] < 0)
+    && !($pull_um > 0 && [pull_failing_endpoints slow $pull_um 1.0 0.0 100 1])} {
   utl::info FLW 984 "No net over a slew or capacitance limit; the database is written unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   exit
@@ -198,7 +205,29 @@ foreach bterm [$block getBTerms] {
 }
 
 # REPAIR
+# The last round's resizing sees this round's extraction, unlike the third round's,
+# whose setup repair stops at RSZ-0074 on a net that the incremental global route
+# reaches only in part (runs r17 and r18, slice). Trials from r18's third-round slice
+# that let that repair finish ended worse after routing: -0.212 ns with sizing alone
+# (its own timing read +0.019 ns), -0.198 ns with repeaters on paths within 0.25 ns,
+# and -0.210 ns with repeaters on the paths that failed before the repair, against
+# -0.131 ns. In the last round, on r18's slice, sizing only (9 cells) and then the
+# endpoints within 0.1 ns set onto their drivers (4 flops) took the flow's extracted
+# setup from -0.131 to +0.011 ns; the endpoints moved alone, -0.089 ns; the sizing
+# and the failing endpoints only, -0.017 ns; repeaters on the failing paths instead,
+# -0.209 ns. The window of 0.1 ns covers the difference between the repair's timing
+# and the extraction after routing.
 if {$electrical_only} {
+  if {$last_sizing && [worst_slack -max] < 0} {
+    if {[catch {repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -verbose} message]} {
+      utl::warn FLW 999 "Setup repair stopped: $message"
+    }
+    report_worst_slack -max -digits 3
+  }
+  if {$pull_um > 0} {
+    pull_failing_endpoints slow $pull_um 1.0 0.1 100
+  }
   buffer_electrical_violators
 } else {
   repair_design -verbose

@@ -89,3 +89,63 @@ proc insert_path_repeaters {corner span_um limit {dry 0}} {
   utl::info FLW 983 "$count repeaters on failing paths"
   return $count
 }
+
+# FAILING ENDPOINTS PULLED TO THEIR DRIVERS
+# Run r18's slice missed setup at u_engine.bank_write_word[35] by 0.131 ns. Its D net
+# runs 399 um from a nand2_2 at 95 fF: 0.32 ns in the gate, and a slew of 0.40 ns
+# that raised the scan flop's setup time to 0.447 ns, against about 0.33 ns behind a
+# short net. The flop's output, into an SRAM's data input, had 8.2 ns to spare, and a
+# repeater on the net cost more in its own delay than it saved (0.24 ns for a
+# buf_8). An endpoint flop within the given slack whose D net has a cell driver more
+# than the given distance away, and at least the given slack on its output, is set
+# onto its driver, where legalization finds it a site; sg13g2_sdfrbpq_1 becomes _2 to
+# drive the longer output wire. Its clock stays on its leaf net. With dry set, only
+# logs and counts them.
+proc pull_failing_endpoints {corner min_um q_slack_min slack_max limit {dry 0}} {
+  set block [ord::get_db_block]
+  set count 0
+  set seen {}
+  # The endpoints are read first: a later timing query invalidates the path ends.
+  # A path's pins run back from its endpoint.
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -corner $corner -slack_max $slack_max \
+      -group_path_count $limit -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [lindex [[$path_end path] pins] 0] [expr {[$path_end slack] * 1e9}]]
+  }
+  foreach item $ends {
+    lassign $item end slack
+    set d [sta::sta_to_db_pin $end]
+    set inst [$d getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match sg13g2_sdf* [$master getName]]} continue
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    set net [$d getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver [cell_driver $net]
+    if {$driver eq ""} continue
+    lassign [iterm_xy $driver] x0 y0
+    lassign [iterm_xy $d] x1 y1
+    set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$distance <= $min_um} continue
+    set q_slack ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set q_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      }
+    }
+    if {$q_slack eq "" || $q_slack < $q_slack_min} continue
+    utl::info FLW 979 [format "Endpoint %s at %.3f ns with its driver %s (%s) %.0f um away and %.3f ns on its output: moved onto the driver" \
+      [get_full_name $end] $slack [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] $distance $q_slack]
+    if {!$dry} {
+      lassign [[$driver getInst] getLocation] x y
+      $inst setLocation $x $y
+      if {[$master getName] eq "sg13g2_sdfrbpq_1"} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+      }
+    }
+    incr count
+  }
+  utl::info FLW 978 "$count failing endpoints moved onto their drivers"
+  return $count
+}
