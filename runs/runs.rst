@@ -376,3 +376,33 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 router violations
      - r16's outline
+   * - r18
+     - rmu_slice
+     - 67924f5
+     - GDS, full sign-off, make signoff
+     - -0.131 (func)
+     - -0.293 (func)
+     - +0.046
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 1,776,109 um2, 51.7%
+   * - r18
+     - rmu
+     - 67924f5
+     - GDS, full sign-off, make signoff
+     - +0.057 (func)
+     - 0
+     - +0.041
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03
+   * - r18
+     - rmu_slice
+     - 168ff8f
+     - trial after r18: the electrical round again from r18's third-round slice, with sizing and endpoint flops set onto their drivers; sign-off --only electrical,slack,clocks
+     - +0.011 (func)
+     - 0
+     - +0.046
+     - 0
+     - 0 router violations
+     - r18's outline
