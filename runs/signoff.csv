@@ -8,21 +8,21 @@ rmu,exceptions,35
 rmu,hold_slack_ns,0.040956
 rmu,max_delays_ns,9.708
 rmu,period_ns,9.708
-rmu,power_mw,142.827
+rmu,power_mw,142.977
 rmu,setup_slack_ns,0.057499
 rmu,synth_cells,11895
 rmu,timed_endpoints,19312
 rmu,wire_length_um,1.5804e+06
 rmu_slice,bench_tile_cycles,8007
-rmu_slice,cell_area_um2,638832
+rmu_slice,cell_area_um2,638937
 rmu_slice,core_area_um2,1.73677e+06
 rmu_slice,die_area_um2,1.77611e+06
 rmu_slice,excepted_endpoints,0
 rmu_slice,exceptions,2
 rmu_slice,hold_slack_ns,0.045699
 rmu_slice,period_ns,9.708
-rmu_slice,power_mw,27.5209
-rmu_slice,setup_slack_ns,-0.131156
+rmu_slice,power_mw,27.5585
+rmu_slice,setup_slack_ns,0.010741
 rmu_slice,synth_cells,40476
 rmu_slice,timed_endpoints,16736
-rmu_slice,wire_length_um,2.48006e+06
+rmu_slice,wire_length_um,2.48471e+06
