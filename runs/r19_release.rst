@@ -3,7 +3,7 @@ r19: make signoff from a clean checkout
 
 Run r19 was ``make signoff`` in a clean clone at d336917 with ``build/`` linked to an empty folder under ``/var/cache``, 8 threads for every OpenROAD stage and ``SIGNOFF_JOBS = 6``, from 17:12 to 19:43 UTC on 2026-12-25 (2 h 31 min, with no stage redone).
 Its RTL is that of r14 to r18. Every figure below comes from that run.
-A first start at 168ff8f (16:58) was stopped at 17:12, still in the slice's placement, because its ``signoff/pending`` still held the row for slice setup, which the trial below had shown would pass and which sign-off then fails as a row under which nothing fails. Nothing of it is used.
+A first start at 168ff8f (16:58) was stopped at 17:12, 14 minutes in and before any sign-off step, because its ``signoff/pending`` still held the row for slice setup, which the trial below had shown would pass and which sign-off then fails as a row under which nothing fails. Nothing of it is used.
 
 Changes since r18
 -----------------
