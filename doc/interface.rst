@@ -291,6 +291,8 @@ Clocks and resets
 
 Both resets assert asynchronously and release through a two-flop synchronizer in their own domain. Each domain also sees the other's reset through a two-flop synchronizer. The minimum length lets the other domain see every reset. Both clocks must run during a reset.
 
+In test mode (``test_mode`` high) every reset reaches its flops past the synchronizers, so a domain leaves reset with its pin and needs no clock edge for it. A reset released with a clock stopped then leaves the unit in the same state as the same release followed by edges of that clock in which its domain has nothing to do, and the tester may stop either clock around the release. ``test_mode`` changes only while both resets are low.
+
 After the release of ``core_rst_n``, ``s_axis_tready`` rises from its register after the third ``core_clk`` edge, so a word offered from the first cycle after release is accepted on the fourth edge. In test mode it is accepted on the second.
 
 Reset of ``core_clk`` alone
@@ -344,6 +346,10 @@ The states are those of ``signoff run signoff/rmu.toml --only lock,design,bench`
    * - access in the first cycle after a ``core_clk`` reset
      - every run at power-up, ``core_reset``, ``both_reset``, ``reset_sweep``, ``phantom``
      - tiles are queued 1 ns after the reset falls, so a header waits on s_axis from the first cycle after release; ``s_axis_tready`` low on edges 1 to 3 and high on edge 4 (edge 2 in test mode, ``phantom``), the tile then delivered whole
+     - pass
+   * - release in test mode with ``acc_clk`` stopped
+     - ``test=phantom,seed=13``
+     - in test mode, both resets low with both clocks running and a tile waiting on s_axis; ``acc_clk`` stopped, ``acc_rst_n`` released (which frees the FIFO pointers), then ``core_rst_n``; the tile goes through a slice in 12,000 ``core_clk`` cycles while the collector waits for the output side, and ``acc_clk`` restarts at a fixed point of the ``core_clk`` cycle with m_axis ready. The first edge with ``m_axis_tvalid`` high must be the same as when four ``acc_clk`` edges follow the ``acc_rst_n`` release before the stop, and at most edge 64. In RTL both give edge 29; with the output side's pointer reset synchronized in test mode (sign-off's mutant 23), the release without edges gives edge 32 and the run fails
      - pass
    * - access in the first cycle after an ``acc_clk`` reset
      - ``acc_reset``, ``reset_sweep``, ``phantom``

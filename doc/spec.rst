@@ -104,7 +104,7 @@ Clocks, resets and test
 -----------------------
 
 - core_clk and acc_clk are asynchronous in func. The only crossings are the FIFO's Gray pointers, the FIFO words read under the synchronized pointer, the reset synchronizers and the flush handshake of the output side. Each is bounded by ``set_max_delay`` of one core_clk period with ``set_false_path -hold``.
-- Each reset asserts asynchronously and releases through a two-flop synchronizer. ``test_mode`` bypasses the synchronizers.
+- Each reset asserts asynchronously and releases through a two-flop synchronizer. ``test_mode`` bypasses the synchronizers, so in test mode a domain leaves reset with its pin and needs no clock edge for it (interface note, clocks and resets).
 - The reset of one domain alone is handled as the interface note says. The minimum reset length of 100 ns covers ten core_clk and eight acc_clk cycles, which is more than the two synchronizer stages and one capture cycle that either side needs to see the other's reset.
 - Full scan with sg13g2_sdfrbpq_1. Four chains per slice and four of the top's own flops, each level's chains balanced within 2%. acc_clk flops sit at the tail of top chain 3 behind a lockup latch. Scan ports stand in the RTL with outputs tied low and are inserted by the flow.
 - Clock gating with sg13g2_slgcp_1 behind ``rmu_clock_gate``, with its test enable on ``scan_en``. Gated groups are at least the histogram, each union-find slot, the line buffers, the FIFO words and an idle slice.

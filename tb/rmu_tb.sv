@@ -89,10 +89,16 @@ module rmu_tb;
     end
   end
 
+  // acc_clk_stop holds acc_clk low from the end of its current cycle. Its fall restarts the clock with a
+  // rising edge at once.
+  logic acc_clk_stop = 1'b0;
+
   initial begin
     wait (setup_done);
     #(acc_phase);
     forever begin
+      if (acc_clk_stop)
+        wait (!acc_clk_stop);
       acc_clk = 1'b1;
       #(acc_period / 2.0);
       acc_clk = 1'b0;
@@ -1712,9 +1718,60 @@ module rmu_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // In test mode a domain leaves reset with its pin and needs no clock edge for it. Both resets fall
+  // with both clocks running and a tile waiting on s_axis. acc_clk then stops, and acc_rst_n rises while
+  // core_rst_n is still low, which also releases the FIFO pointers. acc_clk gives edges clocks before
+  // it stops again, with the core_clk domain held in reset, so that these edges change no state of the unit. Then
+  // core_clk takes the tile through a slice into the collector, which waits for the output side, and
+  // acc_clk restarts at a fixed point of the core_clk cycle with m_axis ready. The result is the number of
+  // acc_clk edges up to the first one after which m_axis_tvalid is high. It must not depend on edges.
+  localparam int RestartCoreCycles = 12000;
+  localparam int RestartEdgeMax = 64;
+
+  task automatic test_mode_restart(input int edges, output int shown);
+    int mark;
+
+    wait_acc(300);
+    mark = log_count;
+    align_core(0.25);
+    acc_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    #(50.0);
+    test_mode = 1'b1;
+    queue_tiles(1);
+    #(100.0);
+    acc_clk_stop = 1'b1;
+    #(acc_period + 1.0);
+    acc_rst_n = 1'b1;
+    #(acc_period);
+    if (edges > 0) begin
+      acc_clk_stop = 1'b0;
+      repeat (edges)
+        @(posedge acc_clk);
+      acc_clk_stop = 1'b1;
+      #(acc_period + 1.0);
+    end
+    #(20.0);
+    align_core(0.5);
+    core_rst_n = 1'b1;
+    wait_core(RestartCoreCycles);
+    align_core(0.5);
+    acc_clk_stop = 1'b0;
+    shown = 0;
+    while (!m_axis_tvalid && shown < 4 * RestartEdgeMax) begin
+      @(posedge acc_clk);
+      shown++;
+      #(0.1);
+    end
+    expect_log(mark, send_count - 1, -1, -1, 0, 0,
+               $sformatf("first packet in test mode after a restart with %0d acc_clk edges", edges));
+    wait_settled();
+  endtask
+
   task automatic run_test_mode();
     int mark;
     int first;
+    int restart_edges [2];
 
     mark = log_count;
     first = send_count;
@@ -1725,6 +1782,18 @@ module rmu_tb;
       fail("the first tile after a reset in test mode was not taken on the second core_clk edge");
     expect_log(mark, -1, -1, -1, 0, 0, "first packet in test mode");
     wait_settled();
+
+    // A release with acc_clk stopped, against the same release followed by four acc_clk edges
+    test_mode_restart(4, restart_edges[0]);
+    test_mode_restart(0, restart_edges[1]);
+    $display("test mode: first m_axis_tvalid on acc_clk edge %0d of the restart after four edges, %0d after none",
+             restart_edges[0], restart_edges[1]);
+    if (restart_edges[0] > RestartEdgeMax)
+      fail($sformatf("test mode: the waiting tile took %0d acc_clk edges to show, more than %0d",
+                     restart_edges[0], RestartEdgeMax));
+    if (restart_edges[1] != restart_edges[0])
+      fail($sformatf("test mode: a reset released with acc_clk stopped restarts in %0d acc_clk edges, not %0d as after edges",
+                     restart_edges[1], restart_edges[0]));
 
     mark = log_count;
     test_mode_reset(1'b0);
