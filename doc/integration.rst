@@ -6,7 +6,7 @@ It takes tiles on a 32-bit AXI4-Stream on ``core_clk`` and returns labels on a s
 Inside, four copies of the hardened segmentation slice (``rmu_slice``) sit in one row between a north strip with the input side and a south strip with the output side.
 What is seen at the ports, the packet formats and the reset rules are specified in the interface note (doc/interface.rst).
 
-The design is not signed off at the top: the slice passes sign-off in run r19, the top stays open on mutants. Release 1.0 is run r12, one ``make signoff`` from a clean checkout (flow inputs of commit 5127228). The open misses below come from the later run r19 (``make signoff`` at commit d336917), a full sign-off of both levels on the outline given here. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
+Both levels pass sign-off (SIGNOFF PASS for ``rmu_slice`` and ``rmu``) in run r20, one ``make signoff`` from a clean checkout at commit bbc7c39, a full sign-off of both levels on the outline given here. Release 1.0 is the earlier run r12 (flow inputs of commit 5127228), which is not signed off. The open misses below are those of the project's own scripts in run r20. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
 
 Outline
 -------
@@ -344,7 +344,7 @@ On run r12's databases the models as the tool writes them differ by up to 0.373 
 Open misses
 -----------
 
-These misses come from run r19 (``make signoff`` at d336917; release 1.0 is run r12) and are the next work.
+These misses come from run r20 (``make signoff`` at bbc7c39; release 1.0 is run r12) and are the next work. Both are the project's own manufacturability script; sign-off passes at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -356,13 +356,10 @@ These misses come from run r19 (``make signoff`` at d336917; release 1.0 is run 
      - manufacturability script
      - 14 clock segments below Metal4
    * - top
-     - mutants (26 of 30 needed)
-     - 25 of 30, control 19 of 20, with no survivor visible at the ports
-   * - top
      - manufacturability script
      - 54 clock segments below Metal4
 
-Run r17 failed the slice's electrical check on one SRAM output (64.53 fF against 64 fF), which the flow's last round had not listed. Commit d15f4e3 mends that round, and the check passes in runs r18 and r19. Slice setup, which failed in every run up to r18 (-0.131 ns), passes in r19 (+0.011 ns), as do flat timing (setup +0.024 ns, hold +0.041 ns) and the top's levels check.
+Run r17 failed the slice's electrical check on one SRAM output (64.53 fF against 64 fF), which the flow's last round had not listed. Commit d15f4e3 mends that round, and the check passes in runs r18 to r20. Slice setup, which failed in every run up to r18 (-0.131 ns), passes in r19 and r20 (+0.011 ns), as do flat timing (setup +0.024 ns, hold +0.041 ns) and the top's levels check. The top's mutants, 25 of 30 from r14 to r19, catch 26 of 30 in r20, where the bench's release in test mode with ``acc_clk`` stopped (interface note, clocks and resets) catches the mutant that synchronizes the output side's pointer reset in test mode. The four survivors and the reasons that no stimulus at the ports shows them are in ``runs/r20_release.rst``.
 
 Views
 -----
@@ -387,4 +384,4 @@ Views
    * - SDC
      - ``sdc/LEVEL_MODE_CORNER.sdc``: one file for each level (rmu, rmu_slice), mode (func, shift) and corner (slow, typ, fast), each written in a session with only that corner loaded (``flow/views/sdc.tcl``), so that each port delay counts from the reference register that sign-off takes at that corner
 
-The views of run r19 were built by ``make views``. The abstract check passes, and the model check passes at slow, typical and fast, within 3.7 ps of flat timing.
+The views of runs r19 and r20 were built by ``make views``. The abstract check passes, and the model check passes at slow, typical and fast, within 3.7 ps of flat timing.

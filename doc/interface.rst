@@ -291,7 +291,7 @@ Clocks and resets
 
 Both resets assert asynchronously and release through a two-flop synchronizer in their own domain. Each domain also sees the other's reset through a two-flop synchronizer. The minimum length lets the other domain see every reset. Both clocks must run during a reset.
 
-In test mode (``test_mode`` high) every reset reaches its flops past the synchronizers, so a domain leaves reset with its pin and needs no clock edge for it. A reset released with a clock stopped then leaves the unit in the same state as the same release followed by edges of that clock in which its domain has nothing to do, and the tester may stop either clock around the release. ``test_mode`` changes only while both resets are low.
+In test mode (``test_mode`` high) every reset reaches its flops past the synchronizers, so a domain leaves reset with its pin and needs no clock edge for it. The reset is still asserted with both clocks running for its minimum length, but the tester may then stop either clock and release the reset with that clock stopped. The unit is then in the same state as after the same release followed by edges of that clock in which its domain has nothing to do. ``test_mode`` changes only while both resets are low.
 
 After the release of ``core_rst_n``, ``s_axis_tready`` rises from its register after the third ``core_clk`` edge, so a word offered from the first cycle after release is accepted on the fourth edge. In test mode it is accepted on the second.
 

@@ -426,3 +426,23 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass), 0 router violations
      - die 6,131.52 x 1,752.03
+   * - r20
+     - rmu_slice
+     - bbc7c39
+     - GDS, full sign-off, make signoff; SIGNOFF PASS
+     - +0.011 (func)
+     - 0
+     - +0.046
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 1,776,109 um2, 51.7%
+   * - r20
+     - rmu
+     - bbc7c39
+     - GDS, full sign-off, make signoff; SIGNOFF PASS (mutants 26 of 30 with the bench's test-mode release)
+     - +0.057 (func)
+     - 0
+     - +0.041
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03

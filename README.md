@@ -4,11 +4,11 @@ Sarpsborg-RMU is the graph-based region-merging unit of a robot vision SoC, buil
 It takes 32 x 16-pixel RGB888 tiles on a 32-bit AXI4-Stream, smooths them, weighs the edges between neighbouring pixels, and segments each tile in one of four identical slices (a hardened partition placed four times) by sorting the edges and merging regions with a union-find engine.
 Labels leave behind a tile header on a second AXI4-Stream, on its own clock, through an asynchronous FIFO.
 
-![routed top, run r19](runs/img/top_routed_r19.png)
+![routed top, run r20](runs/img/top_routed_r20.png)
 
 ## Release 1.0
 
-Release 1.0 is the tag `v1.0`. It is **not signed off**: `signoff run` gives SIGNOFF FAIL at both levels. Its failures are in the table below with run r12's figures; `signoff/pending` now holds those of run r19 that the flow has not mended since.
+Release 1.0 is the tag `v1.0`. It is **not signed off**: `signoff run` gives SIGNOFF FAIL at both levels. Its failures are in the table below with run r12's figures; `signoff/pending` now holds those of run r20 that the flow has not mended since.
 Its figures come from run r12, one `make signoff` in a clean clone whose flow inputs are those of commit 5127228 (`runs/r12_release.rst`, which also says how the clone moved from 1003afc through 8bcbace to 5127228 before the top's flow began, and why `make signoff` was invoked twice in it).
 The release commit adds only the run's records, `runs/signoff.csv` as the run wrote it, `signoff/pending` and the documents to 5127228.
 
@@ -18,16 +18,18 @@ The release commit adds only the run's records, `runs/signoff.csv` as the run wr
 | rmu | setup -0.120 ns at slow on 9 ISP stream inputs, behind hold delay cells of the ECO rounds; 314.6 fF against 300 fF on one hold delay cell; mutants 25 of 30 (26 needed); levels (the slice is not signed off). Hold, clocks (port skew and clock slew, both open in r10), IR drop, antenna, lvs and the die-area goal pass |
 | own checks | flat core_clk skew 1.479 ns at slow and 0.907 ns at fast against 0.7 ns (flat setup is the slice's -0.774 ns, flat hold +0.008 ns); clock segments below Metal4, 66 on 35 slice clock nets and 853 at the top; the top Liberty model off flat timing by up to 0.37 ns on inputs and 1.29 ns on early clock insertion. The floorplan script passes at both levels, the scan shift simulation passes on all 20 chains, and the abstract check passes |
 
-### Runs r14 to r19
+### Runs r14 to r20
 
 Run r14 is a later `make signoff` from a clean clone, with the flow inputs of commit 5343a34 (`runs/r14_release.rst`). Its third slice ECO round took setup from -0.701 to -0.208 ns, and the top's tree balance brought flat core_clk skew within 0.7 ns (0.450 ns at slow, r12 1.479 ns). Run r15 (`runs/r15_release.rst`, at 1d8eb70) made the slice's electrical check and both levels' pin-access padding pass. Run r16 (`runs/r16_release.rst`, at 09e9b03) routed the clock nets without the tree builder's double-spacing rule, whose pin vias every ECO round's router marked and rerouted on Metal2 and Metal3 (clock segments below Metal4 82 to 34 in the slice, 468 to 147 at the top). Run r17 (`runs/r17_release.rst`, at 3ba4ac2) set the clock cells of each net above the leaf buffers side by side before global routing (clock segments below Metal4 34 to 14 in the slice and 147 to 54 at the top). Run r18 (`runs/r18_release.rst`, at 67924f5) made the slice's electrical check pass and took slice setup to -0.131 ns with repeaters from 150 um.
 
-Run r19 is the latest `make signoff` from a clean clone, at commit d336917 with the RTL of r14 to r18 (`runs/r19_release.rst`). It is not tagged. Its figures are those of the table below:
+Run r19 (`runs/r19_release.rst`, at d336917) signed off the slice for the first time: where setup still failed after the third ECO round, the last round resized 9 cells and set 4 endpoint flops onto their far drivers (168ff8f), which took slice setup from -0.131 to +0.011 ns. The top stayed open on mutants alone (25 of 30).
 
-- **The slice is signed off**: `signoff run` gives SIGNOFF PASS for `rmu_slice`, the die-area goal included. Where setup still failed after the third ECO round, the last round resized 9 cells and set 4 endpoint flops onto their far drivers (168ff8f), which took slice setup from -0.131 to +0.011 ns.
-- At the top, setup (+0.057 ns), hold, electrical, clocks, IR drop, lvs, drc, levels and the timing model pass. `signoff run` gives SIGNOFF OPEN at the top: only mutants (25 of 30 caught, 26 needed) is on the pending list, with five survivors that no legal stimulus at the ports shows.
+Run r20 is the latest `make signoff` from a clean clone, at commit bbc7c39 with the RTL and flow inputs of r19 (`runs/r20_release.rst`). It is not tagged. Its figures are those of the table below:
+
+- **Both levels are signed off**: `signoff run` gives SIGNOFF PASS for `rmu_slice` and for `rmu`, the die-area goals included.
+- The top's bench now checks a release in test mode with `acc_clk` stopped (bbc7c39), which catches the mutant that synchronizes the output side's pointer reset in test mode: 26 of 30 mutants caught at the top (26 needed). Four survivors remain, none visible at the ports; the reasons are in the run record.
 - Flat timing passes: setup +0.024 ns, hold +0.041 ns, core_clk skew 0.491 ns at slow and 0.302 ns at fast against 0.7 ns.
-- The manufacturability script still finds clock segments below Metal4: 14 in the slice and 54 at the top.
+- The manufacturability script still finds clock segments below Metal4: 14 in the slice and 54 at the top (`signoff/pending`).
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
 
@@ -37,35 +39,35 @@ The RTL was frozen at commit 0cd8334. One change followed, at d775b2d: the FIFO 
 
 ## Targets and results
 
-Figures of run r19 (`make signoff` from a clean checkout at d336917): `signoff run --record` at both levels (rows in `runs/signoff.csv`) and the project's scripts on the same databases.
+Figures of run r20 (`make signoff` from a clean checkout at bbc7c39): `signoff run --record` at both levels (rows in `runs/signoff.csv`) and the project's scripts on the same databases.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile_cycles, workload | 8,500 or fewer | 8,007 | r19, bench |
-| bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r19 |
-| RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r19 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 25 of 30 and 19 of 20; slice 27 of 30 and 17 of 20 | r19 |
-| slice setup slack, slow | 0 | +0.011 ns (r18 -0.131 ns) | r19 |
-| slice hold slack, fast | 0 | +0.046 ns | r19 |
-| slice electrical (slew, capacitance) | Liberty and SDC limits | pass | r19 |
-| top setup slack, func, slow | 0 | +0.057 ns | r19 |
-| top hold slack, func and shift, fast | 0 | +0.041 ns | r19 |
-| top electrical | Liberty and SDC limits | pass | r19 |
-| flat skew within core_clk, top and all slices | 0.7 ns | 0.491 ns slow, 0.302 ns fast | r19, `make flat-timing` |
-| flat setup and hold, func and shift | 0 | setup +0.024 ns, hold +0.041 ns | r19, `make flat-timing` |
-| clock pin slew, typical | 150 ps | slice 120.1 ps, top 58.3 ps | r19 |
-| port-register skew, core_clk | 0.5 ns | top 0.210 ns slow, 0.150 ns typical, 0.133 ns fast; slice 0.150 ns slow | r19 |
-| static IR drop, slice | 2.0% | 0.29% | r19 |
-| static IR drop, top grid | 1.0% | 0.79% | r19 |
-| die area, slice | 1,785,000 um2 | 1,776,109 um2 (1,482.24 x 1,198.26) | r19 |
-| die area, top | 10,900,000 um2 | 10,742,607 um2 (6,131.52 x 1,752.03) | r19 |
-| slice utilization | 52% | 51.7% (51.663%) | r19, floorplan script |
-| channels between slices, row ends | 30 um, 50 um | 28.8 um, 48.48 um | r19, floorplan script |
-| outline | 3.5:1 | 3.4997:1 | r19, floorplan script |
-| scan chains | 4 a level, balanced within 2% | slice 4 x 971, top 4 x 1,108; shift simulation passes on all 20 chains | r19 |
-| manufacturability script, routed | no violation | slice 14 clock segments below Metal4, top 54; no padding or reserved-track fault | r19 |
-| hand-off views | abstract and model checks pass | both pass; model within 3.7 ps of flat timing at slow, typical and fast | r19, `make views` |
-The derivation of the outline is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`. The run record `runs/r19_release.rst` gives the flow's slack at each stage against sign-off's, and `runs/runs.rst` lists every run.
+| tile_cycles, workload | 8,500 or fewer | 8,007 | r20, bench |
+| bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r20 |
+| RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r20 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 20 of 20; slice 27 of 30 and 17 of 20 | r20 |
+| slice setup slack, slow | 0 | +0.011 ns (r18 -0.131 ns) | r20 |
+| slice hold slack, fast | 0 | +0.046 ns | r20 |
+| slice electrical (slew, capacitance) | Liberty and SDC limits | pass | r20 |
+| top setup slack, func, slow | 0 | +0.057 ns | r20 |
+| top hold slack, func and shift, fast | 0 | +0.041 ns | r20 |
+| top electrical | Liberty and SDC limits | pass | r20 |
+| flat skew within core_clk, top and all slices | 0.7 ns | 0.491 ns slow, 0.302 ns fast | r20, `make flat-timing` |
+| flat setup and hold, func and shift | 0 | setup +0.024 ns, hold +0.041 ns | r20, `make flat-timing` |
+| clock pin slew, typical | 150 ps | slice 120.1 ps, top 58.3 ps | r20 |
+| port-register skew, core_clk | 0.5 ns | top 0.210 ns slow, 0.150 ns typical, 0.133 ns fast; slice 0.150 ns slow | r20 |
+| static IR drop, slice | 2.0% | 0.29% | r20 |
+| static IR drop, top grid | 1.0% | 0.79% | r20 |
+| die area, slice | 1,785,000 um2 | 1,776,109 um2 (1,482.24 x 1,198.26) | r20 |
+| die area, top | 10,900,000 um2 | 10,742,607 um2 (6,131.52 x 1,752.03) | r20 |
+| slice utilization | 52% | 51.7% (51.663%) | r20, floorplan script |
+| channels between slices, row ends | 30 um, 50 um | 28.8 um, 48.48 um | r20, floorplan script |
+| outline | 3.5:1 | 3.4997:1 | r20, floorplan script |
+| scan chains | 4 a level, balanced within 2% | slice 4 x 971, top 4 x 1,108; shift simulation passes on all 20 chains | r20 |
+| manufacturability script, routed | no violation | slice 14 clock segments below Metal4, top 54; no padding or reserved-track fault | r20 |
+| hand-off views | abstract and model checks pass | both pass; model within 3.7 ps of flat timing at slow, typical and fast | r20, `make views` |
+The derivation of the outline is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`. The run record `runs/r20_release.rst` gives this run's sign-off lines; `runs/r19_release.rst` gives the flow's slack at each stage against sign-off's, which r20 repeated at every stage. `runs/runs.rst` lists every run.
 
 ## Layout of the repository
 
