@@ -85,6 +85,25 @@ The four survivors at the top are those of r14 to r19 less mutant 23. No stimulu
 
 Sign-off keeps the bench at the ports, so none of them can be checked from inside.
 
+Release bars
+------------
+
+After ``make signoff``, ``signoff run --release`` ran at both levels on the same build, each with its own output folder (23:26 to 23:56 UTC), and both passed::
+
+    SIGNOFF PASS rmu_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rmu: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Under the release bars the record check also runs and passes (15 of 15 items in the slice, 16 of 16 at the top). The lock shows as not applicable there because the clone has no lock beside it; ``signoff lock`` in the project found the lock equal.
+Sign-off's notes say what it left out at both levels, among them:
+
+- the kit's extra DRC rules were not run (a release of over 10,000 cells), and density was not checked;
+- the router's checker skips some LEF58_ENCLOSURE rules of the LEF;
+- the SRAMs are the kit's black boxes, and the top takes ``rmu_slice`` as a black box that passed in its own run;
+- at the top, the antenna check has no ANTENNAGATEAREA for the inputs of ``rmu_slice`` in its LEF;
+- RC comes from the kit's nominal extraction rules, with max and min as its capacitance times 1.12 and 0.88;
+- the equivalence check compares only with ``scan_en`` and ``test_mode`` low, and not the scan outputs;
+- power takes its activity from a run without cell delays, so glitch power is left out.
+
 Not run
 -------
 

@@ -26,7 +26,7 @@ Run r19 (`runs/r19_release.rst`, at d336917) signed off the slice for the first 
 
 Run r20 is the latest `make signoff` from a clean clone, at commit bbc7c39 with the RTL and flow inputs of r19 (`runs/r20_release.rst`). It is not tagged. Its figures are those of the table below:
 
-- **Both levels are signed off**: `signoff run` gives SIGNOFF PASS for `rmu_slice` and for `rmu`, the die-area goals included.
+- **Both levels are signed off**: `signoff run` gives SIGNOFF PASS for `rmu_slice` and for `rmu`, the die-area goals included. `signoff run --release` on the same build passes at both levels too; the notes on what sign-off left out (the kit's extra DRC rules and density among them) are in the run record.
 - The top's bench now checks a release in test mode with `acc_clk` stopped (bbc7c39), which catches the mutant that synchronizes the output side's pointer reset in test mode: 26 of 30 mutants caught at the top (26 needed). Four survivors remain, none visible at the ports; the reasons are in the run record.
 - Flat timing passes: setup +0.024 ns, hold +0.041 ns, core_clk skew 0.491 ns at slow and 0.302 ns at fast against 0.7 ns.
 - The manufacturability script still finds clock segments below Metal4: 14 in the slice and 54 at the top (`signoff/pending`).
