@@ -344,7 +344,7 @@ On run r12's databases the models as the tool writes them differ by up to 0.373 
 Open misses
 -----------
 
-These misses come from run r20 (``make signoff`` at bbc7c39; release 1.0 is run r12) and are the next work. Both are the project's own manufacturability script; sign-off passes at both levels.
+These misses come from run r20 (``make signoff`` at bbc7c39; release 1.0 is run r12) and are the next work. Both are the project's own manufacturability script; sign-off passes at both levels. A trial after r20 that rerouted the clock nets on 1.2 um GCells took the slice to 7 segments and the top to 72 (``runs/r20_release.rst``); it is not in the flow.
 
 .. list-table::
    :header-rows: 1

@@ -104,6 +104,50 @@ Sign-off's notes say what it left out at both levels, among them:
 - the equivalence check compares only with ``scan_en`` and ``test_mode`` low, and not the scan outputs;
 - power takes its activity from a run without cell delays, so glitch power is left out.
 
+Trials after r20: clock segments below Metal4
+---------------------------------------------
+
+These trials ran on copies of r20's final databases (``build/*/out/final.odb``), with OpenROAD at 4 to 6 threads, the manufacturability script run as the flow runs it, and ``signoff run signoff/rmu_slice.toml --only electrical,slack,clocks`` on the slice's results. None of them is in the flow, and their databases are not in the repository. The scripts are ``runs/trials/r20_clock_tracks.tcl`` and ``runs/trials/r20_clock_grid.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - clock nets with such wire (of 11 in the slice, 33 at the top)
+     - clock segments below Metal4 (script)
+     - router violations
+     - sign-off on the slice
+   * - slice: the clock nets routed again together with the 130 nets whose Metal3 or Metal4 wire lies over one of their 53 pins (within 0.2 um)
+     - 9
+     - not run
+     - 0
+     - not run
+   * - slice: the same 130 nets, with the clock nets routed first and alone while the other nets' pins are disconnected, then those nets
+     - 10, after the clock nets alone and at the end
+     - not run
+     - 0
+     - not run
+   * - slice: the flow's clock rerouting once more on 1.2 um GCells (the flow's is 2.4 um)
+     - 5
+     - 7 (r20: 14)
+     - 0
+     - setup +0.0088 ns, hold +0.0457 ns; electrical, slack and clocks pass
+   * - slice: the 1.2 um result rerouted again on 0.96 um GCells
+     - 4
+     - 6
+     - 0
+     - setup -0.0082 ns (slack fails)
+   * - top: the flow's clock rerouting once more on 1.2 um GCells
+     - 25
+     - 72 (r20: 54)
+     - 0
+     - not run
+
+Other nets' wires over the pins (within 0.2 um) are not what holds the clock nets below Metal4: with those wires gone and the clock nets routed alone, 10 of the 11 slice nets still jog on Metal3.
+The GCell size of the rerouting is what matters in the slice. The router widens each pin-stack guide to whole GCells (``flow/common/clock_reroute.tcl``), and at 1.2 um half of the slice's segments go. The other seven are the two segments of ``front_clk``'s hop between its clock gate and first buffer, which needs a placement change, and five escapes of 1.16 to 2.6 um on four nets.
+At the top, 1.2 um GCells leave fewer nets with such wire but more segments (72 against 54), so the same step would make the top worse.
+A flow change on this would be a fourth attempt in the slice. It changes the clock wiring in the second ECO round, upstream of the third round's repair, so it needs a full run to judge; no such run has been made.
+
 Not run
 -------
 

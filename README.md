@@ -29,7 +29,7 @@ Run r20 is the latest `make signoff` from a clean clone, at commit bbc7c39 with 
 - **Both levels are signed off**: `signoff run` gives SIGNOFF PASS for `rmu_slice` and for `rmu`, the die-area goals included. `signoff run --release` on the same build passes at both levels too; the notes on what sign-off left out (the kit's extra DRC rules and density among them) are in the run record.
 - The top's bench now checks a release in test mode with `acc_clk` stopped (bbc7c39), which catches the mutant that synchronizes the output side's pointer reset in test mode: 26 of 30 mutants caught at the top (26 needed). Four survivors remain, none visible at the ports; the reasons are in the run record.
 - Flat timing passes: setup +0.024 ns, hold +0.041 ns, core_clk skew 0.491 ns at slow and 0.302 ns at fast against 0.7 ns.
-- The manufacturability script still finds clock segments below Metal4: 14 in the slice and 54 at the top (`signoff/pending`).
+- The manufacturability script still finds clock segments below Metal4: 14 in the slice and 54 at the top (`signoff/pending`). A trial on r20's databases, not in the flow, halved the slice's count by rerouting those clock nets on 1.2 um GCells (setup +0.0088 ns), and raised the top's to 72 (`runs/r20_release.rst`).
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation and the hand-off views' checks are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
 
