@@ -80,7 +80,7 @@ $$(eval $$(call stamp,$$($(1)_STAMPS)/route,$$(ROUTE_SCRIPTS)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/eco,$(addprefix $(COMMON)/,eco.tcl extract_stage.tcl extract.tcl repair.tcl padding.tcl \
 	layer_rc.tcl clock_reroute.tcl clock_nets.tcl repeaters.tcl)))
 $$(eval $$(call stamp,$$($(1)_STAMPS)/views,$(COMMON)/views.tcl $(COMMON)/extract.tcl flow/$$($(1)_DESIGN)/views.sdc \
-	flow/$$($(1)_DESIGN)/func.sdc))
+	flow/$$($(1)_DESIGN)/func.sdc flow/views/antenna.tcl flow/views/antenna_check.tcl flow/checks/wires.tcl))
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth
 	@test -f $$($(1)_JSON) || { echo "$$($(1)_JSON) is missing"; exit 1; }
@@ -180,6 +180,9 @@ $$($(1)_WORK)/out/$$($(1)_DESIGN).lef: $$($(1)_RESULTS)/6_final.odb $$($(1)_STAM
 	    VIEWS_SDC=$$(CURDIR)/flow/$$($(1)_DESIGN)/views.sdc VIEWS_DIR=$$(abspath $$($(1)_WORK))/out || exit 1; \
 	  grep -q 'cell ("$$($(1)_DESIGN)")' $$($(1)_WORK)/out/$$($(1)_DESIGN)_$$$$corner.lib || { echo "no $$$$corner view"; exit 1; }; \
 	done
+	CHECK_LEF=$$@ CHECK_DESIGN=$$($(1)_DESIGN) CHECK_ODB=$$($(1)_RESULTS)/6_final.odb \
+	  openroad -no_init -no_splash -exit flow/views/antenna_check.tcl \
+	  > $$($(1)_LOGS)/antenna_check.log 2>&1 || { tail -n 20 $$($(1)_LOGS)/antenna_check.log; rm -f $$@; exit 1; }
 
 $(1)-clean:
 	rm -rf $$($(1)_WORK)

@@ -2,9 +2,17 @@
 # Each signoff run gets its own output folder, since a run empties its folder.
 SIGNOFF_OUT = build/signoff
 
-.PHONY: picture ci test-model test-engine test-xcheck bench-top bench-slice mutants-top outline-check early-slice early-top model
+.PHONY: picture ci test-model test-engine test-xcheck bench-top bench-slice coverage-top coverage-slice mutants-top mutants-slice \
+	outline-check early-slice early-top model
 
-ci: test-model test-engine test-xcheck bench-top bench-slice mutants-top slice-ci outline-check early-slice early-top
+ci: test-model test-engine test-xcheck function-checks slice-ci outline-check early-slice early-top
+
+# The sign-off command's bench, coverage and mutants at both levels, three runs at a
+# time, each in a folder of its own.
+FUNCTION_CHECKS = mutants-slice mutants-top bench-top bench-slice coverage-top coverage-slice
+.PHONY: function-checks
+function-checks:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target $(FUNCTION_CHECKS)
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -21,8 +29,17 @@ bench-top:
 bench-slice:
 	signoff run signoff/rmu_slice.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu_slice.bench
 
+coverage-top:
+	signoff run signoff/rmu.toml --only coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu.coverage
+
+coverage-slice:
+	signoff run signoff/rmu_slice.toml --only coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu_slice.coverage
+
 mutants-top:
 	signoff run signoff/rmu.toml --only mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu.mutants
+
+mutants-slice:
+	signoff run signoff/rmu_slice.toml --only mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rmu_slice.mutants
 
 # OUTLINE
 # The outline rules of both levels on their settings alone, with no top run. The slice's

@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/common/extract.tcl
+source $::env(FLOW_DIR)/checks/wires.tcl
+source $::env(FLOW_DIR)/views/antenna.tcl
 
 # ONE CORNER
 # Each view is written in a session that has only its own corner, because with
@@ -21,5 +23,7 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 write_timing_model -scene $view_corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  add_antenna_figures $lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 }

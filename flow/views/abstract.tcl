@@ -1,3 +1,5 @@
+source [file dirname [info script]]/../checks/wires.tcl
+source [file dirname [info script]]/antenna.tcl
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -25,12 +27,17 @@ puts $lef [format "  SIZE %.3f BY %.3f ;" [expr {double([$die dx]) / $dbu}] [exp
 puts $lef "  SYMMETRY X Y ;"
 
 # SIGNAL PINS
+# Antenna figures count what each net reaches inside the top, the slices' own pins
+# included (flow/views/antenna.tcl).
+set antenna_table [lef_antenna_table $::env(VIEWS_LEFS)]
+load_patches
 set signal_pins 0
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   puts $lef "  PIN [$bterm getName]"
   puts $lef "    DIRECTION [$bterm getIoType] ;"
   puts $lef "    USE SIGNAL ;"
+  puts $lef [join [antenna_statements [pin_antenna_figures $bterm $antenna_table] [bterm_layer $bterm]] "\n"]
   foreach bpin [$bterm getBPins] {
     puts $lef "    PORT"
     foreach box [$bpin getBoxes] {

@@ -57,9 +57,14 @@ $(VIEWS_DIR)/rmu.gds: $(VIEWS_TOP)/final.gds $(VIEWS_SLICE)/final.gds $(VIEWS_SC
 	  --allow-empty '$(call views_setting,GDS_ALLOW_EMPTY,$(VIEWS_PLATFORM)/config.mk)' --output $@)
 
 # ABSTRACT
-$(VIEWS_DIR)/rmu.lef: $(VIEWS_TOP)/final.odb $(VIEWS_SCRIPTS)/abstract.tcl
+# The antenna figures read the LEF of every cell that the top holds.
+VIEWS_TOP_LEFS = $(VIEWS_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(VIEWS_TOP_SRAMS),$(VIEWS_SRAM_DIR)/lef/$(macro).lef) \
+  $(VIEWS_SLICE)/rmu_slice.lef
+
+$(VIEWS_DIR)/rmu.lef: $(VIEWS_TOP)/final.odb $(VIEWS_SCRIPTS)/abstract.tcl $(VIEWS_SCRIPTS)/antenna.tcl \
+  $(VIEWS_ROOT)/flow/checks/wires.tcl $(VIEWS_TOP_LEFS)
 	mkdir -p $(VIEWS_WORK)
-	VIEWS_ODB=$(VIEWS_TOP)/final.odb VIEWS_LEF=$@ \
+	VIEWS_ODB=$(VIEWS_TOP)/final.odb VIEWS_LEF=$@ VIEWS_LEFS="$(VIEWS_TOP_LEFS)" \
 	  $(call views_run,$(VIEWS_WORK)/abstract.log,$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/abstract.tcl)
 
 # NETLISTS AND PARASITICS
@@ -110,8 +115,11 @@ $(foreach level,rmu rmu_slice,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(V
 # its log, so that every corner is reported before views-check fails.
 VIEWS_TOP_CONFIG = $(VIEWS_ROOT)/flow/top/config.mk
 
-views-check: $(VIEWS_WORK)/abstract_check.log $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/model_check_$(corner).log)
+views-check: $(VIEWS_WORK)/abstract_check.log $(VIEWS_WORK)/antenna_check.log \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/model_check_$(corner).log)
 	grep -q "ABSTRACT CHECK PASS" $(VIEWS_WORK)/abstract_check.log || { echo "no ABSTRACT CHECK PASS"; exit 1; }
+	grep -h "antenna figures:" $(VIEWS_WORK)/antenna_check.log
+	grep -q "ANTENNA FIGURES PASS" $(VIEWS_WORK)/antenna_check.log || { echo "no ANTENNA FIGURES PASS"; exit 1; }
 	status=0; for corner in $(VIEWS_CORNERS); do \
 	  grep -h "largest difference\|tolerance\|MODEL CHECK" $(VIEWS_WORK)/model_check_$$corner.log; \
 	  grep -q "MODEL CHECK PASS $$corner" $(VIEWS_WORK)/model_check_$$corner.log || status=1; \
@@ -126,9 +134,26 @@ $(VIEWS_WORK)/abstract_check.log: $(VIEWS_DIR)/rmu.lef $(VIEWS_SCRIPTS)/abstract
 	  CHECK_PIN_LAYER='$(call views_setting,PIN_LAYER,$(VIEWS_TOP_CONFIG))' \
 	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/abstract_check.tcl > $@ 2>&1 || true
 
+$(VIEWS_WORK)/antenna_check.log: $(VIEWS_DIR)/rmu.lef $(VIEWS_SCRIPTS)/antenna_check.tcl $(VIEWS_SCRIPTS)/antenna.tcl
+	CHECK_LEF=$(VIEWS_DIR)/rmu.lef CHECK_DESIGN=rmu CHECK_ODB=$(VIEWS_TOP)/final.odb \
+	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/antenna_check.tcl > $@ 2>&1 || true
+
 $(VIEWS_WORK)/model_check_%.log: $(VIEWS_DIR)/rmu_%.lib $(VIEWS_SCRIPTS)/model_check.tcl
 	for side in flat model; do \
 	  CHECK_SIDE=$$side CHECK_CORNER=$* CHECK_WORK=$(VIEWS_WORK) CHECK_LIBS="$(call views_top_libs,$*)" \
 	    CHECK_NETLIST=$(VIEWS_DIR)/rmu.v CHECK_SPEF=$(VIEWS_DIR)/rmu_$*.spef CHECK_SDC=$(VIEWS_SCRIPTS)/func.sdc \
 	    CHECK_MODEL=$(VIEWS_DIR)/rmu_$*.lib /usr/bin/time -f 'elapsed %e s' $(VIEWS_STA) $(VIEWS_SCRIPTS)/model_check.tcl || break; \
 	done > $@ 2>&1 || true
+
+# The antenna check of the abstracts on a copy of the slice's abstract with one
+# input's gate area taken out: it must fail on exactly that pin.
+.PHONY: antenna-check-bad
+antenna-check-bad: $(VIEWS_SLICE)/rmu_slice.lef $(VIEWS_SLICE)/final.odb $(VIEWS_SCRIPTS)/antenna_check.tcl $(VIEWS_SCRIPTS)/antenna.tcl
+	mkdir -p $(VIEWS_WORK)
+	awk '/ANTENNAGATEAREA/ && !done { done = 1; next } { print }' $< > $(VIEWS_WORK)/antenna_bad.lef
+	CHECK_LEF=$(VIEWS_WORK)/antenna_bad.lef CHECK_DESIGN=rmu_slice CHECK_ODB=$(VIEWS_SLICE)/final.odb \
+	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/antenna_check.tcl > $(VIEWS_WORK)/antenna_bad.log 2>&1 && \
+	  { echo "the antenna check passed an abstract with a gate area taken out"; exit 1; } || true
+	grep "fault:\|ANTENNA FIGURES" $(VIEWS_WORK)/antenna_bad.log
+	grep -q "ANTENNA FIGURES FAIL: 1 faults" $(VIEWS_WORK)/antenna_bad.log
+	grep -q "^fault: input .* has no ANTENNAGATEAREA" $(VIEWS_WORK)/antenna_bad.log

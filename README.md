@@ -92,7 +92,7 @@ The project needs the tools of this machine's `chip` image: Yosys with read_slan
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only lock,design,bench` at both levels, mutants at the top, the slice flow through global placement with its CI gate and floorplan check, the outline check of the settings, and `signoff run --early` on each level |
+| `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only` with lock, design and bench, with coverage and with mutants at both levels (three runs side by side), the slice flow through global placement with its CI gate and floorplan check, the outline check of the settings, and `signoff run --early` on each level |
 | `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run --record` on the slice beside the top's flow and then on the top, the manufacturability script, the floorplan script and the scan shift simulation on both routed databases, the hand-off views beside the top's sign-off, and flat timing across the levels (run r12: 1 h 28 min for the slice to its views, then 2 h 10 min for the rest, at 8 threads; in run r20 the whole took 2 h 20 min) |
 | `make slice-final`, `make slice-views`, `make top-final` | a level to GDS in `build/`, or the slice's LEF and Liberty views |
 | `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift simulation of a level's routed database, and its check on planted faults |
