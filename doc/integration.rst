@@ -171,21 +171,21 @@ Resets
      - minimum asserted length
    * - ``core_rst_n``
      - core_clk, the four slices included
-     - 100 ns
+     - at least 100 ns, 10 core_clk cycles and 8 acc_clk cycles
    * - ``acc_rst_n``
      - acc_clk
-     - 100 ns
+     - at least 100 ns, 10 core_clk cycles and 8 acc_clk cycles
 
 Both resets are active low, assert asynchronously and release through a two-flop synchronizer in their own domain. Both clocks must run while either reset is asserted.
-100 ns is 10 core_clk and 8 acc_clk cycles, which lets each domain see the other's reset and finish the flush handshake.
+The minimum length lets each domain see the other's reset and finish the flush handshake.
 
 At power-up both resets must be asserted together, because only a reset of both domains clears the FIFO pointers. The order of release is free.
-The two reset inputs should not change in opposite directions within a few nanoseconds of each other (one released as the other is asserted), because the FIFO pointer reset is an OR of both pins and can then give a short pulse that loses the header counts.
-After the release of ``core_rst_n``, ``s_axis_tready`` rises as the interface note gives. The first header on m_axis after power-up has bit 31 set.
+The two reset inputs must not change in opposite directions within 20 ns of each other. The FIFO pointer reset is an OR of both pins, and such a change can give it a short pulse that clears one FIFO pointer and not the other, so the counts of the next header can be wrong (``doc/spec/top_output.rst``, Races).
+After the release of ``core_rst_n``, ``s_axis_tready`` rises as the interface note gives.
 
 A reset of one domain alone is seen at the ports as follows. The interface note gives the full rules.
 
-- ``core_rst_n`` alone. ``s_axis_tready`` goes low and every tile in the core_clk domain is lost. The m_axis side finishes the open packet with filler words (``0xFFFFFFFF``) up to word 257 and ``tlast``, then the FIFO is emptied. Discarded tiles are counted in the dropped field of the next header, which also has bit 31 set.
+- ``core_rst_n`` alone. ``s_axis_tready`` goes low and every tile in the core_clk domain is lost. The m_axis side finishes the open packet with filler words (``0xFFFFFFFF``) up to word 257 and ``tlast``, then the FIFO is emptied. Discarded tiles are counted in the dropped field of the next header.
 - ``acc_rst_n`` alone. ``m_axis_tvalid`` falls at once, because the accelerator shares this reset. The FIFO is emptied and the tile that the collector was writing is dropped, and both are counted in the next header. Tiles in the slices wait, and s_axis is not affected.
 
 Test
@@ -279,13 +279,18 @@ The block keeps every Metal5 shape 0.21 um from such a wire, or 0.24 um where th
 A bus wire therefore stays on its track across the whole outline and changes layer outside it.
 The manufacturability script found no wire or via of the block on a reserved track at either level (runs r06 and r08).
 
-The top abstract (LEF) contains:
+The top abstract (LEF, written by ``flow/views/abstract.tcl`` from the routed top) holds:
 
-- a Metal5 blockage on every reserved track across the whole outline,
-- obstructions on Metal1 to Metal5 over the logic,
-- the signal pins on Metal4 and the supply pins on TopMetal2.
+- one obstruction on each of Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over the whole outline, the slices included,
+- one Metal5 blockage on each reserved track, as wide as a bus wire and as long as the outline,
+- an obstruction on every TopMetal2 supply wire that is not a pin,
+- the signal pins on Metal4,
+- the supply pins on TopMetal2, which are the stripes given under Power.
 
-The bus is routed on the tracks under the reserved-track blockages, so the chip's router must take them as the bus's tracks, not as obstructions to it. No top abstract has been written from a routed run yet.
+Each signal pin also carries the antenna figures of the kit's rules, taken from the routed databases: the gate area that its net reaches inside the top and the slices, the diffusion area of its driver or diodes, and the net's metal and cut area inside the block on each layer.
+
+The reserved-track blockages lie inside the Metal5 obstruction of the whole outline, so the chip's router sees no Metal5 track free across the block.
+The chip therefore draws its memory bus over the block as fixed Metal5 wires, one minimum-width wire centred on each reserved-track blockage that it uses, and routes nothing else there.
 
 Timing model
 ------------

@@ -20,12 +20,12 @@ Top ports
      - in
      - 1
      -
-     - main clock, 103 MHz
+     - main clock, rated 103 MHz
    * - ``acc_clk``
      - in
      - 1
      -
-     - output clock, 83 MHz, asynchronous to ``core_clk``
+     - output clock, rated 83 MHz
    * - ``core_rst_n``
      - in
      - 1
@@ -120,7 +120,7 @@ Every packet starts with a header word. Bits 31:24 of the header carry the packe
      - malformed
      - consumed to ``tlast``
 
-Tile header bits 15:0 carry the tile ID, which is returned in the output header. Bits 23:16 of every header are ignored.
+Tile header bits 15:0 carry the tile ID, which is returned in the output header. Bits 23:16 of every header and bits 15:0 of a configuration header are ignored.
 
 A tile packet holds 34 x 18 pixels in raster order (row 0 first, left to right), one pixel a word, so the header is followed by 612 pixel words and ``tlast`` is on the 612th.
 Pixel word bits 23:16 are red, 15:8 green and 7:0 blue, and bits 31:24 must be zero.
@@ -260,13 +260,15 @@ Each tile gives one packet of 257 words on m_axis: a header, then 256 label word
    * - 30:24
      - tiles dropped since the previous header, saturating at 127
    * - 31
-     - set on the first header accepted after a ``core_clk`` reset, power-up included
+     - set on the header of the first tile that leaves after a ``core_clk`` reset (power-up included). The packet that the reset cuts keeps the value it had
 
 Tiles leave in the order in which their slices finish. Where two slices finish in one cycle the lower slice number goes first. The order of tiles on m_axis is therefore not the order in which they arrived, and users match tiles by ID.
 
 Counts that were due in a header discarded by a FIFO flush are carried into the next header that leaves.
 
 A filler label word is ``0xFFFFFFFF``. It appears only in a packet that a ``core_clk`` reset cut (see below).
+
+With m_axis ready, the words of a packet leave at the pace of the slice's label readout, about 565 acc_clk cycles a packet at the rated clocks (measured on the workload run of the top testbench at commit fc65d1d, mean of its 24 packets from the header's handshake to that of the word with ``tlast``).
 
 Flow through the unit
 ---------------------
@@ -276,6 +278,8 @@ The dispatcher sends a tile to the lowest-numbered slice that holds a tile credi
 Clocks and resets
 -----------------
 
+Each clock may run at any frequency up to its rated one, in any relation to the other.
+
 .. list-table::
    :header-rows: 1
 
@@ -284,12 +288,14 @@ Clocks and resets
      - minimum asserted length
    * - ``core_rst_n``
      - core_clk, slices included
-     - 100 ns (10 core_clk and 8 acc_clk cycles)
+     - at least 100 ns, 10 core_clk cycles and 8 acc_clk cycles
    * - ``acc_rst_n``
      - acc_clk
-     - 100 ns
+     - at least 100 ns, 10 core_clk cycles and 8 acc_clk cycles
 
 Both resets assert asynchronously and release through a two-flop synchronizer in their own domain. Each domain also sees the other's reset through a two-flop synchronizer. The minimum length lets the other domain see every reset. Both clocks must run during a reset.
+A reset may assert again at any time after its release.
+The two reset inputs must not change in opposite directions within 20 ns of each other.
 
 In test mode (``test_mode`` high) every reset reaches its flops past the synchronizers, so a domain leaves reset with its pin and needs no clock edge for it. The reset is still asserted with both clocks running for its minimum length, but the tester may then stop either clock and release the reset with that clock stopped. The unit is then in the same state as after the same release followed by edges of that clock in which its domain has nothing to do. ``test_mode`` changes only while both resets are low.
 
@@ -301,7 +307,6 @@ Reset of ``core_clk`` alone
 - Every ``core_clk`` register clears: receiver, configuration sets (back to the reset values), tile buffers (empty), preprocessor, dispatcher, slices, collector and the malformed and dropped counts. Tiles in flight are lost and not counted. ``s_axis_tready`` is low.
 - The m_axis side finishes the open packet. It holds its current word until accepted, then sends filler label words up to word 257 with ``tlast``. It takes no further FIFO word for that packet.
 - Then the FIFO is emptied. Each ``tlast`` among the discarded FIFO words adds one to the dropped count of the next header.
-- The next header that leaves has bit 31 set.
 - The collector writes no FIFO word until the FIFO has been emptied after the reset.
 
 Reset of ``acc_clk`` alone
@@ -470,6 +475,8 @@ A tile is two header beats, 512 pass-1 beats, then 512 pass-2 beats, in that ord
    * - pass 1, pass 2
      - bits 5:0 weight E, 11:6 weight S, 17:12 weight SE, 23:18 weight SW, bits 27:24 valid bits of E, S, SE, SW (bit 24 is E)
 
+Other bits of header A and header B are ignored.
+
 Edge beats are the 512 tile pixels in raster order, so the pixel index is the beat count. A weight whose valid bit is low is zero. Pass 1 and pass 2 carry the same beats.
 
 Pass-1 beats need no credit, and the slice takes one every cycle. A pass-2 beat needs a credit. The dispatcher holds 8 pass-2 credits for a slice at the start of each tile, spends one a beat and gets one back with each ``t_credit`` pulse. The slice's input buffer holds 8 beats.
@@ -481,6 +488,6 @@ Label stream
 
 When the absorb pass is finished the slice raises ``l_request``. The collector grants one slice at a time: the one whose request came first, the lower slice number among requests that rose in one cycle. It gives that slice up to 8 credits, one pulse a cycle, then one more with each beat received, so at most 8 are outstanding and exactly 257 are given for a tile. A credit is given only while the FIFO has room for every beat that can still arrive.
 The slice then sends 257 beats: a header beat with the tile ID in bits 15:0, then the 256 label words in the output format, ``l_last`` on the last.
-``l_request`` falls with the header beat. ``t_done`` pulses after the last beat.
+``l_request`` is low from the cycle of the header beat. ``t_done`` pulses after the last beat.
 
 Reset of a slice is the ``core_clk`` reset: the whole slice clears and holds no tile.

@@ -105,7 +105,7 @@ Clocks, resets and test
 
 - core_clk and acc_clk are asynchronous in func. The only crossings are the FIFO's Gray pointers, the FIFO words read under the synchronized pointer, the reset synchronizers and the flush handshake of the output side. Each is bounded by ``set_max_delay`` of one core_clk period with ``set_false_path -hold``.
 - Each reset asserts asynchronously and releases through a two-flop synchronizer. ``test_mode`` bypasses the synchronizers, so in test mode a domain leaves reset with its pin and needs no clock edge for it (interface note, clocks and resets).
-- The reset of one domain alone is handled as the interface note says. The minimum reset length of 100 ns covers ten core_clk and eight acc_clk cycles, which is more than the two synchronizer stages and one capture cycle that either side needs to see the other's reset.
+- The reset of one domain alone is handled as the interface note says. The minimum reset length given there is more than the two synchronizer stages and one capture cycle that either side needs to see the other's reset.
 - Full scan with sg13g2_sdfrbpq_1. Four chains per slice and four of the top's own flops, each level's chains balanced within 2%. acc_clk flops sit at the tail of top chain 3 behind a lockup latch. Scan ports stand in the RTL with outputs tied low and are inserted by the flow.
 - Clock gating with sg13g2_slgcp_1 behind ``rmu_clock_gate``, with its test enable on ``scan_en``. Gated groups are at least the histogram, each union-find slot, the line buffers, the FIFO words and an idle slice.
 
@@ -131,7 +131,7 @@ Throughput
 The top must deliver a tile every 8,500 / 4 = 2,125 cycles to keep four slices busy at the target. Its dispatcher is busy about 1,660 cycles a tile: 612 for pass 1, about 1,000 for pass 2 at the scatter's pace, headers and credit round trips.
 The slice's own budget is set by bank accesses, since each single-port bank serves one access a cycle. The cycle model's figures and the measured figures are in the cycle model note and in runs/.
 
-The workload figure ``tile_cycles`` is measured at the ports: 4 x (core_clk cycles between the 5th and the last tile completion on m_axis) / (tiles between), with s_axis never starved and m_axis never stalled.
+The workload figure ``tile_cycles`` is measured at the ports: 4 x (core_clk cycles between the 5th and the last tile completion on m_axis) / (completions after the 5th), with s_axis never starved and m_axis never stalled.
 
 Sizing of UF_SLOTS
 ~~~~~~~~~~~~~~~~~~

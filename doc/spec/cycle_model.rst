@@ -17,7 +17,7 @@ Each workload tile is segmented by the reference model first. The cycle model th
 - Flatten, absorb and readout use the same slots with their own commit rules. The absorb pass drops rejected entries with no marked end as they arrive from the sort bank. The readout writes each region's label into its root.
 - Top. One dispatcher serves the four slices in turn and sends a tile to the lowest idle slice. The receiver fills the two tile buffers at one word a cycle. The collector grants one slice at a time in request order, and m_axis reads the 16-word FIFO at the acc_clk rate (one word every 1.241 core_clk cycles) and never stalls.
 
-``tile_cycles`` is taken at the ports as in the specification: 4 x (cycles between the 5th and the last completion on m_axis) / (tiles between).
+``tile_cycles`` is taken at the ports as in the specification (Throughput).
 
 Two checks guard the model itself. Every commit raises an error if one of its roots is no longer a root, and every tile's labels from the slot engine must equal the reference model's. The tests run every tile of every case through both checks at ``UF_SLOTS`` 4 and 16, in both variants below, and a test with the commit broadcast removed sees the first check fail.
 

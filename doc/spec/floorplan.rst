@@ -87,6 +87,8 @@ Pins are on Metal4 at a 1.92 um pitch, centred on their edge, in this order.
    * - south
      - ``l_request``, ``l_credit``, ``l_valid``, ``l_data``, ``l_last``, ``scan_out[3:0]``
 
+Every signal pin of the abstract carries the antenna figures of the kit's rules, taken from the routed slice (``flow/views/antenna.tcl``): the gate area of the cells that its net reaches, the diffusion area of its driver or diodes, and the net's metal and cut area in the slice on each layer. The top's antenna repair and its check_antennas read the gate and diffusion areas on every net into a slice, but OpenROAD reads no partial area, so the slices' own metal on those nets is judged only in the merged top GDS by the kit's antenna deck (top floorplan note, Antennas).
+
 Reserved tracks
 ---------------
 
@@ -226,7 +228,7 @@ The flow is OpenROAD-flow-scripts with the project's hooks, run from the top Mak
    * - ``make slice-gate``, ``slice-floorplan-check``, ``slice-manufacturability``, ``slice-timing``, ``slice-ir``
      - one check on ``CHECK_STAGE`` (default ``3_place``)
    * - ``make slice-views``
-     - the abstract and one Liberty view for each of slow, typical and fast, each written in a session of its own, in ``build/rmu_slice/out``
+     - the abstract and one Liberty view for each of slow, typical and fast, each written in a session of its own, in ``build/rmu_slice/out``, and the antenna check of the abstract
 
 Cells with five or more signal pins keep one free site on each side for pin access. The detailed placement optimizer ignores that padding (in run r10 it moved one cell into a neighbour's padding, which stopped the stage's placement check), so every call of it is followed by a legalization with the padding (``flow/common/padding.tcl``). Without the optimizer, the table-to-bank paths of run r10 missed setup at global routing by 0.920 ns; with it, the same paths of run r11 missed by 0.398 ns.
 

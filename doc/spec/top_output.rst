@@ -88,11 +88,11 @@ Read side (``u_fifo/u_read``, acc_clk)
   An accept sets ``advance_pending``, and the read pointer and its binary copy step one cycle later.
   The read side keeps a packet position (0 for the header, 256 for the word with tlast).
   When it loads a header it sets bit 31 from the restart flag and leaves ``m_axis_tvalid`` low for one cycle, in which it adds the carried counts (below) to bits 30:24 and 23:16 of the register, both saturating.
-  The header therefore costs one extra cycle per packet, and every other word goes out back to back.
+  The header therefore costs one extra cycle per packet. When the FIFO holds words, the others go out back to back.
 
 A word reaches m_axis about 4 core_clk and 4 acc_clk cycles after its beat arrives at the collector, and a header one acc_clk cycle later.
 A read is seen by the write side about 3 acc_clk and 3 core_clk cycles after the accept, so the loop from a write to the space its read frees is about 14 core_clk cycles.
-m_axis can take about 12 words in that time, so 16 words keep it busy.
+m_axis can take about 12 words in that time, so when the FIFO holds words, 16 of them keep it busy.
 
 The FIFO sits in the long south strip, so the read path is kept short in logic.
 Every acc_clk path between registers of the read side passes at most one of these, plus a few gates of control: an increment, a 5-bit compare, the 16:1 multiplexer or an 8-bit saturating add.
@@ -290,7 +290,7 @@ Three further cases need no state of their own.
 
 - If ``hold`` falls at the read side one cycle before ``core_active`` (core_clk reset while FLUSHED), the read side enters RUN for a cycle or two and then DRAIN. The FIFO is empty at that point, so nothing is sent.
 - The registers kept through an acc_clk reset are updated one cycle after the acc_clk logic that decides them, through ``advance_pending``, ``discard_pending``, ``header_clear``, ``restart_clear`` and ``flush_clear``. An acc_clk reset next to a clock edge can leave one of these flops metastable for that cycle. It resolves like a synchronizer flop, and the pointer, head flag and counts behind it then step together or not at all.
-- The pointer reset input is an OR of the two reset pins. If one reset is released as the other is asserted, the gate can give a short low pulse. Each domain is then in reset or in HOLD and WAIT anyway, and the walk moves the read pointer to whatever write pointer results, so the FIFO still restarts empty. Counts held at that moment can be lost, so the two reset inputs should not change in opposite directions within a few nanoseconds of each other.
+- The pointer reset input is an OR of the two reset pins. If one reset is released as the other is asserted, the gate can give a short low pulse, and one pointer reset synchronizer can then clear and not the other. Each domain is in reset or in HOLD and WAIT anyway, and the walk moves the read pointer to whatever write pointer results, so the FIFO still restarts empty. The counts can be wrong in either direction, though. For example, with ``core_rst_n`` low from 0 to 100 ns and ``acc_rst_n`` falling at 99.9 ns, the write pointer can clear while the read pointer stays at 5, and the walk then runs round over 27 stale words and adds their tlast bits and header fields to the carried counts. The interface note therefore forbids such changes of the two reset inputs (clocks and resets).
 
 Review cases
 ~~~~~~~~~~~~
@@ -331,7 +331,8 @@ With Tc = 9.708 ns, Ta = 12.048 ns and every crossing bounded by Tc, the handsha
      - publication is three cycles late and ``reset_pending`` rises within two
      - none
 
-The specified 100 ns (10 core_clk and 8 acc_clk cycles) therefore covers the handshake with a margin of almost four on the tightest row.
+The specified minimum length (interface note, clocks and resets) therefore covers the handshake with a margin of almost four on the tightest row at the rated clocks.
+At slower clocks that row needs at most 2 Tc + 3 Ta', with Tc the crossing bound and Ta' the acc_clk period in use, which stays below the specified minimum at any pair of clock periods.
 
 Timing exceptions
 -----------------
@@ -364,7 +365,7 @@ The constraint names them by prefix (``carried_dropped*``, ``carried_malformed*`
 A word is published three core_clk cycles after it is written and then passes two synchronizer flops, so the bound of one core_clk period leaves it stable long before it is loaded.
 
 The reset inputs ``core_rst_n`` and ``acc_rst_n`` reach only the asynchronous clears of ``u_core_reset_sync``, ``u_acc_reset_sync``, ``u_fifo/u_core_pointer_reset`` and ``u_fifo/u_acc_pointer_reset``, through the OR gate for the last two.
-They are asynchronous by definition and are re-timed by those synchronizers, so the paths from the two ports to these eight clear pins are false paths in func.
+They are asynchronous by definition and are re-timed by those synchronizers. In func the paths from the two ports to these eight clear pins are bounded by ``set_max_delay`` of one core_clk period (9.708 ns), with no hold check.
 The synchronized resets are timed normally (recovery and removal) in their own clock.
 
 Verification

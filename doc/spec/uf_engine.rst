@@ -359,7 +359,7 @@ A later find that read the root before that write sees the new word either throu
 The label is therefore the lowest index of the region, whatever root the union pass chose.
 
 Labels are packed two to a word, the even node in bits 15:0, into a two-word label buffer.
-``l_request`` rises when the readout starts and falls with the header beat.
+``l_request`` rises when the readout starts and is low from the cycle of the header beat.
 Every beat, the header included, spends one credit.
 Credits left from the previous tile are dropped when the readout starts.
 ``done`` pulses in the cycle after the beat with ``l_last``.
