@@ -370,7 +370,7 @@ The states are those of ``signoff run signoff/rmu.toml --only lock,design,bench`
      - pass
    * - a second reset in each cycle of the flush handshake and the reset request
      - ``test=reset_sweep,seed=3``
-     - with no tile in flight, a ``core_clk`` or ``acc_clk`` reset, then a ``core_clk``, ``acc_clk`` or both reset at each of 48 ``core_clk`` cycles after its release (288 pairs, all 100 ns); no word on m_axis, and the next header has bit 31 and zero counts
+     - with no tile in flight, a ``core_clk`` or ``acc_clk`` reset, then a ``core_clk``, ``acc_clk`` or both reset at each of 48 ``core_clk`` cycles after its release (288 pairs, all 100 ns); no word on m_axis, and the next header has bit 31 and zero counts. A second reset of the other domain in the first two cycles changes its pin within 20 ns of the opposite change of the first, which the rule under Clocks and resets excludes, so those pairs test beyond it
      - pass
    * - an ``acc_clk`` reset in each cycle of the restart, across the pointer transfer of the first FIFO words
      - ``test=acc_reset,seed=7``
