@@ -102,4 +102,5 @@ signoff-top-checks:
 	$(MAKE) --no-print-directory top-floorplan-check CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory scan-top || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory antenna-deck || status=1; \
 	exit $$status

@@ -157,3 +157,38 @@ antenna-check-bad: $(VIEWS_SLICE)/rmu_slice.lef $(VIEWS_SLICE)/final.odb $(VIEWS
 	grep "fault:\|ANTENNA FIGURES" $(VIEWS_WORK)/antenna_bad.log
 	grep -q "ANTENNA FIGURES FAIL: 1 faults" $(VIEWS_WORK)/antenna_bad.log
 	grep -q "^fault: input .* has no ANTENNAGATEAREA" $(VIEWS_WORK)/antenna_bad.log
+
+# ANTENNA DECK
+# check_antennas reads no partial area from the slice abstract, so the slices' own
+# metal on a net from the top is judged in the merged GDS by the kit's antenna deck.
+# The deck is copied into the work folder and made stricter: a diode counts only where
+# the layer being checked already joins it to the gate, while the kit's deck counts one
+# that only a higher metal joins. The copy must differ from the kit's in exactly those
+# four lines.
+VIEWS_ANTENNA_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+VIEWS_DECK_THREADS ?= 4
+
+$(VIEWS_WORK)/antenna_strict.drc: $(VIEWS_ANTENNA_RULES)/antenna.drc
+	mkdir -p $(VIEWS_WORK)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(VIEWS_ANTENNA_RULES)'|" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = 4 || { echo "the stricter antenna deck differs from the kit's in other lines"; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_WORK)/antenna_deck.lyrdb: $(VIEWS_DIR)/rmu.gds $(VIEWS_WORK)/antenna_strict.drc
+	rm -f $@
+	$(call views_run,$(VIEWS_WORK)/antenna_deck.log,klayout -b -r $(VIEWS_WORK)/antenna_strict.drc -rd input=$(abspath $<) \
+	  -rd topcell=rmu -rd report=$(abspath $@) -rd threads=$(VIEWS_DECK_THREADS))
+
+.PHONY: antenna-deck antenna-deck-bad
+antenna-deck: $(VIEWS_WORK)/antenna_deck.lyrdb $(VIEWS_SCRIPTS)/antenna_deck.py
+	$(PYTHON_EXE) $(VIEWS_SCRIPTS)/antenna_deck.py $< --top-cell rmu
+
+# The report reader on a copy of the report with one marker added, and on an empty file.
+antenna-deck-bad: $(VIEWS_WORK)/antenna_deck.lyrdb $(VIEWS_SCRIPTS)/antenna_deck.py
+	sed "0,/<items>/s##<items><item><category>'Ant.b_Metal3'</category><cell>rmu</cell></item>#" $< > $(VIEWS_WORK)/antenna_deck_bad.lyrdb
+	: > $(VIEWS_WORK)/antenna_deck_empty.lyrdb
+	for report in antenna_deck_bad antenna_deck_empty; do \
+	  $(PYTHON_EXE) $(VIEWS_SCRIPTS)/antenna_deck.py $(VIEWS_WORK)/$$report.lyrdb --top-cell rmu && \
+	    { echo "the antenna deck's reader passed $$report.lyrdb"; exit 1; }; \
+	done; true
