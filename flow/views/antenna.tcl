@@ -236,3 +236,26 @@ proc unused_inputs {block} {
   }
   return $unused
 }
+
+# Nets that reach an input of a block inside (a slice or an SRAM), and how many of
+# them carry antenna diodes.
+proc block_input_nets {block} {
+  set nets 0
+  set protected 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set into_block 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [$iterm isInputSignal]} {
+        set into_block 1
+      } elseif {[string match sg13g2_antenna* [$master getName]]} {
+        set diodes 1
+      }
+    }
+    incr nets $into_block
+    incr protected [expr {$into_block && $diodes}]
+  }
+  return [list $nets $protected]
+}
