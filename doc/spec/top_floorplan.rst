@@ -323,6 +323,14 @@ Long wires on failing paths get repeaters as in the slice's rounds. It reads the
 
 The tile SRAMs' outputs allow 64 fF at the slow corner. Their longest nets came out about a quarter above the placement estimate once extracted (86 fF on ``A_DOUT[2]`` in run r08), so repair_design at the top runs with a capacitance margin of 30% (``CAP_MARGIN``).
 
+Antennas
+--------
+
+The top reads the antenna figures of the slice abstract (slice floorplan note, Macros and pins), so the antenna repair at global routing and in the first ECO round sees the gate area behind every slice input.
+Every net into a slice input is driven by a top cell, because the flow buffers every input port at the port, and the driver's diffusion raises the kit's cumulative limit on such a net from 200 to 3,200 or more.
+OpenROAD's check_antennas reads no partial area, so the slices' own metal on those nets is not in its ratios.
+The merged top GDS is therefore also run through the kit's KLayout antenna deck (``make antenna-deck``), in a copy that counts a diode only where the layer being checked already joins it to the gate. Both levels' metal is flat there.
+
 Status
 ------
 
