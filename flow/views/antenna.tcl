@@ -18,9 +18,11 @@ proc lef_antenna_table {lefs} {
       } elseif {$key eq "PIN" && $master ne ""} {
         set pin [lindex $words 1]
         set model OXIDE1
-        dict set table $master $pin {direction "" use SIGNAL gate 0 diff 0 metal {} cut {}}
+        dict set table $master $pin {direction "" use SIGNAL layer "" gate 0 diff 0 diff_layer "" metal {} cut {}}
       } elseif {$key in {DIRECTION USE} && $pin ne ""} {
         dict set table $master $pin [string tolower $key] [lindex $words 1]
+      } elseif {$key eq "LAYER" && $pin ne "" && [dict get $table $master $pin layer] eq ""} {
+        dict set table $master $pin layer [lindex $words 1]
       } elseif {$key eq "END" && $pin ne "" && [lindex $words 1] eq $pin} {
         set pin ""
       } elseif {$key eq "END" && [lindex $words 1] eq $master} {
@@ -39,6 +41,7 @@ proc lef_antenna_table {lefs} {
           }
           ANTENNADIFFAREA {
             dict set table $master $pin diff [expr {max([dict get $table $master $pin diff], $value)}]
+            dict set table $master $pin diff_layer $layer
           }
           ANTENNAPARTIALMETALAREA {
             set figures [dict get $table $master $pin]
@@ -70,7 +73,10 @@ proc area_add {areas layer value} {
 # PIN FIGURES
 # The kit's rules are cumulative on the metals and per layer on the cuts, so a pin
 # carries the gate and diffusion area that its net reaches inside the block, and the
-# net's metal and cut area there layer by layer. Wire segments and via boxes are summed, so that their overlaps at bends count twice
+# net's metal and cut area there layer by layer. The diffusion is given on the highest
+# metal of the net inside, since a driver that reaches the pin through a higher metal
+# protects the outside wire only once that metal is made; the gate area stays on the
+# pin's layer. Wire segments and via boxes are summed, so that their overlaps at bends count twice
 # and the metal area comes out a little high. A block pin that the net reaches (a
 # slice at the top, or an SRAM) adds its own partial areas.
 proc pin_antenna_figures {bterm table} {
@@ -78,7 +84,7 @@ proc pin_antenna_figures {bterm table} {
   set dbu [$tech getDbUnitsPerMicron]
   set scale [expr {1.0 / $dbu / $dbu}]
   set net [$bterm getNet]
-  set figures {gate 0 diff 0 metal {} cut {}}
+  set figures [dict create gate 0 diff 0 metal {} cut {} join [bterm_layer $bterm]]
   if {$net eq "NULL"} {
     return $figures
   }
@@ -109,6 +115,9 @@ proc pin_antenna_figures {bterm table} {
     lassign $shape layer x1 y1 x2 y2
     set kind [expr {[[$tech findLayer $layer] getType] eq "CUT" ? "cut" : "metal"}]
     dict set figures $kind [area_add [dict get $figures $kind] $layer [expr {($x2 - $x1) * ($y2 - $y1) * $scale}]]
+    if {$kind eq "metal" && [[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer [dict get $figures join]] getRoutingLevel]} {
+      dict set figures join $layer
+    }
   }
   return $figures
 }
@@ -123,7 +132,7 @@ proc antenna_statements {figures pin_layer} {
     }
   }
   if {[dict get $figures diff] > 0} {
-    lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" [dict get $figures diff] $pin_layer]
+    lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" [dict get $figures diff] [dict get $figures join]]
   }
   if {[dict get $figures gate] > 0} {
     lappend lines "    ANTENNAMODEL OXIDE1 ;"
