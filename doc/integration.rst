@@ -287,7 +287,7 @@ The top abstract (LEF, written by ``flow/views/abstract.tcl`` from the routed to
 - the signal pins on Metal4,
 - the supply pins on TopMetal2, which are the stripes given under Power.
 
-Each signal pin also carries the antenna figures of the kit's rules, taken from the routed databases: the gate area that its net reaches inside the top and the slices, the diffusion area of its driver or diodes, and the net's metal and cut area inside the block on each layer.
+Each signal pin also carries the antenna figures of the kit's rules, taken from the routed databases: the gate area that its net reaches inside the top and the slices, the diffusion area of its driver or diodes on the highest metal of the net inside, and the net's metal and cut area inside the block on each layer.
 
 The reserved-track blockages lie inside the Metal5 obstruction of the whole outline, so the chip's router sees no Metal5 track free across the block.
 The chip therefore draws its memory bus over the block as fixed Metal5 wires, one minimum-width wire centred on each reserved-track blockage that it uses, and routes nothing else there.

@@ -87,7 +87,8 @@ Pins are on Metal4 at a 1.92 um pitch, centred on their edge, in this order.
    * - south
      - ``l_request``, ``l_credit``, ``l_valid``, ``l_data``, ``l_last``, ``scan_out[3:0]``
 
-Every signal pin of the abstract carries the antenna figures of the kit's rules, taken from the routed slice (``flow/views/antenna.tcl``): the gate area of the cells that its net reaches, the diffusion area of its driver or diodes, and the net's metal and cut area in the slice on each layer. The top's antenna repair and its check_antennas read the gate and diffusion areas on every net into a slice, but OpenROAD reads no partial area, so the slices' own metal on those nets is judged only in the merged top GDS by the kit's antenna deck (top floorplan note, Antennas).
+Every signal pin of the abstract carries the antenna figures of the kit's rules, taken from the routed slice (``flow/views/antenna.tcl``): the gate area of the cells that its net reaches, the diffusion area of its driver or diodes, and the net's metal and cut area in the slice on each layer. The diffusion is given on the highest metal of the net in the slice, because a driver that reaches its pin through Metal5 protects the top's wire only once Metal5 is made. 25 of the 41 outputs are driven that way.
+The top's antenna repair and its check_antennas read the gate and diffusion areas, but OpenROAD takes a pin's diffusion on every layer and reads no partial area (top floorplan note, Antennas).
 
 Reserved tracks
 ---------------

@@ -328,7 +328,12 @@ Antennas
 
 The top reads the antenna figures of the slice abstract (slice floorplan note, Macros and pins), so the antenna repair at global routing and in the first ECO round sees the gate area behind every slice input.
 Every net into a slice input is driven by a top cell, because the flow buffers every input port at the port, and the driver's diffusion raises the kit's cumulative limit on such a net from 200 to 3,200 or more.
-OpenROAD's check_antennas reads no partial area, so the slices' own metal on those nets is not in its ratios.
+
+OpenROAD's check_antennas takes a pin's diffusion on every layer and reads no partial area, so two cases escape it:
+
+- A slice output whose driver reaches the pin through Metal5 leaves the top's wire on its gates without diffusion until Metal5 is made. Before global routing the flow puts a diode beside every top gate on such a net, as the abstract gives them (``flow/top/pre_global_route.tcl``, 100 diodes).
+- The slices' own metal on a net from the top is not in the ratios.
+
 The merged top GDS is therefore also run through the kit's KLayout antenna deck (``make antenna-deck``), in a copy that counts a diode only where the layer being checked already joins it to the gate. Both levels' metal is flat there.
 
 Status
