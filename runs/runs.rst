@@ -446,3 +446,23 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass), 0 router violations
      - die 6,131.52 x 1,752.03
+   * - r21
+     - rmu_slice
+     - fc65d1d, cb1f106
+     - GDS, full sign-off, make signoff; SIGNOFF PASS (antenna figures in the abstract)
+     - +0.011 (func)
+     - 0
+     - +0.046
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 1,776,109 um2, 51.7%
+   * - r21
+     - rmu
+     - cb1f106 to 8783bb1
+     - GDS, full sign-off, make signoff; SIGNOFF FAIL (macros: the slice's views written again during the top's sign-off); antenna deck 10 markers on 5 nets
+     - +0.057 (func)
+     - 0
+     - +0.041
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03
