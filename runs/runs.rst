@@ -466,3 +466,23 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass), 0 router violations
      - die 6,131.52 x 1,752.03
+   * - r22
+     - rmu_slice
+     - fc65d1d (stages), 3e9ea21 (views)
+     - GDS, full sign-off, make signoff; SIGNOFF PASS (r21's database)
+     - +0.011 (func)
+     - 0
+     - +0.046
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 1,776,109 um2, 51.7%
+   * - r22
+     - rmu
+     - 3e9ea21
+     - GDS, full sign-off, make signoff; SIGNOFF PASS; antenna deck 0 markers; flat core_clk skew 1.790 ns (fails)
+     - +0.116 (func)
+     - 0
+     - +0.042
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03
