@@ -95,6 +95,18 @@ Antenna deck
 
 The five nets of r21 and every other net from a slice output now carry a diode at their top gate.
 
+After the run, the checks of bad inputs ran on this build. ``make antenna-check-bad``, with the first gate area taken out of a copy of the slice abstract::
+
+    fault: input core_clk has no ANTENNAGATEAREA
+    ANTENNA FIGURES FAIL: 1 faults
+
+``make antenna-deck-bad`` on a copy of the deck's report with one marker added, and on an empty file::
+
+    fault: 1 markers of Ant.b_Metal3
+    ANTENNA DECK FAIL: 1 faults
+    fault: build/views/work/antenna_deck_empty.lyrdb can't be read: no element found: line 1, column 0
+    ANTENNA DECK FAIL
+
 Flat timing
 -----------
 
