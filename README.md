@@ -99,7 +99,7 @@ The project needs the tools of this machine's `chip` image: Yosys with read_slan
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only` with lock, design and bench, with coverage and with mutants at both levels (three runs side by side; the whole took 19 min 18 s on a clean clone of 4c97e37, beside a flow run), the slice flow through global placement with its CI gate and floorplan check, the outline check of the settings, and `signoff run --early` on each level |
+| `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only` with lock, design and bench, with coverage and with mutants at both levels (three runs side by side; the whole took 19 min 8 s on a clean clone of 216113c), the slice flow through global placement with its CI gate and floorplan check, the outline check of the settings, and `signoff run --early` on each level |
 | `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run --record` on the slice beside the top's flow and then on the top, the manufacturability script, the floorplan script and the scan shift simulation on both routed databases, the hand-off views and the antenna deck on the merged top GDS beside the top's sign-off, and flat timing across the levels (run r12: 1 h 28 min for the slice to its views, then 2 h 10 min for the rest, at 8 threads; in run r20 the whole took 2 h 20 min, and in r22 the part after the slice's final database 1 h 34 min) |
 | `make slice-final`, `make slice-views`, `make top-final` | a level to GDS in `build/`, or the slice's LEF and Liberty views |
 | `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift simulation of a level's routed database, and its check on planted faults |
