@@ -336,6 +336,9 @@ foreach net [dict values $touched] {
 utl::info FLW 997 "$changed cells new, resized or moved; [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
+# Clock nets that lost their wires here are held to straight guides where the
+# incremental route detours (flow/common/clock_nets.tcl).
+straighten_clock_detours 1
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
 foreach {variable flag} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer

@@ -40,3 +40,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 # CLOCK GUIDES
 source $::env(FLOW_DIR)/common/clock_nets.tcl
 trim_clock_guides
+straighten_clock_detours
