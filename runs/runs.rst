@@ -486,3 +486,40 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass), 0 router violations
      - die 6,131.52 x 1,752.03
+   * - r23
+     - rmu_slice
+     - 3f1025f
+     - GDS, full sign-off, make signoff from a fresh clone; SIGNOFF PASS
+     - +0.011 (func)
+     - 0
+     - +0.046
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 1,776,109 um2, 51.7%
+   * - r23
+     - rmu
+     - 3f1025f
+     - GDS, full sign-off, make signoff from a fresh clone; SIGNOFF PASS; antenna deck 0 markers; flat core_clk skew 0.470 ns
+     - +0.112 (func)
+     - 0
+     - +0.042
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03
+
+Notes by run
+------------
+
+Run r12 made release 1.0 (``runs/r12_release.rst``). Run r14 is a later ``make signoff`` from a clean clone, with the flow inputs of commit 5343a34 (``runs/r14_release.rst``). Its third slice ECO round took setup from -0.701 to -0.208 ns, and the top's tree balance brought flat core_clk skew within 0.7 ns (0.450 ns at slow, r12 1.479 ns).
+
+Run r15 (at 1d8eb70) made the slice's electrical check and both levels' pin-access padding pass. Run r16 (at 09e9b03) routed the clock nets without the tree builder's double-spacing rule, whose pin vias every ECO round's router marked and rerouted on Metal2 and Metal3 (clock segments below Metal4 82 to 34 in the slice, 468 to 147 at the top). Run r17 (at 3ba4ac2) set the clock cells of each net above the leaf buffers side by side before global routing (clock segments below Metal4 34 to 14 in the slice and 147 to 54 at the top). Run r18 (at 67924f5) made the slice's electrical check pass and took slice setup to -0.131 ns with repeaters from 150 um.
+
+Run r19 (at d336917) signed off the slice for the first time. Where setup still failed after the third ECO round, the last round resized 9 cells and set 4 endpoint flops onto their far drivers (168ff8f), which took slice setup from -0.131 to +0.011 ns. The top stayed open on mutants alone (25 of 30).
+
+Run r20 (at bbc7c39) gave SIGNOFF PASS at both levels for the first time, with the top's bench checking a release in test mode with ``acc_clk`` stopped, and ``signoff run --release`` passed on its build.
+
+Run r21 added antenna figures to every signal pin of both abstracts. Its top sign-off failed only because the slice's views were written again under it, and the stricter antenna deck on the merged top GDS found 5 nets from slice outputs at ratios of 206.9 to 225.6 against 200, whose slice drivers reach their pins through Metal5.
+
+Run r22 (at 3e9ea21, on r21's slice database) put a diode beside each top gate on such a slice output, and the antenna deck found no marker. Both levels gave SIGNOFF PASS, but flat core_clk skew rose to 1.790 ns at slow, because global routing sent one clock net from a channel buffer 5.2 mm round the crowded south strip.
+
+Run r23 (at 3f1025f) was one ``make signoff`` from a fresh clone. It gives clock nets that global routing detours straight guides, and flat core_clk skew came back to 0.470 ns at slow and 0.301 ns at fast with both levels at SIGNOFF PASS.

@@ -1,18 +1,18 @@
 name,figure,value
 rmu,bench_tile_cycles,8007
-rmu,cell_area_um2,467625
+rmu,cell_area_um2,467506
 rmu,core_area_um2,1.06512e+07
 rmu,die_area_um2,1.07426e+07
 rmu,excepted_endpoints,272
 rmu,exceptions,35
-rmu,hold_slack_ns,0.042357
+rmu,hold_slack_ns,0.042474
 rmu,max_delays_ns,9.708
 rmu,period_ns,9.708
-rmu,power_mw,143.105
-rmu,setup_slack_ns,0.116137
+rmu,power_mw,142.968
+rmu,setup_slack_ns,0.112459
 rmu,synth_cells,11895
 rmu,timed_endpoints,19312
-rmu,wire_length_um,1.58632e+06
+rmu,wire_length_um,1.58133e+06
 rmu_slice,bench_tile_cycles,8007
 rmu_slice,cell_area_um2,638937
 rmu_slice,core_area_um2,1.73677e+06

@@ -190,12 +190,12 @@ After the tree, ``flow/top/post_cts.tcl`` therefore:
 
 Before global routing, the clock cells that stand close on each net above the leaf buffers are set side by side, at both levels (slice floorplan, section Clock). Metal5 is nearly full over the FIFO's word clock trees in the south strip, and with those cells set closer one GCell there kept one track of overflow after the stock 30 rip-up iterations of global routing, and none after 33, so the top's global route may take up to 100.
 
+On a copy of r12's placed top this put the top's register arrivals within 0.25 ns of each other at global route (1.30 ns in r12), with the slices' registers about 0.6 ns of spread in all, at the cost of 109 buffers and about 0.4 ns more mean insertion (trial recorded with run r14).
+
 Where Metal3 and Metal5 are full, global routing can send a clock net far round the crowded tiles.
 After global routing, and after the incremental global route of each ECO round, a clock net above the leaf buffers whose guides cover more than twice its pins' half perimeter plus 200 um gets straight guides in their place: a Metal5 trunk three GCells high along the middle row of its pins, a Metal4 branch down each pin's column and the via stack over each pin, within which the detailed router routes it (``straighten_clock_detours`` in ``flow/common/clock_nets.tcl``, at both levels).
 Straight guides that would cross a slice or an SRAM are not made, and the flow warns (FLW-0919) with the net's name.
-The channel buffering bounds no distance: on run r22's tree a far channel buffer's leaf buffers lay up to 813 um from it (Manhattan, placed), and what keeps their wire short is the bound on the route above.
-
-On a copy of r12's placed top this put the top's register arrivals within 0.25 ns of each other at global route (1.30 ns in r12), with the slices' registers about 0.6 ns of spread in all, at the cost of 109 buffers and about 0.4 ns more mean insertion (trial recorded with run r14).
+The channel buffering bounds no distance: on run r23's tree a far channel buffer's leaf buffers lie up to 813 um from it (Manhattan, placed), and what keeps their wire short is the bound on the route above.
 
 Port registers are held within 0.5 ns of the mean clock arrival over all registers of their clock, the figure that the port budgets count from.
 On run r11's trial top two groups missed it at slow: the stream's input registers, on shallow leaves up to 0.67 ns ahead of the mean, and the ends of top chains 0 to 2, which the chain walk leaves in the south strip up to 0.69 ns after it (in func a chain's last flop is a port register, since ``scan_out`` keeps the stream's budget).

@@ -4,11 +4,11 @@ Sarpsborg-RMU is the graph-based region-merging unit of a robot vision SoC, buil
 It takes 32 x 16-pixel RGB888 tiles on a 32-bit AXI4-Stream, smooths them, weighs the edges between neighbouring pixels, and segments each tile in one of four identical slices (a hardened partition placed four times) by sorting the edges and merging regions with a union-find engine.
 Labels leave behind a tile header on a second AXI4-Stream, on its own clock, through an asynchronous FIFO.
 
-![routed top, run r22](runs/img/top_routed_r22.png)
+![routed top, run r23](runs/img/top_routed_r23.png)
 
 ## Release 1.0
 
-Release 1.0 is the tag `v1.0`. It is **not signed off**: `signoff run` gives SIGNOFF FAIL at both levels. Its failures are in the table below with run r12's figures; `signoff/pending` now holds those of run r22 that the flow has not mended since.
+Release 1.0 is the tag `v1.0`. It is **not signed off**: `signoff run` gives SIGNOFF FAIL at both levels. Its failures are in the table below with run r12's figures; `signoff/pending` now holds those of run r23 that the flow has not mended since.
 Its figures come from run r12, one `make signoff` in a clean clone whose flow inputs are those of commit 5127228 (`runs/r12_release.rst`, which also says how the clone moved from 1003afc through 8bcbace to 5127228 before the top's flow began, and why `make signoff` was invoked twice in it).
 The release commit adds only the run's records, `runs/signoff.csv` as the run wrote it, `signoff/pending` and the documents to 5127228.
 
@@ -18,23 +18,16 @@ The release commit adds only the run's records, `runs/signoff.csv` as the run wr
 | rmu | setup -0.120 ns at slow on 9 ISP stream inputs, behind hold delay cells of the ECO rounds; 314.6 fF against 300 fF on one hold delay cell; mutants 25 of 30 (26 needed); levels (the slice is not signed off). Hold, clocks (port skew and clock slew, both open in r10), IR drop, antenna, lvs and the die-area goal pass |
 | own checks | flat core_clk skew 1.479 ns at slow and 0.907 ns at fast against 0.7 ns (flat setup is the slice's -0.774 ns, flat hold +0.008 ns); clock segments below Metal4, 66 on 35 slice clock nets and 853 at the top; the top Liberty model off flat timing by up to 0.37 ns on inputs and 1.29 ns on early clock insertion. The floorplan script passes at both levels, the scan shift simulation passes on all 20 chains, and the abstract check passes |
 
-### Runs r14 to r22
+### Current build
 
-Run r14 is a later `make signoff` from a clean clone, with the flow inputs of commit 5343a34 (`runs/r14_release.rst`). Its third slice ECO round took setup from -0.701 to -0.208 ns, and the top's tree balance brought flat core_clk skew within 0.7 ns (0.450 ns at slow, r12 1.479 ns). Run r15 (`runs/r15_release.rst`, at 1d8eb70) made the slice's electrical check and both levels' pin-access padding pass. Run r16 (`runs/r16_release.rst`, at 09e9b03) routed the clock nets without the tree builder's double-spacing rule, whose pin vias every ECO round's router marked and rerouted on Metal2 and Metal3 (clock segments below Metal4 82 to 34 in the slice, 468 to 147 at the top). Run r17 (`runs/r17_release.rst`, at 3ba4ac2) set the clock cells of each net above the leaf buffers side by side before global routing (clock segments below Metal4 34 to 14 in the slice and 147 to 54 at the top). Run r18 (`runs/r18_release.rst`, at 67924f5) made the slice's electrical check pass and took slice setup to -0.131 ns with repeaters from 150 um.
+Run r23 is one `make signoff` from a fresh clone at commit 3f1025f (`runs/r23_release.rst`). It is not tagged.
 
-Run r19 (`runs/r19_release.rst`, at d336917) signed off the slice for the first time: where setup still failed after the third ECO round, the last round resized 9 cells and set 4 endpoint flops onto their far drivers (168ff8f), which took slice setup from -0.131 to +0.011 ns. The top stayed open on mutants alone (25 of 30).
-
-Run r20 (`runs/r20_release.rst`, at bbc7c39) gave SIGNOFF PASS at both levels for the first time, with the top's bench checking a release in test mode with `acc_clk` stopped, and `signoff run --release` passed on its build.
-
-Run r21 (`runs/r21_release.rst`) added antenna figures to every signal pin of both abstracts. Its top sign-off failed only because the slice's views were written again under it, and the stricter antenna deck on the merged top GDS found 5 nets from slice outputs at ratios of 206.9 to 225.6 against 200, whose slice drivers reach their pins through Metal5.
-
-Run r22 is the latest `make signoff`, at commit 3e9ea21, on r21's slice database (`runs/r22_release.rst` says why and how). It is not tagged. Its figures are those of the table below:
-
-- **The sign-off command passes at both levels**: `signoff run` gives SIGNOFF PASS for `rmu_slice` and for `rmu`, the die-area goals included. `signoff run --release` was not run on this build. Flat timing and the manufacturability script fail (below), so the build as a whole is not signed off.
+- **The sign-off command passes at both levels**: `signoff run` gives SIGNOFF PASS for `rmu_slice` and for `rmu`, the die-area goals included.
+- `signoff run --release` passes at both levels on the same build (29 checks on the slice, 30 on the top, `record` among them).
+- Flat timing across the top and the four slices passes, with core_clk skew 0.470 ns at slow and 0.301 ns at fast.
 - Both abstracts carry the kit's antenna figures on every signal pin (gate area, diffusion area on the highest metal of the pin's net inside, partial metal and cut areas), and the antenna check of each abstract passes. The top is routed and repaired against the slice abstract's figures, and puts a diode beside each of its 100 gates on a slice output that the slice drives through Metal5. The stricter antenna deck on the merged top GDS finds no marker.
-- Sign-off's antenna check is OpenROAD's check_antennas, which takes a pin's diffusion on every layer and reads no partial area, so it can't see the nets that r21's deck found. The deck stands beside it for those.
-- Flat core_clk skew fails: 1.790 ns at slow and 1.209 ns at fast against 0.7 ns (r20: 0.491 and 0.302 ns), on the collector's clock leaf in the south strip, whose driver lies 416 um from it (`signoff/pending`). Flat setup and hold pass.
-- The manufacturability script finds clock segments below Metal4: 14 in the slice and 47 at the top (`signoff/pending`).
+- Sign-off's antenna check is OpenROAD's check_antennas, which takes a pin's diffusion on every layer and reads no partial area. The deck stands beside it for the nets that this misses.
+- The manufacturability script finds clock segments below Metal4, 14 in the slice and 54 at the top (`signoff/pending`), so the build as a whole is not signed off.
 
 The manufacturability script, the floorplan script, flat timing, the scan shift simulation, the hand-off views' checks, the antenna check of the abstracts and the antenna deck are the project's own scripts and stand beside the sign-off command, which traces neither scan chains nor timing across the levels.
 
@@ -44,37 +37,37 @@ The RTL was frozen at commit 0cd8334. One change followed, at d775b2d: the FIFO 
 
 ## Targets and results
 
-Figures of run r22 (`make signoff` at 3e9ea21, on r21's slice database): `signoff run --record` at both levels (rows in `runs/signoff.csv`) and the project's scripts on the same databases.
+Figures of run r23 (`make signoff` from a fresh clone at 3f1025f): `signoff run --record` at both levels (rows in `runs/signoff.csv`) and the project's scripts on the same databases.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile_cycles, workload | 8,500 or fewer | 8,007 | r22, bench |
-| bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r22 |
-| RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r22 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; slice 27 of 30 and 17 of 20 | r22 |
-| slice setup slack, slow | 0 | +0.011 ns (r18 -0.131 ns) | r22 |
-| slice hold slack, fast | 0 | +0.046 ns | r22 |
-| slice electrical (slew, capacitance) | Liberty and SDC limits | pass | r22 |
-| top setup slack, func, slow | 0 | +0.116 ns | r22 |
-| top hold slack, func and shift, fast | 0 | +0.042 ns | r22 |
-| top electrical | Liberty and SDC limits | pass | r22 |
-| flat skew within core_clk, top and all slices | 0.7 ns | **1.790 ns slow, 1.209 ns fast (miss, `signoff/pending`)**; r20 0.491 and 0.302 ns | r22, `make flat-timing` |
-| flat setup and hold, func and shift | 0 | setup +0.024 ns, hold +0.042 ns | r22, `make flat-timing` |
-| clock pin slew, typical | 150 ps | slice 120.1 ps, top 84.3 ps | r22 |
-| port-register skew, core_clk | 0.5 ns | top 0.208 ns slow, 0.180 ns typical, 0.157 ns fast; slice 0.150 ns slow | r22 |
-| static IR drop, slice | 2.0% | 0.29% | r22 |
-| static IR drop, top grid | 1.0% | 0.80% | r22 |
-| die area, slice | 1,785,000 um2 | 1,776,109 um2 (1,482.24 x 1,198.26) | r22 |
-| die area, top | 10,900,000 um2 | 10,742,607 um2 (6,131.52 x 1,752.03) | r22 |
-| slice utilization | 52% | 51.7% (51.663%) | r22, floorplan script |
-| channels between slices, row ends | 30 um, 50 um | 28.8 um, 48.48 um | r22, floorplan script |
-| outline | 3.5:1 | 3.4997:1 | r22, floorplan script |
-| scan chains | 4 a level, balanced within 2% | slice 4 x 971, top 4 x 1,108; shift simulation passes on all 20 chains | r22 |
-| manufacturability script, routed | no violation | **slice 14 clock segments below Metal4, top 47 (miss, `signoff/pending`)**; no padding or reserved-track fault | r22 |
-| hand-off views | abstract and model checks pass | both pass; model within 3.9 ps of flat timing at slow, typical and fast | r22, `make views` |
-| antenna figures in both abstracts | every signal pin | slice 85 pins (5 inputs reach no gate), top 116 pins; the check fails on an abstract with one gate area taken out (`make antenna-check-bad`) | r22, `make slice-views`, `make views` |
-| antennas, merged top GDS, kit's deck made stricter | no marker | 0 (r21: 10 markers on 5 nets) | r22, `make antenna-deck` |
-The derivation of the outline is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`. The run record `runs/r22_release.rst` gives this run's sign-off lines; `runs/r19_release.rst` gives the flow's slack at each stage against sign-off's. `runs/runs.rst` lists every run.
+| tile_cycles, workload | 8,500 or fewer | 8,007 | r23, bench |
+| bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r23 |
+| RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r23 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; slice 27 of 30 and 17 of 20 | r23 |
+| slice setup slack, slow | 0 | +0.011 ns | r23 |
+| slice hold slack, fast | 0 | +0.046 ns | r23 |
+| slice electrical (slew, capacitance) | Liberty and SDC limits | pass | r23 |
+| top setup slack, func, slow | 0 | +0.112 ns | r23 |
+| top hold slack, func and shift, fast | 0 | +0.042 ns | r23 |
+| top electrical | Liberty and SDC limits | pass | r23 |
+| flat skew within core_clk, top and all slices | 0.7 ns | 0.470 ns slow, 0.301 ns fast | r23, `make flat-timing` |
+| flat setup and hold, func and shift | 0 | setup +0.024 ns, hold +0.042 ns | r23, `make flat-timing` |
+| clock pin slew, typical | 150 ps | slice 120.1 ps, top 57.4 ps | r23 |
+| port-register skew, core_clk | 0.5 ns | top 0.202 ns slow, 0.174 ns typical, 0.152 ns fast; slice 0.150 ns slow | r23 |
+| static IR drop, slice | 2.0% | 0.29% | r23 |
+| static IR drop, top grid | 1.0% | 0.80% | r23 |
+| die area, slice | 1,785,000 um2 | 1,776,109 um2 (1,482.24 x 1,198.26) | r23 |
+| die area, top | 10,900,000 um2 | 10,742,607 um2 (6,131.52 x 1,752.03) | r23 |
+| slice utilization | 52% | 51.7% (51.663%) | r23, floorplan script |
+| channels between slices, row ends | 30 um, 50 um | 28.8 um, 48.48 um | r23, floorplan script |
+| outline | 3.5:1 | 3.4997:1 | r23, floorplan script |
+| scan chains | 4 a level, balanced within 2% | slice 4 x 971, top 4 x 1,108; shift simulation passes on all 20 chains | r23 |
+| manufacturability script, routed | no violation | **slice 14 clock segments below Metal4, top 54 (miss, `signoff/pending`)**; no padding or reserved-track fault | r23 |
+| hand-off views | abstract and model checks pass | both pass; model within 4.5 ps of flat timing at slow, typical and fast | r23, `make views` |
+| antenna figures in both abstracts | every signal pin | slice 85 pins (5 inputs reach no gate), top 116 pins | r23, `make slice-views`, `make views` |
+| antennas, merged top GDS, kit's deck made stricter | no marker | 0 | r23, `make antenna-deck` |
+The derivation of the outline is in `doc/spec/floorplan.rst` and `doc/spec/top_floorplan.rst`. The run record `runs/r23_release.rst` gives this run's sign-off lines; `runs/r19_release.rst` gives the flow's slack at each stage against sign-off's. `runs/runs.rst` lists every run.
 
 ## Layout of the repository
 
@@ -99,8 +92,8 @@ The project needs the tools of this machine's `chip` image: Yosys with read_slan
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only` with lock, design and bench, with coverage and with mutants at both levels (three runs side by side; the whole took 19 min 8 s on a clean clone of 216113c), the slice flow through global placement with its CI gate and floorplan check, the outline check of the settings, and `signoff run --early` on each level |
-| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run --record` on the slice beside the top's flow and then on the top, the manufacturability script, the floorplan script and the scan shift simulation on both routed databases, the hand-off views and the antenna deck on the merged top GDS beside the top's sign-off, and flat timing across the levels (run r12: 1 h 28 min for the slice to its views, then 2 h 10 min for the rest, at 8 threads; in run r20 the whole took 2 h 20 min, and in r22 the part after the slice's final database 1 h 34 min) |
+| `make ci` | the test command: model tests, engine-level test, four-state check, `signoff run --only` with lock, design and bench, with coverage and with mutants at both levels (three runs side by side; the whole took 18 min 29 s on a clean clone of 3f1025f, beside a flow run), the slice flow through global placement with its CI gate and floorplan check, the outline check of the settings, and `signoff run --early` on each level |
+| `make signoff` | both levels from a clean checkout to GDS (slice views one corner a session), `signoff run --record` on the slice beside the top's flow and then on the top, the manufacturability script, the floorplan script and the scan shift simulation on both routed databases, the hand-off views and the antenna deck on the merged top GDS beside the top's sign-off, and flat timing across the levels (2 h 16 min in run r23 at 8 threads, 1 h for the slice to its views) |
 | `make slice-final`, `make slice-views`, `make top-final` | a level to GDS in `build/`, or the slice's LEF and Liberty views |
 | `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift simulation of a level's routed database, and its check on planted faults |
 | `make flat-timing`, `make flat-timing-bad` | flat timing from both levels' sign-off outputs, and its check on bad inputs |
