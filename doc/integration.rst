@@ -6,7 +6,7 @@ It takes tiles on a 32-bit AXI4-Stream on ``core_clk`` and returns labels on a s
 Inside, four copies of the hardened segmentation slice (``rmu_slice``) sit in one row between a north strip with the input side and a south strip with the output side.
 What is seen at the ports, the packet formats and the reset rules are specified in the interface note (doc/interface.rst).
 
-Both levels pass sign-off (SIGNOFF PASS for ``rmu_slice`` and ``rmu``) in run r20, one ``make signoff`` from a clean checkout at commit bbc7c39, a full sign-off of both levels on the outline given here. Release 1.0 is the earlier run r12 (flow inputs of commit 5127228), which is not signed off. The open misses below are those of the project's own scripts in run r20. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
+In run r23, one ``make signoff`` from a clean checkout at commit 3f1025f, sign-off gives SIGNOFF PASS for ``rmu_slice`` and ``rmu`` on the outline given here. The top is still not signed off, because its mutant count reaches the bar only through sign-off's own analysis (open misses, below). Release 1.0 is the earlier run r12 (flow inputs of commit 5127228), which is not signed off. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
 
 Outline
 -------
@@ -349,7 +349,7 @@ On run r12's databases the models as the tool writes them differ by up to 0.373 
 Open misses
 -----------
 
-These misses come from run r20 (``make signoff`` at bbc7c39; release 1.0 is run r12) and are the next work. Both are the project's own manufacturability script; sign-off passes at both levels. A trial after r20 that rerouted the clock nets on 1.2 um GCells took the slice to 7 segments and the top to 72 (``runs/r20_release.rst``); it is not in the flow.
+These misses come from run r23 (``make signoff`` at 3f1025f; release 1.0 is run r12) and are the next work. The two manufacturability rows are the project's own script. The third is the top's mutant count, which sign-off passes only through its own analysis.
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +363,11 @@ These misses come from run r20 (``make signoff`` at bbc7c39; release 1.0 is run 
    * - top
      - manufacturability script
      - 54 clock segments below Metal4
+   * - top
+     - sign-off's mutants
+     - 25 of the 30 mutants first drawn are caught by the bench. Sign-off counts 26 of 30 once its analysis sets mutant 8 aside, and fails the top where that analysis stays undecided
 
-Run r17 failed the slice's electrical check on one SRAM output (64.53 fF against 64 fF), which the flow's last round had not listed. Commit d15f4e3 mends that round, and the check passes in runs r18 to r20. Slice setup, which failed in every run up to r18 (-0.131 ns), passes in r19 and r20 (+0.011 ns), as do flat timing (setup +0.024 ns, hold +0.041 ns) and the top's levels check. The top's mutants, 25 of 30 from r14 to r19, catch 26 of 30 in r20, where the bench's release in test mode with ``acc_clk`` stopped (interface note, clocks and resets) catches the mutant that synchronizes the output side's pointer reset in test mode. The four survivors and the reasons that no stimulus at the ports shows them are in ``runs/r20_release.rst``.
+The survivors and the reasons that no stimulus at the ports shows them are in ``runs/r20_release.rst``. The slice's count rests on the same analysis as well, since its bench catches 25 of its first 30 and sign-off sets two RAM-pin mutants aside.
 
 Views
 -----

@@ -22,7 +22,9 @@ The release commit adds only the run's records, `runs/signoff.csv` as the run wr
 
 Run r23 is one `make signoff` from a fresh clone at commit 3f1025f (`runs/r23_release.rst`). It is not tagged.
 
-- **The sign-off command passes at both levels**: `signoff run` gives SIGNOFF PASS for `rmu_slice` and for `rmu`, the die-area goals included.
+- `signoff run` gives SIGNOFF PASS for `rmu_slice` and for `rmu`, the die-area goals included.
+- **The top is not signed off**, because its mutant count holds only through sign-off's analysis (`signoff/pending`). The bench catches 25 of the 30 mutants first drawn at the top. Sign-off reaches 26 of 30 because its analysis sets mutant 8 aside (a RAM's read enable while the macro is disabled) and draws others in its place. A run in which that analysis stays undecided within its limit gives SIGNOFF FAIL at the top on the same sources. No stimulus at the ports that the interface note allows shows the other four survivors (`runs/r20_release.rst`).
+- In the slice, too, the bench catches 25 of the first 30 mutants, and sign-off's 27 of 30 rests on its analysis setting mutants 10 and 17 aside, as it has in every run so far.
 - `signoff run --release` passes at both levels on the same build (29 checks on the slice, 30 on the top, `record` among them).
 - Flat timing across the top and the four slices passes, with core_clk skew 0.470 ns at slow and 0.301 ns at fast.
 - Both abstracts carry the kit's antenna figures on every signal pin (gate area, diffusion area on the highest metal of the pin's net inside, partial metal and cut areas), and the antenna check of each abstract passes. The top is routed and repaired against the slice abstract's figures, and puts a diode beside each of its 100 gates on a slice output that the slice drives through Metal5. The stricter antenna deck on the merged top GDS finds no marker.
@@ -44,7 +46,7 @@ Figures of run r23 (`make signoff` from a fresh clone at 3f1025f): `signoff run 
 | tile_cycles, workload | 8,500 or fewer | 8,007 | r23, bench |
 | bench runs | all pass | 16 of 16 (top), 15 of 15 (slice) | r23 |
 | RTL coverage, lines and branches | 90% | top 99.6% and 99.0%, slice 99.4% and 99.0% | r23 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; slice 27 of 30 and 17 of 20 | r23 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20 with mutant 8 set aside by sign-off, **25 of the first 30 drawn (miss, `signoff/pending`)**; slice 27 of 30 and 17 of 20 with mutants 10 and 17 set aside | r23 |
 | slice setup slack, slow | 0 | +0.011 ns | r23 |
 | slice hold slack, fast | 0 | +0.046 ns | r23 |
 | slice electrical (slew, capacitance) | Liberty and SDC limits | pass | r23 |
