@@ -6,7 +6,7 @@ It takes tiles on a 32-bit AXI4-Stream on ``core_clk`` and returns labels on a s
 Inside, four copies of the hardened segmentation slice (``rmu_slice``) sit in one row between a north strip with the input side and a south strip with the output side.
 What is seen at the ports, the packet formats and the reset rules are specified in the interface note (doc/interface.rst).
 
-In run r23, one ``make signoff`` from a clean checkout at commit 3f1025f, sign-off gives SIGNOFF PASS for ``rmu_slice`` and ``rmu`` on the outline given here. The top is still not signed off, because its mutant count reaches the bar only through sign-off's own analysis (open misses, below). Release 1.0 is the earlier run r12 (flow inputs of commit 5127228), which is not signed off. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
+In run r24, one ``make signoff`` from a clean checkout at commit 2d531b2, sign-off gives SIGNOFF PASS for ``rmu_slice`` and ``rmu`` on the outline given here. The top is still not signed off, because its mutant count reaches the bar only through sign-off's own analysis (open misses, below). Release 1.0 is the earlier run r12 (flow inputs of commit 5127228), which is not signed off. Other figures name their run; those of r06 and r08 belong to the earlier outlines (slice 1,482.24 x 1,285.20 um, top 6,435.10 x 1,838.60 um).
 
 Outline
 -------
@@ -349,7 +349,7 @@ On run r12's databases the models as the tool writes them differ by up to 0.373 
 Open misses
 -----------
 
-These misses come from run r23 (``make signoff`` at 3f1025f; release 1.0 is run r12) and are the next work. The two manufacturability rows are the project's own script. The third is the top's mutant count, which sign-off passes only through its own analysis.
+These misses come from run r24 (``make signoff`` at 2d531b2; release 1.0 is run r12) and are the next work. The two manufacturability rows are the project's own script. The third is the top's mutant count, which sign-off passes only through its own analysis.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +367,7 @@ These misses come from run r23 (``make signoff`` at 3f1025f; release 1.0 is run 
      - sign-off's mutants
      - 25 of the 30 mutants first drawn are caught by the bench. Sign-off counts 26 of 30 once its analysis sets mutant 8 aside, and fails the top where that analysis stays undecided
 
-The survivors and the reasons that no stimulus at the ports shows them are in ``runs/r20_release.rst``. The slice's count rests on the same analysis as well, since its bench catches 25 of its first 30 and sign-off sets two RAM-pin mutants aside.
+The survivors and the reasons that no stimulus at the ports shows them are in ``runs/r24_release.rst``. The slice's count rests on the same analysis as well, since its bench catches 25 of its first 30 and sign-off sets aside two mutants that show only in scan mode.
 
 Views
 -----

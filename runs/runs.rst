@@ -506,6 +506,26 @@ Every run at 9.708 ns on core_clk and 12.048 ns on acc_clk, slow and fast corner
      - 0
      - 0 (drc pass), 0 router violations
      - die 6,131.52 x 1,752.03
+   * - r24
+     - rmu_slice
+     - 2d531b2
+     - GDS, full sign-off, make signoff from a fresh clone; SIGNOFF PASS; r23's database
+     - +0.011 (func)
+     - 0
+     - +0.046
+     - 0
+     - 0 (drc pass), 0 router violations
+     - 1,776,109 um2, 51.7%
+   * - r24
+     - rmu
+     - 2d531b2
+     - GDS, full sign-off, make signoff from a fresh clone; SIGNOFF PASS, but 25 of the first 30 mutants caught (miss); r23's database
+     - +0.112 (func)
+     - 0
+     - +0.042
+     - 0
+     - 0 (drc pass), 0 router violations
+     - die 6,131.52 x 1,752.03
 
 Notes by run
 ------------
@@ -523,3 +543,5 @@ Run r21 added antenna figures to every signal pin of both abstracts. Its top sig
 Run r22 (at 3e9ea21, on r21's slice database) put a diode beside each top gate on such a slice output, and the antenna deck found no marker. Both levels gave SIGNOFF PASS, but flat core_clk skew rose to 1.790 ns at slow, because global routing sent one clock net from a channel buffer 5.2 mm round the crowded south strip.
 
 Run r23 (at 3f1025f) was one ``make signoff`` from a fresh clone. It gives clock nets that global routing detours straight guides, and flat core_clk skew came back to 0.470 ns at slow and 0.301 ns at fast with both levels at SIGNOFF PASS.
+
+Run r24 (at 2d531b2) repeated r23 from a fresh clone, with the same databases. The top's mutant count became a listed miss, because its bench catches 25 of the first 30 mutants drawn and sign-off reaches 26 only by setting mutant 8 aside.
