@@ -9,7 +9,7 @@ Cause
 -----
 
 The bench catches 25 of the 30 mutants that sign-off draws first at the top (numbers 0 to 29 in ``mutants/mutants.csv``). Sign-off's count of 26 of 30 comes from its analysis, which sets mutant 8 aside as a change to a RAM's idle pins and draws numbers 30 and 31 in its place. Number 30 is proved equivalent and 31 is caught.
-In this run that analysis proved mutant 8's property in 0.01 s::
+In this run that analysis of mutant 8 ended in 0.01 s::
 
     note: all: set aside by rule, without proof, and redrawn: 8. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
 
