@@ -153,7 +153,26 @@ def extremes():
     for number, config in enumerate(settings):
         stream += config_packet(config)
         stream += tile_packet(0x5000 + number, scenes.scene_tile(rng, clutter=3))
+
+    # The top weight bucket: only the 46 edges across the step of a black and white tile reach
+    # weight 63, and each setting makes the labels depend on them.
+    for number, config in enumerate(STEP_SETTINGS, start=len(settings)):
+        stream += config_packet(config)
+        stream += tile_packet(0x5000 + number, step_tile())
     return stream
+
+
+# Black left of tile column 16 and white from it on. After smoothing, columns 15 and 16 hold 64 and
+# 191 a channel, so the edges between them have weight 63 and those to the flat sides weight 48.
+# With k = 4095 and min_size = 0 the two blurred columns join only across the weight-63 edges, since
+# each half's threshold is below the weight-48 level. With k = 0 and min_size = 300 the union pass
+# leaves four regions, and the halves of 256 pixels are absorbed into one only through those edges.
+STEP_SETTINGS = (Config(k=4095, min_size=0), Config(k=0, min_size=300))
+
+
+def step_tile():
+    black, white = scenes.pack(0, 0, 0), scenes.pack(255, 255, 255)
+    return [black if x <= 16 else white for _ in range(APRON_HEIGHT) for x in range(APRON_WIDTH)]
 
 
 def resets():

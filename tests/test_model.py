@@ -180,6 +180,18 @@ def test_parity_tile_keeps_most_pixels_in_one_bank():
     assert sum(len(pixel) == 1 for pixel in banks) >= 340
 
 
+def test_step_tiles_depend_on_the_top_weight_bucket(monkeypatch):
+    tiles = model.run_stream(model.read_input(CASES / "extremes.in.hex")).tiles
+    steps = [tile for tile in tiles if tile.config in gen_cases.STEP_SETTINGS]
+    assert [tile.config for tile in steps] == list(gen_cases.STEP_SETTINGS)
+
+    # the sort without its last bucket, as when the edge count misses the weight-63 edges
+    sort_edges = model.sort_edges
+    monkeypatch.setattr(model, "sort_edges", lambda edges: [edge for edge in sort_edges(edges) if edge.weight < 63])
+    for tile in steps:
+        assert model.segment(tile.apron, tile.config).labels != tile.segmentation.labels
+
+
 # CYCLE MODEL
 @pytest.mark.parametrize("slots", [4, 16])
 @pytest.mark.parametrize("case", list(gen_cases.CASES))

@@ -59,8 +59,8 @@ Scenes are synthetic (``model/scenes.py``): a floor with a gradient, often a wal
      - 6
      - uniform tile (ID 0x0000), a two-label tile, uniform noise, a ramp whose edges of each pixel mostly share a sort bank, one-pixel vertical stripes, a checkerboard of 4-pixel squares (ID 0xFFFF)
    * - ``extremes``
-     - 11
-     - k of 0 and 4095, ``min_size`` of 0, 1, 512 and 1023, gains of 0, 255 and 16, and two combinations
+     - 13
+     - k of 0 and 4095, ``min_size`` of 0, 1, 512 and 1023, gains of 0, 255 and 16, and two combinations; then a tile split into a black and a white half, once with k = 4095 and ``min_size`` = 0 and once with k = 0 and ``min_size`` = 300, whose labels depend on the 46 edges of weight 63 across the step
    * - ``buckets``
      - 28
      - pairs of weights (2j, 2j + 1) for weights 6 to 61, where two region boundaries are crossed only by S edges of one weight and k = 64j merges those and no diagonal; a single S edge missing from the sort changes the labels
@@ -76,6 +76,7 @@ A few of these are worth knowing when a run fails.
 - The two-label tile has a step of 8 levels in red and green. Its two blurred columns join the dark side at weights 1 and 2 while the bright side's threshold is below 1, so the tile gives exactly the labels 0 and 13.
 - The smoothing kernel cancels a one-pixel period, so the stripe tile is uniform after smoothing and has the single label 0, with every edge at weight 0.
 - The ramp tile has 351 of its 512 pixels with all edges in one sort bank. Neighbouring pixels alternate between the banks, which is as far as the sorted order allows for a smooth ramp.
+- The step tiles are the only tiles of the cases whose labels depend on the top weight bucket. After smoothing, the two columns at the step hold 64 and 191 a channel, so the edges between them have weight 63 and those to the flat halves weight 48. With k = 4095 the two columns join each other only across the weight-63 edges, since each half's threshold is below the weight-48 level (labels 0, 15 and 17). With k = 0 the union pass leaves four regions, and the absorb pass joins the halves of 256 pixels only through the rejected weight-63 edges (label 0). Without those edges the first tile gives the labels 0, 15, 16 and 17 and the second 0 and 16.
 
 File formats
 ~~~~~~~~~~~~
@@ -98,5 +99,5 @@ Tests
 -----
 
 ``python3 -m pytest tests/test_model.py`` checks the model's rules on small inputs made in the test: the ``R(n)`` examples of the interface note, saturation of ``T`` and of the gains, rounding of the smoothing, the edge count of 1,906, the stable sort, a uniform and a two-label tile, a configuration that applies from the next tile only, malformed configuration packets that change nothing, and the output packing.
-It also regenerates every case and compares the files, and it runs the slot engine of the cycle model against the reference labels.
+It also regenerates every case and compares the files, checks that the labels of both step tiles change when the sort leaves out the weight-63 edges, and runs the slot engine of the cycle model against the reference labels.
 With the smoothing rounding changed from ``+ 8`` to ``+ 7``, or with ``R(n)`` shifted one place too far, two and five tests fail, among them the regeneration check.
